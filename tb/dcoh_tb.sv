@@ -1,0 +1,1514 @@
+// Self-checking top-level testbench of the Screech-DCOH agent
+`timescale 1ns/1ps
+
+module dcoh_tb;
+  import dcoh_pkg::*;
+  import dcoh_ref_model::*;
+
+  // clocks and resets
+  logic clk = 0;
+  logic axi_clk = 0;
+  logic scan_clk = 0;
+  logic rst_n = 0;
+  logic axi_rst_n = 0;
+  real period_ns = 1.0638;
+
+  // ports
+  logic                lnk_rx_valid;
+  logic [FLIT_W-1:0]   lnk_rx_flit;
+  logic                lnk_tx_valid;
+  logic                lnk_tx_ready;
+  logic [FLIT_W-1:0]   lnk_tx_flit;
+  logic                acc_req_valid;
+  logic                acc_req_ready;
+  logic [2:0]          acc_req_opcode;
+  logic [ADDR_W-1:0]   acc_req_addr;
+  logic [ATAG_W-1:0]   acc_req_tag;
+  logic [XTAG_W-1:0]   acc_req_xtag;
+  logic                acc_wdata_valid;
+  logic                acc_wdata_ready;
+  logic [8:0]          acc_wdata_tag;
+  logic [LINE_W-1:0]   acc_wdata_data;
+  logic                acc_rsp_valid;
+  logic                acc_rsp_ready;
+  logic [2:0]          acc_rsp_opcode;
+  logic [ATAG_W-1:0]   acc_rsp_tag;
+  logic [LINE_W-1:0]   acc_rsp_data;
+  logic                acc_snp_valid;
+  logic                acc_snp_ready;
+  logic [1:0]          acc_snp_opcode;
+  logic [ADDR_W-1:0]   acc_snp_addr;
+  logic [ATAG_W-1:0]   acc_snp_tag;
+  logic                acc_snprsp_valid;
+  logic                acc_snprsp_ready;
+  logic [1:0]          acc_snprsp_opcode;
+  logic [ATAG_W-1:0]   acc_snprsp_tag;
+  logic                axi_awvalid;
+  logic                axi_awready;
+  logic [15:0]         axi_awaddr;
+  logic                axi_wvalid;
+  logic                axi_wready;
+  logic [31:0]         axi_wdata;
+  logic [3:0]          axi_wstrb;
+  logic                axi_bvalid;
+  logic                axi_bready;
+  logic [1:0]          axi_bresp;
+  logic                axi_arvalid;
+  logic                axi_arready;
+  logic [15:0]         axi_araddr;
+  logic                axi_rvalid;
+  logic                axi_rready;
+  logic [31:0]         axi_rdata;
+  logic [1:0]          axi_rresp;
+  logic                scan_mode = 0;
+  logic                scan_en = 0;
+  logic [31:0]         scan_in = '0;
+  logic [31:0]         scan_out;
+
+  dcoh dut (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .axi_clk          (axi_clk),
+    .axi_rst_n        (axi_rst_n),
+    .scan_clk         (scan_clk),
+    .scan_mode        (scan_mode),
+    .scan_en          (scan_en),
+    .scan_in          (scan_in),
+    .scan_out         (scan_out),
+    .lnk_rx_valid     (lnk_rx_valid),
+    .lnk_rx_flit      (lnk_rx_flit),
+    .lnk_tx_valid     (lnk_tx_valid),
+    .lnk_tx_ready     (lnk_tx_ready),
+    .lnk_tx_flit      (lnk_tx_flit),
+    .acc_req_valid    (acc_req_valid),
+    .acc_req_ready    (acc_req_ready),
+    .acc_req_opcode   (acc_req_opcode),
+    .acc_req_addr     (acc_req_addr),
+    .acc_req_tag      (acc_req_tag),
+    .acc_req_xtag     (acc_req_xtag),
+    .acc_wdata_valid  (acc_wdata_valid),
+    .acc_wdata_ready  (acc_wdata_ready),
+    .acc_wdata_tag    (acc_wdata_tag),
+    .acc_wdata_data   (acc_wdata_data),
+    .acc_rsp_valid    (acc_rsp_valid),
+    .acc_rsp_ready    (acc_rsp_ready),
+    .acc_rsp_opcode   (acc_rsp_opcode),
+    .acc_rsp_tag      (acc_rsp_tag),
+    .acc_rsp_data     (acc_rsp_data),
+    .acc_snp_valid    (acc_snp_valid),
+    .acc_snp_ready    (acc_snp_ready),
+    .acc_snp_opcode   (acc_snp_opcode),
+    .acc_snp_addr     (acc_snp_addr),
+    .acc_snp_tag      (acc_snp_tag),
+    .acc_snprsp_valid (acc_snprsp_valid),
+    .acc_snprsp_ready (acc_snprsp_ready),
+    .acc_snprsp_opcode(acc_snprsp_opcode),
+    .acc_snprsp_tag   (acc_snprsp_tag),
+    .axi_awvalid      (axi_awvalid),
+    .axi_awready      (axi_awready),
+    .axi_awaddr       (axi_awaddr),
+    .axi_wvalid       (axi_wvalid),
+    .axi_wready       (axi_wready),
+    .axi_wdata        (axi_wdata),
+    .axi_wstrb        (axi_wstrb),
+    .axi_bvalid       (axi_bvalid),
+    .axi_bready       (axi_bready),
+    .axi_bresp        (axi_bresp),
+    .axi_arvalid      (axi_arvalid),
+    .axi_arready      (axi_arready),
+    .axi_araddr       (axi_araddr),
+    .axi_rvalid       (axi_rvalid),
+    .axi_rready       (axi_rready),
+    .axi_rdata        (axi_rdata),
+    .axi_rresp        (axi_rresp)
+  );
+
+  dcoh_host_model u_host (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .lnk_rx_valid(lnk_rx_valid),
+    .lnk_rx_flit (lnk_rx_flit),
+    .lnk_tx_valid(lnk_tx_valid),
+    .lnk_tx_flit (lnk_tx_flit),
+    .lnk_tx_ready(lnk_tx_ready)
+  );
+
+  dcoh_acc_model u_acc (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .acc_req_valid    (acc_req_valid),
+    .acc_req_ready    (acc_req_ready),
+    .acc_req_opcode   (acc_req_opcode),
+    .acc_req_addr     (acc_req_addr),
+    .acc_req_tag      (acc_req_tag),
+    .acc_req_xtag     (acc_req_xtag),
+    .acc_wdata_valid  (acc_wdata_valid),
+    .acc_wdata_ready  (acc_wdata_ready),
+    .acc_wdata_tag    (acc_wdata_tag),
+    .acc_wdata_data   (acc_wdata_data),
+    .acc_rsp_valid    (acc_rsp_valid),
+    .acc_rsp_ready    (acc_rsp_ready),
+    .acc_rsp_opcode   (acc_rsp_opcode),
+    .acc_rsp_tag      (acc_rsp_tag),
+    .acc_rsp_data     (acc_rsp_data),
+    .acc_snp_valid    (acc_snp_valid),
+    .acc_snp_ready    (acc_snp_ready),
+    .acc_snp_opcode   (acc_snp_opcode),
+    .acc_snp_addr     (acc_snp_addr),
+    .acc_snp_tag      (acc_snp_tag),
+    .acc_snprsp_valid (acc_snprsp_valid),
+    .acc_snprsp_ready (acc_snprsp_ready),
+    .acc_snprsp_opcode(acc_snprsp_opcode),
+    .acc_snprsp_tag   (acc_snprsp_tag)
+  );
+
+  dcoh_axi_master u_axi (
+    .axi_clk    (axi_clk),
+    .axi_rst_n  (axi_rst_n),
+    .rst_n      (rst_n),
+    .axi_awvalid(axi_awvalid),
+    .axi_awready(axi_awready),
+    .axi_awaddr (axi_awaddr),
+    .axi_wvalid (axi_wvalid),
+    .axi_wready (axi_wready),
+    .axi_wdata  (axi_wdata),
+    .axi_wstrb  (axi_wstrb),
+    .axi_bvalid (axi_bvalid),
+    .axi_bready (axi_bready),
+    .axi_bresp  (axi_bresp),
+    .axi_arvalid(axi_arvalid),
+    .axi_arready(axi_arready),
+    .axi_araddr (axi_araddr),
+    .axi_rvalid (axi_rvalid),
+    .axi_rready (axi_rready),
+    .axi_rdata  (axi_rdata),
+    .axi_rresp  (axi_rresp)
+  );
+
+  // clocks: axi_clk is clk divided by two with rising edges aligned
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever begin
+      #(period_ns / 2.0);
+      clk = 1;
+      axi_clk = ~axi_clk;
+      #(period_ns / 2.0);
+      clk = 0;
+    end
+  end
+
+  always #5 scan_clk = ~scan_clk;
+
+  // Resets are driven from these blocks only, as registers of their clocks; a test sets the cycles to hold.
+  int main_reset_hold = 12;
+  int axi_reset_hold = 6;
+
+  always @(posedge clk)
+    if (main_reset_hold > 0) begin
+      rst_n <= 0;
+      main_reset_hold--;
+    end else begin
+      rst_n <= 1;
+    end
+
+  always @(posedge axi_clk)
+    if (axi_reset_hold > 0) begin
+      axi_rst_n <= 0;
+      axi_reset_hold--;
+    end else begin
+      axi_rst_n <= 1;
+    end
+
+  // cycle count, watchdog and port rules that need no model
+  int unsigned max_cycles = 200000;
+  int tb_cycle;
+  int main_reset_edges;
+  bit finishing;
+  bit keep_going;
+
+  always @(posedge clk) begin
+    tb_cycle++;
+    dcoh_ref_model::cycle = tb_cycle;
+    if (!rst_n) begin
+      main_reset_edges++;
+      if (main_reset_edges >= 2 && lnk_tx_valid)
+        fail("lnk_tx_valid high while rst_n is low");
+    end else begin
+      main_reset_edges = 0;
+      if (!u_acc.clear_done && !acc_wdata_ready && lnk_tx_valid)
+        fail("lnk_tx_valid high during the filter clear");
+    end
+    if (main_reset_edges != 1 && tb_cycle > 2 && scan_out !== '0)
+      fail("scan_out not 0 in functional mode");
+    if (tb_cycle > max_cycles)
+      fail($sformatf("watchdog: run still going after %0d cycles", max_cycles));
+    if (errors > 0 && !finishing && !keep_going) begin
+      finishing = 1;
+      repeat (4) @(posedge clk);
+      $display("BENCH FAIL: %0d mismatches in test %s", errors, test);
+      $finish;
+    end
+  end
+
+  // helpers
+
+  string test = "random";
+  int seed = 1;
+
+  function automatic line_t make_line(int unsigned tag, int index);
+    return {tag[31:0], index[9:0]};
+  endfunction
+
+  task automatic cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic axi_edge();
+    @(posedge axi_clk);
+  endtask
+
+  task automatic wait_idle(int limit, string what);
+    int waited = 0;
+    while (!(u_host.idle() && u_acc.idle())) begin
+      @(posedge clk);
+      if (++waited > limit) begin
+        fail($sformatf("%s: not idle after %0d cycles (host requests %0d snoops %0d queue %0d, acc outstanding %0d queue %0d answers %0d)",
+                       what, limit, u_host.requests.size(), u_host.snoops.size(), u_host.out_queue.size(),
+                       u_acc.outstanding.size(), u_acc.request_queue.size(), u_acc.answers.size()));
+        foreach (u_acc.outstanding[tag])
+          $display("  acc outstanding tag %02h op %0d line %s", tag, u_acc.outstanding[tag].op,
+                   hex(u_acc.outstanding[tag].line));
+        foreach (u_host.requests[tag])
+          $display("  host request tag %02h op %0d line %s go %0d data %0d", tag, u_host.requests[tag].op,
+                   hex(u_host.requests[tag].line), u_host.requests[tag].go_sent, u_host.requests[tag].data_sent);
+        foreach (u_host.snoops[tag])
+          $display("  host snoop tag %03h line %s sent %0d answered %0d", tag, hex(u_host.snoops[tag].line),
+                   u_host.snoops[tag].sent_cycle, u_host.snoops[tag].answered);
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_lines(line_t lines [$], int limit, string what);
+    int waited = 0;
+    bit busy = 1;
+    while (busy) begin
+      busy = 0;
+      foreach (lines[k])
+        if (acc_busy(lines[k]) || u_acc.line_queued(lines[k]))
+          busy = 1;
+      if (!busy)
+        break;
+      @(posedge clk);
+      if (++waited > limit) begin
+        fail($sformatf("%s: lines still busy after %0d cycles", what, limit));
+        return;
+      end
+    end
+  endtask
+
+  // take lines into the accelerator cache with the host's answer given by the knobs
+  task automatic acquire(line_t lines [$], logic [2:0] op, int exclusive_percent);
+    u_host.go_exclusive_percent = exclusive_percent;
+    foreach (lines[k])
+      u_acc.push_request(op, lines[k]);
+    wait_lines(lines, 4000, "acquire");
+    u_host.go_exclusive_percent = 50;
+  endtask
+
+  task automatic acquire_one(line_t line, logic [2:0] op, int exclusive_percent);
+    line_t lines [$];
+    lines.push_back(line);
+    acquire(lines, op, exclusive_percent);
+  endtask
+
+  task automatic wait_line(line_t line, int limit, string what);
+    line_t lines [$];
+    lines.push_back(line);
+    wait_lines(lines, limit, what);
+  endtask
+
+  task automatic snoop_wait(logic [1:0] op, line_t line, output logic [2:0] response);
+    logic [11:0] tag = u_host.send_snoop(op, line);
+    int waited = 0;
+    response = 3'bx;
+    while (!u_host.last_response.exists(tag)) begin
+      @(posedge clk);
+      if (++waited > 3000) begin
+        fail($sformatf("snoop of line %s never answered", hex(line)));
+        return;
+      end
+    end
+    response = u_host.last_response[tag];
+  endtask
+
+  task automatic expect_response(logic [1:0] op, line_t line, logic [2:0] expected, string what);
+    logic [2:0] response;
+    snoop_wait(op, line, response);
+    if (response !== expected)
+      fail($sformatf("%s: snoop %0d of line %s answered %0d, expected %0d", what, op, hex(line), response,
+                     expected));
+  endtask
+
+  task automatic wait_requests_at_host(int count, int limit, string what);
+    int waited = 0;
+    while (u_host.requests.size() < count) begin
+      @(posedge clk);
+      if (++waited > limit) begin
+        fail($sformatf("%s: %0d device requests at the host, expected %0d", what, u_host.requests.size(), count));
+        return;
+      end
+    end
+  endtask
+
+  function automatic logic [7:0] tag_of(line_t line);
+    logic [7:0] tag;
+    if (!u_host.find_request(line, tag))
+      fail($sformatf("no device request for line %s at the host", hex(line)));
+    return tag;
+  endfunction
+
+  // register access
+  logic [31:0] read_data;
+  logic [1:0] read_response;
+  bit access_ok;
+
+  task automatic reg_read(logic [15:0] address, output logic [31:0] data, output logic [1:0] response);
+    u_axi.read(address, data, response, access_ok);
+  endtask
+
+  task automatic reg_write(logic [15:0] address, logic [31:0] data, output logic [1:0] response);
+    u_axi.write(address, data, 4'hF, response, access_ok);
+  endtask
+
+  task automatic expect_read(logic [15:0] address, logic [31:0] expected, logic [1:0] expected_response,
+                             string what);
+    logic [31:0] data;
+    logic [1:0] response;
+    reg_read(address, data, response);
+    if (response !== expected_response)
+      fail($sformatf("%s: read of %04h gave response %0d, expected %0d", what, address, response,
+                     expected_response));
+    else if (expected_response == 0 && data !== expected)
+      fail($sformatf("%s: read of %04h gave %08h, expected %08h", what, address, data, expected));
+  endtask
+
+  task automatic expect_write(logic [15:0] address, logic [31:0] data, logic [1:0] expected_response,
+                              string what);
+    logic [1:0] response;
+    reg_write(address, data, response);
+    if (response !== expected_response)
+      fail($sformatf("%s: write of %04h gave response %0d, expected %0d", what, address, response,
+                     expected_response));
+  endtask
+
+  task automatic read_counter(int index, output logic [47:0] value);
+    logic [31:0] low;
+    logic [31:0] high;
+    logic [1:0] response;
+    reg_read(16'h100 + 8 * index, low, response);
+    if (response != 0)
+      fail($sformatf("COUNT_LO[%0d] read gave response %0d", index, response));
+    reg_read(16'h104 + 8 * index, high, response);
+    if (response != 0)
+      fail($sformatf("COUNT_HI[%0d] read gave response %0d", index, response));
+    if (high[31:16] != 0)
+      fail($sformatf("COUNT_HI[%0d] bits [31:16] not 0", index));
+    value = {high[15:0], low};
+  endtask
+
+  // start of every run: both resets, then the filter clear and the agent's 40 credits
+  task automatic start_run();
+    while (!rst_n || !axi_rst_n)
+      @(posedge clk);
+    wait_clear("start");
+  endtask
+
+  task automatic wait_clear(string what);
+    int waited = 0;
+    while (!u_acc.clear_done) begin
+      @(posedge clk);
+      if (++waited > 400) begin
+        fail($sformatf("%s: filter clear not done after 400 cycles", what));
+        return;
+      end
+    end
+    waited = 0;
+    while (u_host.credits_total[0] < POOL_SNP || u_host.credits_total[1] < POOL_RSP ||
+           u_host.credits_total[2] < POOL_DATA) begin
+      @(posedge clk);
+      if (++waited > 64) begin
+        fail($sformatf("%s: agent returned %0d/%0d/%0d credits after its clear, expected %0d/%0d/%0d", what,
+                       u_host.credits_total[0], u_host.credits_total[1], u_host.credits_total[2], POOL_SNP,
+                       POOL_RSP, POOL_DATA));
+        return;
+      end
+    end
+    cycles(8);
+  endtask
+
+  task automatic end_run();
+    u_acc.random_mode = 0;
+    u_host.auto_answer = 1;
+    foreach (u_host.requests[tag])
+      u_host.answer(tag);
+    u_acc.rsp_hold = 0;
+    wait_idle(20000, "end of run");
+    cycles(50);
+    final_check();
+    if (u_host.empty_flits != 0)
+      $display("note: %0d flits from the agent held no slot, line or credit", u_host.empty_flits);
+    $display("run %s: %0d cycles, %0d requests, %0d host snoops (%0d hit, %0d miss), %0d accelerator snoops, %0d victims",
+             test, tb_cycle, u_acc.requests_accepted, u_host.snoops_sent, host_snoop_hits, host_snoop_misses,
+             u_acc.snoops_accepted, victims);
+    $display("FIGURE cycles %0d", tb_cycle);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d mismatches in test %s", errors, test);
+    $finish;
+  endtask
+
+  // random traffic over a pool of lines
+
+  line_t pool [$];
+  bit random_snoops;
+  int snoop_percent;
+
+  task automatic make_pool(int indices, int tags, int unsigned base);
+    pool.delete();
+    for (int index = 0; index < indices; index++) begin
+      int spread = (index * 97 + base) % 1024;
+      for (int tag = 0; tag < tags; tag++)
+        pool.push_back(make_line(base + tag, spread));
+    end
+    u_acc.pool = pool;
+  endtask
+
+  always @(posedge clk)
+    if (random_snoops && rst_n && u_acc.clear_done && pool.size() > 0 && $urandom_range(0, 99) < snoop_percent) begin
+      line_t line;
+      line = pool[$urandom_range(0, pool.size() - 1)];
+      if (!u_host.snoop_pending(line) && u_host.snoops_queued < 6)
+        void'(u_host.send_snoop($urandom_range(0, 2), line));
+    end
+
+  task automatic random_knobs(int level);
+    u_host.answer_delay_max = 4 + 8 * level;
+    u_host.data_first_percent = 50;
+    u_host.go_exclusive_percent = 50;
+    u_host.rdshared_gets_e = 1;
+    u_host.tx_ready_percent = 100 - 8 * level;
+    u_host.idle_percent = 2 * level;
+    u_host.credit_hold_percent = 5 * level;
+    u_host.write_on_invalidate = 1;
+    u_acc.rsp_ready_percent = 100 - 10 * level;
+    u_acc.snp_ready_percent = 100 - 8 * level;
+    u_acc.snoop_delay_max = 2 * level;
+    u_acc.wdata_delay_max = 2 * level;
+    u_acc.write_percent = 30;
+    u_acc.xlate_percent = 2;
+    keep_shared_mode = 0;
+  endtask
+
+  task automatic run_random(int length, int indices, int tags, int level);
+    random_knobs(level);
+    make_pool(indices, tags, 32'h100 + 32'h40 * seed);
+    u_acc.random_percent = 60;
+    u_acc.random_mode = 1;
+    random_snoops = 1;
+    snoop_percent = 30;
+    cycles(length);
+    random_snoops = 0;
+    u_acc.random_mode = 0;
+  endtask
+
+  // sustained workload
+
+  int unsigned held [1024][$];
+  int unsigned next_held_tag [1024];
+  int pair;
+  bit evict_next;
+  int snoop_number;
+
+  function automatic void stream_request(bit with_data);
+    int index = pair % 1024;
+    if (evict_next) begin
+      line_t victim = make_line(held[index].pop_front(), index);
+      logic [2:0] op = REQ_CLEANEVICT;
+      if (with_data && acc_write(victim))
+        op = REQ_DIRTYEVICT;
+      u_acc.push_request(op, victim);
+      evict_next = 0;
+    end else begin
+      int unsigned tag = next_held_tag[index]++;
+      u_acc.push_request(with_data ? REQ_RDOWN : REQ_RDOWNNODATA, make_line(tag, index));
+      held[index].push_back(tag);
+      pair++;
+      evict_next = 1;
+    end
+  endfunction
+
+  function automatic void stream_snoop(int hit_percent, bit with_data);
+    int slice = snoop_number % 4;
+    int index;
+    snoop_number++;
+    if ($urandom_range(0, 99) < hit_percent)
+      for (int attempt = 0; attempt < 8; attempt++) begin
+        int distance;
+        index = {$urandom_range(0, 255), 2'(slice)};
+        distance = (index - pair % 1024 + 1024) % 1024;
+        if (distance < 64 || distance > 960 || held[index].size() < 4)
+          continue;
+        for (int position = held[index].size() - 1; position >= 2; position--) begin
+          line_t line = make_line(held[index][position], index);
+          if (acc_state_of(line) == SF_E && !acc_busy(line) && !u_host.snoop_pending(line)) begin
+            if (with_data)
+              void'(acc_write(line));
+            void'(u_host.send_snoop(SNP_DATA, line));
+            return;
+          end
+        end
+      end
+    index = {$urandom_range(0, 255), 2'(slice)};
+    void'(u_host.send_snoop(snoop_number % 3, make_line(32'h8000_0000 + snoop_number, index)));
+  endfunction
+
+  task automatic run_workload(int window, int hit_percent, string prefix);
+    int lead = 200;
+    int start_requests;
+    int start_snoops;
+    int requests;
+    int snoops;
+    logic [31:0] data;
+    logic [1:0] response;
+
+    u_host.go_exclusive_percent = 100;
+    u_host.answer_delay_max = 0;
+    keep_shared_mode = 1;
+
+    // warm filter: every set of every slice full of exclusive lines
+    for (int way = 0; way < WAYS; way++)
+      for (int index = 0; index < 1024; index++) begin
+        u_acc.push_request(REQ_RDOWNNODATA, make_line(way + 1, index));
+        held[index].push_back(way + 1);
+      end
+    for (int index = 0; index < 1024; index++)
+      next_held_tag[index] = WAYS + 1;
+    wait_idle(40000, "warm-up");
+    $display("warm filter after %0d cycles", tb_cycle);
+
+    // one request and one snoop offered every cycle
+    pair = 0;
+    evict_next = 1;
+    fork
+      begin
+        for (int count = 0; count < lead + window; count++) begin
+          while (u_acc.request_queue.size() < 3)
+            stream_request(0);
+          if (u_host.snoops_queued < 3)
+            stream_snoop(hit_percent, 0);
+          if (count == lead) begin
+            start_requests = u_acc.requests_accepted;
+            start_snoops = u_host.snoops_sent;
+          end
+          @(posedge clk);
+        end
+        requests = u_acc.requests_accepted - start_requests;
+        snoops = u_host.snoops_sent - start_snoops;
+      end
+      begin
+        // keep the register port busy with counter reads
+        for (int count = 0; count < (lead + window) / 40; count++)
+          reg_read(16'h100 + 8 * (count % 16), data, response);
+      end
+    join
+    $display("FIGURE %sdevice_requests_per_kcycle %0d", prefix, requests * 1000 / window);
+    $display("FIGURE %shost_snoops_per_kcycle %0d", prefix, snoops * 1000 / window);
+    $display("cycles with a snoop waiting for a snoop credit: %0d, worst snoop latency %0d", u_host.snoop_credit_stalls,
+             u_host.snoop_latency_max);
+    $display("back-invalidations %0d", victims);
+    if (victims != 0)
+      fail($sformatf("%0d back-invalidations in the workload, expected none", victims));
+    if (u_acc.victim_snoops != 0)
+      fail("victim snoops in the workload");
+  endtask
+
+  // data phase after the window, so the data ports carry activity too
+  task automatic run_data_phase(int length);
+    for (int count = 0; count < length; count++) begin
+      while (u_acc.request_queue.size() < 3)
+        stream_request(1);
+      if (u_host.snoops_queued < 3)
+        stream_snoop(50, 1);
+      @(posedge clk);
+    end
+  endtask
+
+  // snoop latency on every slice
+
+  task automatic test_snoop_miss();
+    logic [2:0] response;
+    int worst [SLICES];
+    for (int round = 0; round < 3; round++)
+      for (int slice = 0; slice < SLICES; slice++) begin
+        line_t line = make_line(32'h5000 + round, {8'(37 * round + 11 * slice), 2'(slice)});
+        u_host.snoop_latency_max = 0;
+        cycles(40);
+        expect_response(round % 3, line, RSP_IHITI, "snoop miss");
+        if (u_host.snoop_latency_max > worst[slice])
+          worst[slice] = u_host.snoop_latency_max;
+      end
+    // a miss beside a held line of the same set
+    begin
+      line_t held_lines [$];
+      for (int slice = 0; slice < SLICES; slice++)
+        held_lines.push_back(make_line(32'h6000, {8'd200, 2'(slice)}));
+      acquire(held_lines, REQ_RDSHARED, 100);
+      for (int slice = 0; slice < SLICES; slice++) begin
+        u_host.snoop_latency_max = 0;
+        cycles(40);
+        expect_response(SNP_INV, make_line(32'h6001, {8'd200, 2'(slice)}), RSP_IHITI, "snoop miss in a used set");
+        if (u_host.snoop_latency_max > worst[slice])
+          worst[slice] = u_host.snoop_latency_max;
+      end
+    end
+    begin
+      int overall = 0;
+      for (int slice = 0; slice < SLICES; slice++) begin
+        $display("snoop miss slice %0d: %0d cycles", slice, worst[slice]);
+        if (worst[slice] > overall)
+          overall = worst[slice];
+      end
+      $display("FIGURE snoop_miss_cycles %0d", overall);
+      if (overall > 14)
+        fail($sformatf("snoop miss took %0d cycles, bound 14", overall));
+    end
+  endtask
+
+  // reset of rst_n alone in mid-traffic
+
+  task automatic test_reset_main();
+    line_t old_lines [$];
+    line_t first_line;
+    logic [2:0] response;
+    logic [31:0] data;
+    logic [1:0] bus_response;
+    int status_number;
+    int count_number;
+    int select_number;
+
+    // configuration that the reset must undo
+    expect_write(16'h010, 32'h0, 0, "COUNT_CTRL before reset");
+    expect_write(16'h04C, 32'd19, 0, "EVENT_SEL[3] before reset");
+
+    // fill some sets, then random traffic
+    for (int index = 0; index < 16; index++)
+      for (int way = 0; way < WAYS; way++)
+        old_lines.push_back(make_line(32'h700 + way, index * 61 % 1024));
+    acquire(old_lines, REQ_RDOWN, 50);
+    run_random(1200, 12, 10, 1);
+    u_acc.random_mode = 1;
+    random_snoops = 1;
+    cycles(300);
+
+    // reset in mid-traffic, with main-domain registers refused meanwhile
+    main_reset_hold = 80;
+    u_host.early_credits = 1;
+    while (rst_n)
+      @(posedge clk);
+    random_snoops = 0;
+    u_acc.random_mode = 0;
+    expect_read(16'h010, 0, 2, "COUNT_CTRL while rst_n is low");
+    expect_write(16'h040, 32'd5, 2, "EVENT_SEL[0] while rst_n is low");
+    reg_read(16'h008, data, bus_response);
+    if (bus_response != 0 || data[0] != 1)
+      fail($sformatf("STATUS while rst_n is low reads %08h response %0d", data, bus_response));
+    if (rst_n)
+      fail("bench: reset ended before its register checks");
+
+    // accesses waiting for the first cycle after the reset: a request, a credit flit, snoops and AXI
+    first_line = make_line(32'h900, 5);
+    u_acc.push_request(REQ_RDSHARED, first_line);
+    foreach (old_lines[k])
+      if (k % 8 == 0)
+        void'(u_host.send_snoop(SNP_INV, old_lines[k]));
+    u_acc.first_accept_cycle = -1;
+    status_number = u_axi.post(0, 16'h008, 0, 4'hF, 1);
+    count_number = u_axi.post(0, 16'h010, 0, 4'hF, 1);
+    select_number = u_axi.post(0, 16'h04C, 0, 4'hF, 1);
+    fork
+      begin
+        u_axi.collect(status_number, data, bus_response, access_ok);
+        if (bus_response != 0 || data[1] != 1)
+          fail($sformatf("STATUS in the first cycle after rst_n reads %08h response %0d", data, bus_response));
+        u_axi.collect(count_number, data, bus_response, access_ok);
+        if (bus_response != 0 || data != 1)
+          fail($sformatf("COUNT_CTRL after rst_n reads %08h response %0d", data, bus_response));
+        u_axi.collect(select_number, data, bus_response, access_ok);
+        if (bus_response != 0 || data != 4)
+          fail($sformatf("EVENT_SEL[3] after rst_n reads %08h response %0d", data, bus_response));
+      end
+      begin
+        while (!rst_n)
+          @(posedge clk);
+        wait_clear("after rst_n");
+      end
+    join
+    $display("filter clear took %0d cycles", u_acc.clear_cycles);
+    wait_idle(4000, "after rst_n");
+    if (u_acc.first_accept_cycle != u_acc.reset_release_cycle + u_acc.clear_cycles)
+      fail($sformatf("first request after the clear accepted at cycle %0d, the clear ended at %0d",
+                     u_acc.first_accept_cycle, u_acc.reset_release_cycle + u_acc.clear_cycles));
+    expect_read(16'h008, 32'h0, 0, "STATUS after the clear");
+
+    // nothing of the old filter survives
+    foreach (old_lines[k])
+      if (k % 8 != 0)
+        expect_response(SNP_DATA, old_lines[k], RSP_IHITI, "old line after rst_n");
+    if (u_acc.snoops_accepted != 0)
+      $display("accelerator snoops before the reset counted: %0d", u_acc.snoops_accepted);
+    begin
+      int snoops_before = u_acc.snoops_accepted;
+      line_t fresh [$];
+      for (int k = 0; k < WAYS; k++)
+        fresh.push_back(make_line(32'hA00 + k, old_lines[0][9:0]));
+      acquire(fresh, REQ_RDSHARED, 0);
+      cycles(20);
+      if (u_acc.snoops_accepted != snoops_before)
+        fail("filling a set that was full before rst_n took a victim");
+    end
+    u_host.early_credits = 0;
+    run_random(1000, 12, 10, 1);
+  endtask
+
+  // reset of axi_rst_n alone while the main traffic runs on
+
+  task automatic test_reset_axi();
+    logic [31:0] data;
+    logic [1:0] response;
+    logic [47:0] before_count;
+    logic [47:0] after_count;
+    int requests_before;
+    int before_cycle;
+    int number;
+    int number_after;
+
+    expect_write(16'h054, 32'd19, 0, "EVENT_SEL[5]");
+    expect_write(16'h058, 32'd1, 0, "EVENT_SEL[6]");
+    read_counter(5, before_count);
+    before_cycle = tb_cycle;
+    random_knobs(1);
+    make_pool(12, 10, 32'h300);
+    u_acc.random_percent = 60;
+    u_acc.random_mode = 1;
+    random_snoops = 1;
+    snoop_percent = 30;
+    cycles(600);
+
+    // cut a read in mid-flight, and queue one for the first cycle after the reset
+    number = u_axi.post(0, 16'h100, 0, 4'hF, 0);
+    axi_edge();
+    axi_reset_hold = 10;
+    while (axi_rst_n)
+      @(posedge clk);
+    requests_before = u_acc.requests_accepted;
+    number_after = u_axi.post(0, 16'h054, 0, 4'hF, 0);
+    u_axi.collect(number, data, response, access_ok);
+    $display("read in flight at axi_rst_n %s", access_ok ? "finished first" : "was cut");
+    while (!axi_rst_n)
+      @(posedge clk);
+    if (u_acc.requests_accepted == requests_before)
+      fail("main traffic stopped during axi_rst_n");
+    u_axi.collect(number_after, data, response, access_ok);
+    if (!access_ok || response != 0 || data != 19)
+      fail($sformatf("EVENT_SEL[5] after axi_rst_n reads %08h response %0d", data, response));
+    expect_read(16'h058, 32'd1, 0, "EVENT_SEL[6] after axi_rst_n");
+    expect_read(16'h000, 32'h44434F48, 0, "ID after axi_rst_n");
+    read_counter(5, after_count);
+    if (after_count - before_count < tb_cycle - before_cycle - 40 || after_count - before_count > tb_cycle - before_cycle)
+      fail($sformatf("every-cycle counter moved %0d in %0d cycles across axi_rst_n", after_count - before_count,
+                     tb_cycle - before_cycle));
+    cycles(800);
+    random_snoops = 0;
+  endtask
+
+  // registers and counters
+
+  function automatic void take_snapshot(output int counts [32]);
+    counts[0] = 0;
+    counts[1] = u_acc.requests_accepted;
+    for (int op = 0; op < 6; op++)
+      counts[2 + op] = u_acc.requests_by_op[op];
+    counts[8] = u_host.flits_with_snoop;
+    counts[9] = host_snoop_hits;
+    counts[10] = host_snoop_misses;
+    counts[11] = victims;
+    counts[12] = u_host.flits_with_go;
+    counts[13] = u_host.data_flits_sent;
+    counts[14] = u_host.data_flits_received;
+    counts[15] = u_host.flits_sent;
+    counts[16] = u_host.flits_received;
+    counts[17] = u_acc.snoops_accepted;
+    counts[18] = 0;
+    counts[19] = tb_cycle;
+    for (int event_number = 20; event_number < 32; event_number++)
+      counts[event_number] = 0;
+  endfunction
+
+  // known traffic with gaps, so each event falls in its own cycle
+  task automatic counter_traffic(int unsigned base);
+    line_t lines [$];
+    line_t dirty;
+    logic [2:0] response;
+    for (int k = 0; k < 4; k++)
+      lines.push_back(make_line(base + k, 64 + 4 * k + k % 4));
+    u_host.data_first_percent = 100;
+    foreach (lines[k]) begin
+      acquire_one(lines[k], k < 2 ? REQ_RDSHARED : k == 2 ? REQ_RDOWN : REQ_RDOWNNODATA, 100);
+      cycles(30);
+    end
+    expect_response(SNP_DATA, lines[0], RSP_SHITSE, "counter traffic hit");
+    cycles(30);
+    expect_response(SNP_CUR, make_line(base + 9, 7), RSP_IHITI, "counter traffic miss");
+    cycles(30);
+    expect_response(SNP_INV, make_line(base + 10, 9), RSP_IHITI, "counter traffic miss");
+    cycles(30);
+    u_acc.push_request(REQ_CLEANEVICT, lines[1]);
+    wait_line(lines[1], 500, "counter traffic");
+    cycles(30);
+    void'(acc_write(lines[2]));
+    u_acc.push_request(REQ_DIRTYEVICT, lines[2]);
+    wait_line(lines[2], 500, "counter traffic");
+    cycles(30);
+    u_acc.push_request(REQ_XLATEDROP, lines[3], 10'd99);
+    cycles(60);
+    u_host.data_first_percent = 50;
+    wait_idle(2000, "counter traffic");
+    cycles(100);
+  endtask
+
+  task automatic check_counters(int events [16], int counts_before [32], int counts_after [32], int tolerance_cycles);
+    for (int index = 0; index < 16; index++) begin
+      logic [47:0] value;
+      int expected = counts_after[events[index]] - counts_before[events[index]];
+      read_counter(index, value);
+      if (events[index] == 19) begin
+        if (value > expected || value + tolerance_cycles < expected)
+          fail($sformatf("counter %0d of event 19 reads %0d over about %0d cycles", index, value, expected));
+      end else if (value != expected) begin
+        fail($sformatf("counter %0d of event %0d reads %0d, expected %0d", index, events[index], value, expected));
+      end
+    end
+  endtask
+
+  task automatic test_registers();
+    logic [31:0] data;
+    logic [1:0] response;
+    int events [16];
+    int counts_before [32];
+    int counts_after [32];
+    logic [47:0] value;
+
+    keep_shared_mode = 1;
+
+    // identity, configuration and reset values
+    expect_read(16'h000, 32'h44434F48, 0, "ID");
+    expect_read(16'h004, {16'h0, 4'd8, 4'd4, 8'(TABLE_ENTRIES)}, 0, "CONFIG");
+    expect_read(16'h008, 32'h0, 0, "STATUS");
+    expect_read(16'h010, 32'h1, 0, "COUNT_CTRL reset");
+    for (int index = 0; index < 16; index++)
+      expect_read(16'h040 + 4 * index, index + 1, 0, "EVENT_SEL reset");
+
+    // decode errors and read-only registers
+    for (int k = 0; k < 6; k++) begin
+      logic [15:0] unmapped [6] = '{16'h00C, 16'h014, 16'h03C, 16'h080, 16'h180, 16'hFFFC};
+      expect_read(unmapped[k], 0, 3, "unmapped read");
+      expect_write(unmapped[k], 32'h1234, 3, "unmapped write");
+    end
+    expect_write(16'h000, 32'h0, 0, "write to ID");
+    expect_read(16'h000, 32'h44434F48, 0, "ID after a write");
+    expect_write(16'h100, 32'h0, 0, "write to COUNT_LO[0]");
+
+    // strobes are taken as full words, fields mask the rest
+    u_axi.write(16'h048, 32'hFFFF_FFF1, 4'h1, response, access_ok);
+    if (response != 0)
+      fail("EVENT_SEL[2] write with a partial strobe");
+    expect_read(16'h048, 32'h11, 0, "EVENT_SEL[2] field");
+    expect_write(16'h010, 32'h3, 0, "COUNT_CTRL enable and clear");
+    expect_read(16'h010, 32'h1, 0, "COUNT_CTRL CLEAR reads 0");
+
+    // every event, in two passes of sixteen counters
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int index = 0; index < 16; index++) begin
+        events[index] = pass == 0 ? index + 1 : (index == 0 ? 0 : 16 + index);
+        expect_write(16'h040 + 4 * index, events[index], 0, "EVENT_SEL");
+      end
+      expect_write(16'h010, 32'h2, 0, "COUNT_CTRL clear");
+      for (int index = 0; index < 16; index++) begin
+        read_counter(index, value);
+        if (value != 0)
+          fail($sformatf("counter %0d reads %0d after CLEAR", index, value));
+      end
+      cycles(50);
+      take_snapshot(counts_before);
+      expect_write(16'h010, 32'h1, 0, "COUNT_CTRL enable");
+      counter_traffic(32'hC00 + 32'h20 * pass);
+      expect_write(16'h010, 32'h0, 0, "COUNT_CTRL disable");
+      take_snapshot(counts_after);
+      check_counters(events, counts_before, counts_after, 60);
+      // held while disabled
+      cycles(100);
+      for (int index = 0; index < 16; index++) begin
+        logic [47:0] again;
+        read_counter(index, value);
+        read_counter(index, again);
+        if (again != value)
+          fail($sformatf("counter %0d moved while disabled", index));
+      end
+    end
+
+    // CLEAR while counting every cycle
+    expect_write(16'h040, 32'd19, 0, "EVENT_SEL[0]");
+    expect_write(16'h010, 32'h1, 0, "COUNT_CTRL enable");
+    cycles(200);
+    expect_write(16'h010, 32'h3, 0, "COUNT_CTRL clear while counting");
+    read_counter(0, value);
+    if (value > 60)
+      fail($sformatf("counter reads %0d soon after CLEAR", value));
+  endtask
+
+  // directed cases where requests meet
+
+  // GO-E for a RdOwnNoData behind three GOs for the other slice of the south pair, the SnpInv in the next flit
+  task automatic case_go_then_snoop(int slice, int other, int unsigned base);
+    line_t others [$];
+    line_t target = make_line(base, {8'd17, 2'(slice)});
+    for (int k = 0; k < 3; k++)
+      others.push_back(make_line(base + 1 + k, {8'(40 + k), 2'(other)}));
+    u_host.auto_answer = 0;
+    foreach (others[k])
+      u_acc.push_request(REQ_RDOWNNODATA, others[k]);
+    u_acc.push_request(REQ_RDOWNNODATA, target);
+    wait_requests_at_host(4, 500, "GO then snoop");
+    cycles(5);
+    foreach (others[k])
+      u_host.send_go(tag_of(others[k]), GO_E);
+    u_host.send_go(tag_of(target), GO_E);
+    u_host.flit_break();
+    void'(u_host.send_snoop(SNP_INV, target));
+    u_host.auto_answer = 1;
+    wait_idle(2000, "GO then snoop");
+    if (u_acc.snoop_answer_of.exists(target) == 0)
+      fail($sformatf("SnpInv after GO-E of line %s did not reach the accelerator", hex(target)));
+  endtask
+
+  // a host snoop behind a fill that waits on acc_rsp must wait for it
+  task automatic case_snoop_behind_fill(logic [1:0] op, int unsigned base);
+    line_t target = make_line(base, {8'd23, 2'd1});
+    logic [11:0] tag;
+    u_host.go_exclusive_percent = 100;
+    u_acc.rsp_hold = 1;
+    u_acc.push_request(REQ_RDSHARED, target);
+    while (!(get(target).go_sent && get(target).data_sent))
+      @(posedge clk);
+    cycles(4);
+    tag = u_host.send_snoop(op, target);
+    cycles(80);
+    if (u_host.last_response.exists(tag))
+      fail($sformatf("snoop of line %s answered while its fill waited on acc_rsp", hex(target)));
+    u_acc.rsp_hold = 0;
+    wait_idle(2000, "snoop behind fill");
+    if (!u_acc.snoop_cycle_of.exists(target) || u_acc.snoop_cycle_of[target] <= u_acc.response_cycle_of[target])
+      fail($sformatf("snoop of line %s did not follow its fill", hex(target)));
+    u_host.go_exclusive_percent = 50;
+  endtask
+
+  // a host snoop meeting a DirtyEvict in the request queue, over a range of offsets
+  task automatic case_snoop_meets_dirty_evict(int unsigned base);
+    int met = 0;
+    for (int offset = -2; offset < 14; offset++) begin
+      line_t target = make_line(base + offset + 2, {8'(60 + offset + 2), 2'd0});
+      acquire_one(target, REQ_RDOWN, 0);
+      void'(acc_write(target));
+      cycles(20);
+      if (offset < 0) begin
+        u_acc.push_request(REQ_DIRTYEVICT, target);
+        cycles(-offset);
+        void'(u_host.send_snoop(SNP_DATA, target));
+      end else begin
+        void'(u_host.send_snoop(SNP_DATA, target));
+        cycles(offset);
+        u_acc.push_request(REQ_DIRTYEVICT, target);
+      end
+      wait_idle(2000, "snoop meets DirtyEvict");
+      if (get(target).evict_snooped) begin
+        met++;
+        if (u_host.dirty_evicts_seen.exists(target))
+          fail($sformatf("DirtyEvict of line %s went to the host after a snoop took its line", hex(target)));
+      end
+    end
+    $display("snoop met a queued DirtyEvict in %0d of 16 offsets", met);
+    if (met == 0)
+      fail("no offset made a snoop meet a queued DirtyEvict");
+  endtask
+
+  // an eviction's buffered filter write against a completion that installs a line in the same way
+  task automatic case_buffered_write(int slice, int unsigned base);
+    line_t lines [$];
+    line_t fresh [$];
+    int victims_before;
+    for (int set = 0; set < 8; set++)
+      for (int way = 0; way < WAYS; way++)
+        lines.push_back(make_line(base + way, {8'(100 + set), 2'(slice)}));
+    acquire(lines, REQ_RDOWNNODATA, 100);
+    cycles(20);
+    victims_before = victims;
+    u_host.answer_delay_max = 0;
+    // keep S0 of this slice busy with snoop misses while the evictions and fills go through
+    fork
+      for (int k = 0; k < 48; k++) begin
+        void'(u_host.send_snoop(SNP_CUR, make_line(32'hF000 + k, {8'(k), 2'(slice)})));
+        @(posedge clk);
+      end
+      for (int set = 0; set < 8; set++) begin
+        line_t line = make_line(base + 16 + set, {8'(100 + set), 2'(slice)});
+        u_acc.push_request(REQ_CLEANEVICT, lines[set * WAYS + set % WAYS]);
+        u_acc.push_request(REQ_RDOWNNODATA, line);
+        fresh.push_back(line);
+        @(posedge clk);
+      end
+    join
+    wait_idle(3000, "buffered write");
+    foreach (fresh[k])
+      snoop_must_hit(SNP_INV, fresh[k], "line installed over an evicted way");
+    for (int set = 0; set < 8; set++)
+      expect_response(SNP_INV, lines[set * WAYS + set % WAYS], RSP_IHITI, "evicted line");
+    if (victims != victims_before)
+      fail("evict then fill in one set took a victim");
+  endtask
+
+  task automatic snoop_must_hit(logic [1:0] op, line_t line, string what);
+    logic [2:0] response;
+    snoop_wait(op, line, response);
+    if (response == RSP_IHITI)
+      fail($sformatf("%s: snoop of line %s missed", what, hex(line)));
+  endtask
+
+  // two requests to one set with one free way, one cycle apart
+  task automatic case_two_requests_one_set(int slice, int unsigned base);
+    line_t lines [$];
+    line_t first = make_line(base + 20, {8'd130, 2'(slice)});
+    line_t second = make_line(base + 21, {8'd130, 2'(slice)});
+    for (int way = 0; way < WAYS - 1; way++)
+      lines.push_back(make_line(base + way, {8'd130, 2'(slice)}));
+    acquire(lines, REQ_RDSHARED, 100);
+    cycles(20);
+    u_acc.push_request(REQ_RDOWN, first);
+    u_acc.push_request(REQ_RDOWN, second);
+    wait_idle(3000, "two requests to one set");
+    snoop_must_hit(SNP_INV, first, "first of two requests to one set");
+    snoop_must_hit(SNP_INV, second, "second of two requests to one set");
+    foreach (lines[k])
+      if (acc_state_of(lines[k]) != SF_I)
+        snoop_must_hit(SNP_INV, lines[k], "line kept beside two requests");
+  endtask
+
+  // the victim pointer meets a way held by an upgrade
+  task automatic case_upgrade_held(int slice, int unsigned base);
+    line_t lines [$];
+    line_t upgrade;
+    int index = {8'd140, 2'(slice)};
+    for (int way = 0; way < WAYS; way++)
+      lines.push_back(make_line(base + way, index));
+    acquire(lines, REQ_RDSHARED, 0);
+    upgrade = lines[3];
+    u_host.auto_answer = 0;
+    u_acc.push_request(REQ_RDOWN, upgrade);
+    wait_requests_at_host(1, 500, "upgrade");
+    for (int k = 0; k < 10; k++) begin
+      line_t line = make_line(base + 32 + k, index);
+      logic [7:0] tag;
+      u_acc.push_request(REQ_RDSHARED, line);
+      while (!u_host.find_request(line, tag))
+        @(posedge clk);
+      u_host.answer(tag);
+      wait_line(line, 2000, "fill beside an upgrade");
+    end
+    u_host.answer(tag_of(upgrade));
+    u_host.auto_answer = 1;
+    wait_idle(2000, "upgrade");
+    snoop_must_hit(SNP_DATA, upgrade, "upgraded line");
+  endtask
+
+  // the victim pointer meets a way held by a snoop at the accelerator
+  task automatic case_snoop_held(int slice, int unsigned base);
+    line_t members [$];
+    int index = {8'd141, 2'(slice)};
+    int unsigned next = base;
+    u_acc.snoop_delay_min = 60;
+    u_acc.snoop_delay_max = 60;
+    for (int k = 0; k < 9; k++) begin
+      line_t target;
+      line_t reader;
+      line_t fresh [$];
+      line_t kept [$];
+      foreach (members[j])
+        if (acc_state_of(members[j]) != SF_I)
+          kept.push_back(members[j]);
+      members = kept;
+      while (members.size() + fresh.size() < WAYS)
+        fresh.push_back(make_line(next++, index));
+      acquire(fresh, REQ_RDOWN, 100);
+      foreach (fresh[j])
+        members.push_back(fresh[j]);
+      target = members[$];
+      void'(u_host.send_snoop(SNP_INV, target));
+      while (u_acc.snoop_line.size() == 0)
+        @(posedge clk);
+      reader = make_line(next++, index);
+      u_acc.push_request(REQ_RDSHARED, reader);
+      members.push_back(reader);
+      wait_idle(3000, "fill beside a snoop");
+    end
+    u_acc.snoop_delay_min = 0;
+    u_acc.snoop_delay_max = 0;
+  endtask
+
+  // the victim pointer meets the way of a fill that waits on acc_rsp
+  task automatic case_fill_held(int slice, int unsigned base);
+    for (int k = 0; k < 8; k++) begin
+      line_t lines [$];
+      int index = {8'(200 + k), 2'(slice)};
+      line_t waiting = make_line(base + 16, index);
+      for (int way = 0; way < WAYS - 1; way++)
+        lines.push_back(make_line(base + way, index));
+      acquire(lines, REQ_RDSHARED, 100);
+      u_acc.rsp_hold = 1;
+      u_acc.push_request(REQ_RDOWN, waiting);
+      while (!(get(waiting).go_sent && get(waiting).data_sent))
+        @(posedge clk);
+      cycles(30);
+      u_acc.push_request(REQ_RDSHARED, make_line(base + 17, index));
+      cycles(150);
+      u_acc.rsp_hold = 0;
+      wait_idle(3000, "fill beside an unwritten fill");
+      snoop_must_hit(SNP_INV, waiting, "line whose fill waited");
+    end
+  endtask
+
+  // an eviction then a fill in one full set takes no victim
+  task automatic case_evict_then_fill(int slice, int unsigned base);
+    line_t lines [$];
+    int victims_before;
+    for (int way = 0; way < WAYS; way++)
+      lines.push_back(make_line(base + way, {8'd150, 2'(slice)}));
+    acquire(lines, REQ_RDOWN, 0);
+    victims_before = victims;
+    u_acc.push_request(REQ_DIRTYEVICT, lines[2]);
+    u_acc.push_request(REQ_RDSHARED, make_line(base + 8, {8'd150, 2'(slice)}));
+    u_acc.push_request(REQ_CLEANEVICT, lines[5]);
+    u_acc.push_request(REQ_RDOWN, make_line(base + 9, {8'd150, 2'(slice)}));
+    wait_idle(3000, "evict then fill");
+    if (victims != victims_before)
+      fail("evict then fill in one set took a victim");
+    snoop_must_hit(SNP_INV, make_line(base + 8, {8'd150, 2'(slice)}), "fill after an eviction");
+    snoop_must_hit(SNP_INV, make_line(base + 9, {8'd150, 2'(slice)}), "fill after an eviction");
+  endtask
+
+  task automatic test_races();
+    case_go_then_snoop(3, 2, 32'h1000);
+    case_go_then_snoop(2, 3, 32'h1010);
+    case_go_then_snoop(1, 0, 32'h1020);
+    case_snoop_behind_fill(SNP_INV, 32'h1100);
+    case_snoop_behind_fill(SNP_DATA, 32'h1101);
+    case_snoop_meets_dirty_evict(32'h1200);
+    case_buffered_write(2, 32'h1300);
+    case_two_requests_one_set(0, 32'h1400);
+    case_two_requests_one_set(3, 32'h1440);
+    case_upgrade_held(1, 32'h1500);
+    case_snoop_held(1, 32'h1540);
+    case_fill_held(3, 32'h1580);
+    case_evict_then_fill(2, 32'h1600);
+  endtask
+
+  // limits: credits and pools, full tables, victim writebacks, XlateDrop
+
+  task automatic case_fill_burst();
+    line_t lines [$];
+    logic [7:0] tags [$];
+    for (int k = 0; k < 24; k++)
+      lines.push_back(make_line(32'h2000 + k, {8'(k), 2'd0}));
+    u_host.auto_answer = 0;
+    u_acc.rsp_hold = 1;
+    foreach (lines[k])
+      u_acc.push_request(REQ_RDOWN, lines[k]);
+    wait_requests_at_host(24, 1000, "fill burst");
+    foreach (lines[k])
+      u_host.send_data(tag_of(lines[k]));
+    while (u_host.out_queue.size() > 0 || u_host.data_owed.size() > 0)
+      @(posedge clk);
+    foreach (lines[k])
+      u_host.send_go(tag_of(lines[k]), GO_E);
+    cycles(120);
+    u_acc.rsp_hold = 0;
+    u_host.auto_answer = 1;
+    wait_idle(3000, "fill burst");
+
+    // snoop burst to one slice
+    for (int k = 0; k < 40; k++)
+      void'(u_host.send_snoop(k % 3, make_line(32'h2100 + k, {8'(k), 2'd0})));
+    wait_idle(3000, "snoop burst");
+
+    // GO burst to one slice
+    u_host.auto_answer = 0;
+    lines.delete();
+    for (int k = 0; k < 32; k++) begin
+      lines.push_back(make_line(32'h2200 + k, {8'(k), 2'd0}));
+      u_acc.push_request(REQ_RDOWNNODATA, lines[k]);
+    end
+    wait_requests_at_host(32, 1000, "GO burst");
+    foreach (lines[k])
+      u_host.send_go(tag_of(lines[k]), k % 2 ? GO_M : GO_E);
+    u_host.auto_answer = 1;
+    wait_idle(3000, "GO burst");
+  endtask
+
+  task automatic case_full_table();
+    int per_slice = TABLE_ENTRIES + 12;
+    int seen [SLICES];
+    int stalls = u_acc.accept_stall_cycles;
+    u_host.auto_answer = 0;
+    for (int slice = 0; slice < SLICES; slice++)
+      seen[slice] = u_host.reads_seen[slice];
+    for (int k = 0; k < per_slice; k++)
+      for (int slice = 0; slice < SLICES; slice++)
+        u_acc.push_request(REQ_RDOWNNODATA, make_line(32'h2400 + k, {8'(k), 2'(slice)}));
+    cycles(600);
+    for (int slice = 0; slice < SLICES; slice++)
+      if (u_host.reads_seen[slice] - seen[slice] != TABLE_ENTRIES)
+        fail($sformatf("slice %0d has %0d requests at the host, expected %0d with its table full", slice,
+                       u_host.reads_seen[slice] - seen[slice], TABLE_ENTRIES));
+    if (u_acc.accept_stall_cycles == stalls)
+      fail("no back-pressure on acc_req with every request entry in use");
+    // one answer frees one entry of slice 0
+    u_host.answer(tag_of(make_line(32'h2400, 0)));
+    cycles(200);
+    if (u_host.reads_seen[0] - seen[0] != TABLE_ENTRIES + 1)
+      fail($sformatf("slice 0 has %0d requests at the host after one answer", u_host.reads_seen[0] - seen[0]));
+    u_host.auto_answer = 1;
+    foreach (u_host.requests[tag])
+      u_host.answer(tag);
+    wait_idle(5000, "full table");
+  endtask
+
+  task automatic wait_dirty_victim(output line_t victim);
+    logic [7:0] tag;
+    int waited = 0;
+    while (!u_host.find_op(REQ_DIRTYEVICT, tag)) begin
+      @(posedge clk);
+      if (++waited > 1000) begin
+        fail("dirty victim never came to the host as a DirtyEvict");
+        return;
+      end
+    end
+    victim = u_host.requests[tag].line;
+  endtask
+
+  task automatic wait_line_at_host(line_t line);
+    logic [7:0] tag;
+    int waited = 0;
+    while (!u_host.find_request(line, tag)) begin
+      @(posedge clk);
+      if (++waited > 1000) begin
+        fail($sformatf("request for line %s never came to the host", hex(line)));
+        return;
+      end
+    end
+  endtask
+
+  task automatic case_victim_writeback();
+    int index = {8'd170, 2'd1};
+    line_t lines [$];
+    line_t reader;
+    line_t victim;
+    logic [11:0] tag;
+    int wb_before;
+    for (int way = 0; way < WAYS; way++)
+      lines.push_back(make_line(32'h2600 + way, index));
+    acquire(lines, REQ_RDOWN, 0);
+    foreach (lines[k])
+      void'(acc_write(lines[k]));
+
+    // snoop before the pull
+    u_host.auto_answer = 0;
+    reader = make_line(32'h2610, index);
+    u_acc.push_request(REQ_RDSHARED, reader);
+    wait_dirty_victim(victim);
+    tag = u_host.send_snoop(SNP_DATA, victim);
+    cycles(60);
+    if (u_host.last_response.exists(tag))
+      fail("snoop to a victim line answered before its writeback");
+    wb_before = u_host.writebacks_received;
+    u_host.answer(tag_of(victim));
+    while (!u_host.last_response.exists(tag))
+      @(posedge clk);
+    if (u_host.last_response[tag] != RSP_IHITI || u_host.writebacks_received == wb_before)
+      fail("snoop to a victim line not answered RspIHitI after its writeback");
+    wait_line_at_host(reader);
+    u_host.answer(tag_of(reader));
+    wait_idle(2000, "victim writeback");
+
+    // snoop after the pull, before the line
+    reader = make_line(32'h2611, index);
+    u_acc.push_request(REQ_RDSHARED, reader);
+    wait_dirty_victim(victim);
+    u_host.answer(tag_of(victim));
+    tag = u_host.send_snoop(SNP_INV, victim);
+    while (!u_host.last_response.exists(tag))
+      @(posedge clk);
+    if (u_host.last_response[tag] != RSP_IHITI)
+      fail("snoop after a pull not answered RspIHitI");
+    wait_line_at_host(reader);
+    foreach (u_host.requests[key])
+      u_host.answer(key);
+    u_host.auto_answer = 1;
+    wait_idle(2000, "victim writeback");
+  endtask
+
+  // victim and snoop entries of one slice all in use
+  task automatic case_entries_full();
+    line_t lines [$];
+    line_t readers [$];
+    for (int set = 0; set < 4; set++)
+      for (int way = 0; way < WAYS; way++)
+        lines.push_back(make_line(32'h2800 + way, {8'(180 + set), 2'd1}));
+    acquire(lines, REQ_RDOWN, 0);
+    foreach (lines[k])
+      void'(acc_write(lines[k]));
+    u_host.auto_answer = 0;
+    u_acc.snoop_delay_min = 40;
+    u_acc.snoop_delay_max = 40;
+    for (int set = 0; set < 4; set++) begin
+      readers.push_back(make_line(32'h2810 + set, {8'(180 + set), 2'd1}));
+      u_acc.push_request(REQ_RDSHARED, readers[set]);
+    end
+    // snoops to lines that stay in the sets, and to whatever became a victim
+    for (int set = 0; set < 4; set++)
+      void'(u_host.send_snoop(SNP_DATA, make_line(32'h2807, {8'(180 + set), 2'd1})));
+    cycles(300);
+    foreach (u_host.requests[tag])
+      if (u_host.requests[tag].op == REQ_DIRTYEVICT && !u_host.snoop_pending(u_host.requests[tag].line))
+        void'(u_host.send_snoop(SNP_INV, u_host.requests[tag].line));
+    cycles(100);
+    u_host.auto_answer = 1;
+    foreach (u_host.requests[tag])
+      u_host.answer(tag);
+    wait_idle(5000, "victim and snoop entries full");
+    u_acc.snoop_delay_min = 0;
+    u_acc.snoop_delay_max = 0;
+  endtask
+
+  // XlateDrop behind a request whose set has every way held, and with requests in flight
+  task automatic case_xlate();
+    int index = {8'd190, 2'd2};
+    line_t holders [$];
+    line_t waiting = make_line(32'h2A10, index);
+    logic [7:0] drop_tag;
+    u_host.auto_answer = 0;
+    u_host.go_exclusive_percent = 100;
+    for (int way = 0; way < WAYS; way++) begin
+      holders.push_back(make_line(32'h2A00 + way, index));
+      u_acc.push_request(REQ_RDOWNNODATA, holders[way], 10'd6);
+    end
+    wait_requests_at_host(WAYS, 1000, "XlateDrop set");
+    u_acc.push_request(REQ_RDSHARED, waiting, 10'd7);
+    cycles(20);
+    u_acc.push_request(REQ_XLATEDROP, waiting, 10'd7);
+    cycles(200);
+    if (u_acc.xlate_done_cycle.size() != 0)
+      fail("XlateDone while a request with its xtag waits for a way");
+    if (u_host.requests.size() != WAYS)
+      fail("a request went to the host with every way of its set held");
+    foreach (holders[k])
+      u_host.answer(tag_of(holders[k]));
+    while (!u_host.find_request(waiting, drop_tag))
+      @(posedge clk);
+    cycles(100);
+    if (u_acc.xlate_done_cycle.size() != 0)
+      fail("XlateDone before the waiting request was answered");
+    u_host.answer(tag_of(waiting));
+    u_host.auto_answer = 1;
+    u_host.go_exclusive_percent = 50;
+    foreach (u_host.requests[tag])
+      u_host.answer(tag);
+    wait_idle(3000, "XlateDrop behind a full set");
+    foreach (u_acc.xlate_done_cycle[tag])
+      if (u_acc.xlate_done_cycle[tag] < u_acc.response_cycle_of[waiting])
+        fail("XlateDone before the response of the request it waits for");
+    u_acc.xlate_done_cycle.delete();
+
+    // requests of one xtag in flight in every slice
+    u_host.auto_answer = 0;
+    for (int k = 0; k < 8; k++)
+      u_acc.push_request(k % 2 ? REQ_RDOWN : REQ_RDSHARED, make_line(32'h2B00 + k, {8'(k), 2'(k % 4)}), k < 6 ? 10'd3 : 10'd4);
+    wait_requests_at_host(8, 1000, "XlateDrop in flight");
+    u_acc.push_request(REQ_XLATEDROP, 0, 10'd3);
+    u_acc.push_request(REQ_XLATEDROP, 0, 10'd200);
+    cycles(100);
+    foreach (u_acc.xlate_done_cycle[tag])
+      if (u_acc.outstanding.exists(tag) == 0 && u_acc.xlate_done_cycle[tag] > 0)
+        $display("XlateDrop with nothing to wait for answered at cycle %0d", u_acc.xlate_done_cycle[tag]);
+    for (int k = 7; k >= 0; k--) begin
+      u_host.answer(tag_of(make_line(32'h2B00 + k, {8'(k), 2'(k % 4)})));
+      cycles(30);
+    end
+    u_host.auto_answer = 1;
+    wait_idle(3000, "XlateDrop in flight");
+    if (u_acc.xlate_done_cycle.size() != 2)
+      fail("XlateDrop never answered");
+  endtask
+
+  task automatic test_limits();
+    case_fill_burst();
+    case_full_table();
+    case_victim_writeback();
+    case_entries_full();
+    case_xlate();
+  endtask
+
+  // main
+
+  initial begin
+    void'($value$plusargs("test=%s", test));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("max_cycles=%d", max_cycles));
+    void'($urandom(seed));
+    keep_going = $test$plusargs("keep_going");
+    void'($value$plusargs("show_errors=%d", show_errors));
+    if ($test$plusargs("debug")) begin
+      u_host.debug = 1;
+      u_acc.debug = 1;
+      u_axi.debug = 1;
+    end
+    $display("test %s seed %0d period %0.4f ns", test, seed, period_ns);
+    start_run();
+    case (test)
+      "workload": begin
+        run_workload(8000, 50, "");
+        run_data_phase(1500);
+      end
+      "all_hit": run_workload(4000, 100, "all_hit_");
+      "snoop_miss": test_snoop_miss();
+      "reset_main": test_reset_main();
+      "reset_axi": test_reset_axi();
+      "registers": test_registers();
+      "races": test_races();
+      "limits": test_limits();
+      "random": run_random(6000, seed == 3 ? 4 : 16, seed == 3 ? 14 : 10, seed);
+      default: fail($sformatf("unknown test %s", test));
+    endcase
+    end_run();
+  end
+
+endmodule
