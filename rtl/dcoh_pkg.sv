@@ -2,7 +2,7 @@
 package dcoh_pkg;
 
   // sizing
-  parameter int TABLE_ENTRIES = 32;
+  parameter int TABLE_ENTRIES = 24;
   parameter int SLICES = 4;
   parameter int WAYS = 8;
   parameter int SETS = 256;

@@ -1,0 +1,186 @@
+// Request, snoop-response and accelerator-snoop channels out of the slice
+//
+// Device requests and accelerator snoops are pending flags in the table (at most one per entry), so S2 never
+// waits for them: a picker sends the lowest pending entry whenever the channel has a credit. Snoop responses
+// have no entry, so they go through a small FIFO that S0 reserves space in, and skip it when it is empty.
+module slice_channels
+  import dcoh_pkg::*;
+#(
+  parameter int REQUESTS = TABLE_ENTRIES,
+  parameter int N = REQUESTS + 4,
+  parameter int DRSP_SLOTS = 4
+) (
+  input  logic                       clk,
+  input  logic                       rst_n,
+
+  // table
+  input  logic [N-1:0]               dreq_pending,
+  input  logic [3:0]                 asnp_pending,
+  input  logic [N-1:0][2:0]          req_op,
+  input  logic [3:0][1:0]            snp_op,
+  input  logic [N-1:0][SADDR_W-1:0]  line,
+  output logic [N-1:0]               dreq_clear,
+  output logic [3:0]                 asnp_clear,
+
+  // snoop responses from S2
+  input  logic                       drsp_push,
+  input  logic [2:0]                 drsp_push_op,
+  input  logic [HTAG_W-1:0]          drsp_push_htag,
+  output logic [$clog2(DRSP_SLOTS+1)-1:0] drsp_used,
+
+  // ports
+  output logic                       dreq_valid,
+  output logic [2:0]                 dreq_opcode,
+  output logic [ENTRY_W-1:0]         dreq_entry,
+  output logic [SADDR_W-1:0]         dreq_addr,
+  input  logic                       dreq_credit,
+  output logic                       drsp_valid,
+  output logic [2:0]                 drsp_opcode,
+  output logic [HTAG_W-1:0]          drsp_htag,
+  input  logic                       drsp_credit,
+  output logic                       asnp_valid,
+  output logic [1:0]                 asnp_opcode,
+  output logic [SADDR_W-1:0]         asnp_addr,
+  output logic [ENTRY_W-1:0]         asnp_entry,
+  input  logic                       asnp_credit
+);
+
+  localparam int UW = $clog2(DRSP_SLOTS + 1);
+  localparam int PW = $clog2(DRSP_SLOTS);
+
+  logic [N-1:0]        dreq_pick;
+  logic [ENTRY_W-1:0]  dreq_index;
+  logic [2:0]          dreq_credits;
+  logic                dreq_credit_in;
+  logic                dreq_send;
+  logic [3:0]          asnp_ready;
+  logic [3:0]          asnp_pick;
+  logic [1:0]          asnp_index;
+  logic [ENTRY_W-1:0]  asnp_slot;
+  logic [1:0]          asnp_credits;
+  logic                asnp_credit_in;
+  logic                asnp_send;
+  logic [2:0]          drsp_credits;
+  logic                drsp_credit_in;
+  logic [UW-1:0]       drsp_count;
+  logic [PW-1:0]       drsp_head;
+  logic [PW-1:0]       drsp_tail;
+  logic [14:0]         drsp_slot [DRSP_SLOTS];
+  logic                drsp_from_fifo;
+  logic                drsp_direct;
+  logic                drsp_store;
+
+  // device requests
+  assign dreq_pick = dreq_pending & (~dreq_pending + 1'b1);
+  assign dreq_send = (|dreq_pending) && (dreq_credits != 3'd0);
+
+  always_comb begin
+    dreq_index = '0;
+    for (int e = 0; e < N; e++) begin
+      if (dreq_pick[e]) begin
+        dreq_index = dreq_index | ENTRY_W'(e);
+      end
+    end
+  end
+
+  assign dreq_clear = dreq_send ? dreq_pick : '0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      dreq_valid <= 1'b0;
+      dreq_credits <= 3'(HC_DREQ_DEPTH);
+      dreq_credit_in <= 1'b0;
+    end else begin
+      dreq_valid <= dreq_send;
+      dreq_credit_in <= dreq_credit;
+      dreq_credits <= dreq_credits - 3'(dreq_send) + 3'(dreq_credit_in);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (dreq_send) begin
+      dreq_opcode <= req_op[dreq_index];
+      dreq_entry <= dreq_index;
+      dreq_addr <= line[dreq_index];
+    end
+  end
+
+  // accelerator snoops, from the two snoop and two victim entries
+  assign asnp_ready = asnp_pending;
+  assign asnp_pick = asnp_ready & (~asnp_ready + 1'b1);
+  assign asnp_send = (|asnp_ready) && (asnp_credits != 2'd0);
+
+  always_comb begin
+    asnp_index = '0;
+    for (int k = 0; k < 4; k++) begin
+      if (asnp_pick[k]) begin
+        asnp_index = asnp_index | 2'(k);
+      end
+    end
+  end
+
+  assign asnp_slot = ENTRY_W'(REQUESTS) + ENTRY_W'(asnp_index);
+
+  assign asnp_clear = asnp_send ? asnp_pick : 4'd0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      asnp_valid <= 1'b0;
+      asnp_credits <= 2'(TOP_ASNP_DEPTH);
+      asnp_credit_in <= 1'b0;
+    end else begin
+      asnp_valid <= asnp_send;
+      asnp_credit_in <= asnp_credit;
+      asnp_credits <= asnp_credits - 2'(asnp_send) + 2'(asnp_credit_in);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (asnp_send) begin
+      asnp_opcode <= snp_op[asnp_index];
+      asnp_addr <= line[asnp_slot];
+      asnp_entry <= asnp_slot;
+    end
+  end
+
+  // snoop responses
+  assign drsp_used = drsp_count;
+  assign drsp_from_fifo = (drsp_count != UW'(0)) && (drsp_credits != 3'd0);
+  assign drsp_direct = drsp_push && (drsp_count == UW'(0)) && (drsp_credits != 3'd0);
+  assign drsp_store = drsp_push && !drsp_direct;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drsp_valid <= 1'b0;
+      drsp_credits <= 3'(HC_DRSP_DEPTH);
+      drsp_credit_in <= 1'b0;
+      drsp_count <= '0;
+      drsp_head <= '0;
+      drsp_tail <= '0;
+    end else begin
+      drsp_valid <= drsp_from_fifo || drsp_direct;
+      drsp_credit_in <= drsp_credit;
+      drsp_credits <= drsp_credits - 3'(drsp_from_fifo || drsp_direct) + 3'(drsp_credit_in);
+      drsp_count <= drsp_count + UW'(drsp_store) - UW'(drsp_from_fifo);
+      if (drsp_from_fifo) begin
+        drsp_head <= drsp_head + 1'b1;
+      end
+      if (drsp_store) begin
+        drsp_tail <= drsp_tail + 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (drsp_store) begin
+      drsp_slot[drsp_tail] <= {drsp_push_op, drsp_push_htag};
+    end
+    if (drsp_from_fifo) begin
+      {drsp_opcode, drsp_htag} <= drsp_slot[drsp_head];
+    end else if (drsp_direct) begin
+      drsp_opcode <= drsp_push_op;
+      drsp_htag <= drsp_push_htag;
+    end
+  end
+
+endmodule
