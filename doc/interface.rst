@@ -55,7 +55,7 @@ and the sender never waits for ready before raising valid. No ready depends comb
      - in, out
      - 32 each
      - ``scan_clk``
-     - scan chains; ``scan_out`` is 0 in functional mode
+     - scan chains; in functional mode ``scan_out`` carries the chains' last flops and is not specified
    * - ``lnk_rx_valid``, ``lnk_rx_flit``
      - in
      - 1, 544
