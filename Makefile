@@ -1,0 +1,131 @@
+# Screech-DCOH: flow, checks and sign-off
+
+LEVELS := coherence_slice host_channel dcoh
+PARTITIONS := coherence_slice host_channel
+SHELL := /bin/bash
+export TMPDIR := /tmp
+
+# Four threads for a flow run, so that a second run of two fits beside it.
+NUM_CORES ?= 4
+
+# The platform's list plus DFFHQx4, which has no scan twin. It must go on make's command line,
+# since the platform's config.mk overwrites the variable.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+# RTL of a level: designs/LEVEL.json, unless RTL_LEVEL names other files
+rtl_files = $(or $(RTL_$(1)),$(shell python3 scripts/design_files.py $(1)))
+
+results = build/$(1)/results/asap7/$(1)/base
+reports = build/$(1)/reports/asap7/$(1)/base
+logs = build/$(1)/logs/asap7/$(1)/base
+
+# Synthesis reads only the clock period from the SDC, and the rest of it is read again from the
+# floorplan on, so an edit of a budget or an exception redoes no synthesis.
+period = $(shell sed -n 's/.*-period \([0-9.]*\).*/\1/p' constraints/$(1).func.sdc | head -1)
+
+# The top takes the partitions as black boxes in synthesis, and as blocks by the views of their
+# own placed runs from the floorplan on.
+BLOCK_VIEWS := $(foreach block,$(PARTITIONS),$(CURDIR)/$(call results,$(block))/$(block).lef $(CURDIR)/$(call results,$(block))/$(block)_typ.lib)
+level_args = $(if $(filter dcoh,$(1)),SYNTH_BLACKBOXES="$(PARTITIONS)" $(if $(2),BLOCK_VIEWS="$(BLOCK_VIEWS)"))
+
+orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(CURDIR)/build/$(1) \
+  NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)" VERILOG_FILES="$(call rtl_files,$(1))" \
+  $(call level_args,$(1),$(2))
+
+FLOW_LIB := $(wildcard flow/lib/*.tcl) flow/common.mk
+
+.PHONY: all model bench place ci early check-floorplan check-cases pictures FORCE
+all: place
+
+model:
+	$(MAKE) -C model
+
+bench:
+
+# Stages of a level. Each .key holds a hash of the stage's inputs and changes only with them, and
+# each .done holds the key that it was made from.
+define level_rules
+build/$(1)/synth.key: FORCE
+	@mkdir -p build/$(1)
+	@scripts/stamp $$@ $$(call rtl_files,$(1)) flow/common.mk flow/$(1)/config.mk -- "$(DONT_USE)" "$$(call period,$(1))"
+
+build/$(1)/synth.done: build/$(1)/synth.key
+	$$(call orfs,$(1)) clean_synth
+	$$(call orfs,$(1)) do-yosys-canonicalize do-yosys
+	$(if $(filter dcoh,$(1)),scripts/drop_block_parameters.py $(call results,$(1))/1_2_yosys.v $(PARTITIONS))
+	cp $$< $$@
+
+build/$(1)/floorplan.key: build/$(1)/synth.done $(if $(filter dcoh,$(1)),$(foreach block,$(PARTITIONS),build/$(block)/abstract.done)) FORCE
+	@scripts/stamp $$@ $$(filter-out FORCE,$$^) constraints/$(1).func.sdc $(FLOW_LIB) $(wildcard flow/$(1)/*.tcl)
+
+build/$(1)/floorplan.done: build/$(1)/floorplan.key
+	$$(call orfs,$(1),views) clean_floorplan
+	cp constraints/$(1).func.sdc $(call results,$(1))/1_2_yosys.sdc
+	$$(call orfs,$(1),views) do-1_synth
+	$$(call orfs,$(1),views) do-floorplan
+	cp $$< $$@
+
+build/$(1)/global_place.done: build/$(1)/floorplan.done
+	$$(call orfs,$(1),views) clean_place
+	$$(call orfs,$(1),views) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	cp $$< $$@
+
+build/$(1)/place.done: build/$(1)/global_place.done
+	$$(call orfs,$(1),views) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-3_6_place_repair_timing
+	cp $$< $$@
+
+build/$(1)/abstract.done: build/$(1)/place.done
+	$$(call orfs,$(1),views) do-generate_abstract ABSTRACT_SOURCE=3_6_place_repair_timing
+	cp $$< $$@
+
+.PHONY: synth-$(1) floorplan-$(1) global-place-$(1) place-$(1) check-floorplan-$(1) timing-$(1) picture-$(1)
+synth-$(1): build/$(1)/synth.done
+floorplan-$(1): build/$(1)/floorplan.done
+global-place-$(1): build/$(1)/global_place.done
+place-$(1): build/$(1)/place.done
+
+check-floorplan-$(1):
+	LEVEL=$(1) openroad -exit -no_splash scripts/check_floorplan.tcl
+
+timing-$(1):
+	LEVEL=$(1) openroad -exit -no_splash scripts/report_placed.tcl
+
+picture-$(1):
+	LEVEL=$(1) QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/picture.tcl
+endef
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+place: $(foreach level,$(LEVELS),place-$(level))
+check-floorplan: $(foreach level,$(LEVELS),check-floorplan-$(level))
+pictures: $(foreach level,$(LEVELS),picture-$(level))
+
+# Constraints and taps of every level: on its placed database where there is one, else on its netlist.
+early_input = $(firstword $(wildcard $(call results,$(1))/3_place.odb $(call results,$(1))/3_3_place_gp.odb) $(call results,$(1))/1_2_yosys.v)
+early-%:
+	signoff run signoff/$*.toml --early $(call early_input,$*) -j 2 --out build/signoff/early.$*
+
+early: $(foreach level,$(LEVELS),early-$(level))
+
+# Own checks, each shown to fail on a spoilt input of tests/cases
+CASES := $(wildcard tests/cases/floorplan_*.tcl)
+check-cases: build/coherence_slice/global_place.done
+	@for case in $(CASES); do \
+	  if LEVEL=coherence_slice DAMAGE=$$case openroad -exit -no_splash scripts/check_floorplan.tcl > build/case.log 2>&1; then \
+	    echo "FAIL $$case: check_floorplan passed"; exit 1; \
+	  elif ! grep -q MISS build/case.log; then echo "FAIL $$case: check_floorplan stopped with no miss"; exit 1; \
+	  else echo "caught $$case: $$(grep -m1 MISS build/case.log)"; fi; \
+	done
+	@LEVEL=coherence_slice SDC=tests/cases/unmatched_port.sdc openroad -exit -no_splash scripts/read_constraints.tcl > build/case.log 2>&1; \
+	if scripts/check_flow_logs.sh build/case.log; then echo "FAIL unmatched_port.sdc: check_flow_logs passed"; exit 1; \
+	else echo "caught tests/cases/unmatched_port.sdc"; fi
+
+# CI: the top's function checks, the slice through global placement with its log and floorplan
+# checks, early constraint checks of every level, and the own checks' cases.
+ci:
+	signoff run signoff/dcoh.toml --only lock,design,bench -j 2 --out build/signoff/ci.dcoh
+	$(MAKE) -j 3 global-place-coherence_slice synth-host_channel synth-dcoh
+	scripts/check_flow_logs.sh $(call logs,coherence_slice)/*.log
+	$(MAKE) check-floorplan-coherence_slice
+	$(MAKE) -j 3 early
+	$(MAKE) check-cases

@@ -1,0 +1,29 @@
+# dcoh in scan shift; times in ps, loads in fF
+source /opt/signoff/sdc.tcl
+
+# scan_clk
+create_clock -name scan_clk -period 10000 [get_ports scan_clk]
+set_clock_uncertainty -setup 30 [get_clocks scan_clk]
+set_clock_uncertainty -hold 8 [get_clocks scan_clk]
+
+# clock roots
+# scan_mode puts scan_clk on both roots in shift.
+set_case_analysis 1 [get_ports scan_mode]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R [all_inputs]
+set_load 10 [all_outputs]
+
+# every data port against scan_clk
+set outside [at_mean_arrival scan_clk]
+set inputs [get_ports -filter "direction == input" {lnk_* acc_* axi_a* axi_w* axi_b* axi_r* rst_n scan_en scan_in*}]
+set_input_delay {*}$outside -max 3000 $inputs
+set_input_delay {*}$outside -min 0 $inputs
+set_output_delay {*}$outside -max 3000 [all_outputs]
+set_output_delay {*}$outside -min 0 [all_outputs]

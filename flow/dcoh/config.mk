@@ -1,0 +1,25 @@
+export FLOW_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+export PROJECT_ROOT := $(abspath $(FLOW_ROOT)/..)
+export DESIGN_NAME = dcoh
+export DESIGN_NICKNAME = dcoh
+
+ifeq ($(origin VERILOG_FILES),undefined)
+export VERILOG_FILES := $(shell python3 $(PROJECT_ROOT)/scripts/design_files.py dcoh)
+endif
+export SDC_FILE = $(PROJECT_ROOT)/constraints/dcoh.func.sdc
+
+# The partitions come in as blocks, by the LEF and Liberty of their own placed runs, which the
+# project's Makefile passes as BLOCK_VIEWS. Synthesis then leaves them as black boxes.
+# The partitions' RTL names the macros, and slang wants every module it reads defined.
+export MACRO_MASTERS = fakeram7_256x34 fakeram7_64x256 fakeregfile_32x46 fakeregfile_64x64
+export ADDITIONAL_LEFS += $(filter %.lef,$(BLOCK_VIEWS))
+export ADDITIONAL_LIBS += $(filter %.lib,$(BLOCK_VIEWS))
+
+# 317 x 445 um: west strip, host channel unit column, channel, slice column, east strip
+export DIE_AREA = 0 0 316.8 445.44
+export CORE_AREA = 0.54 0.54 316.26 444.96
+export MAX_ROUTING_LAYER = M7
+export PDN_TCL = $(FLOW_ROOT)/dcoh/grid.tcl
+export PLACE_DENSITY = 0.50
+
+include $(FLOW_ROOT)/common.mk

@@ -1,0 +1,1 @@
+# B0 timing ECO on the frozen database; nothing to change yet

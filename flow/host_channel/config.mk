@@ -1,0 +1,19 @@
+export FLOW_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+export PROJECT_ROOT := $(abspath $(FLOW_ROOT)/..)
+export DESIGN_NAME = host_channel
+export DESIGN_NICKNAME = host_channel
+
+ifeq ($(origin VERILOG_FILES),undefined)
+export VERILOG_FILES := $(shell python3 $(PROJECT_ROOT)/scripts/design_files.py host_channel)
+endif
+export SDC_FILE = $(PROJECT_ROOT)/constraints/host_channel.func.sdc
+export MACRO_MASTERS = fakeregfile_32x46 fakeregfile_64x64
+
+# as tall as slices 0 and 1 with the channel between them
+export DIE_AREA = 0 0 56.448 210.24
+export CORE_AREA = 0.54 0.54 55.908 209.70
+export MAX_ROUTING_LAYER = M6
+export PDN_TCL = $(FLOW_ROOT)/lib/grid_partition.tcl
+export PLACE_DENSITY = 0.62
+
+include $(FLOW_ROOT)/common.mk

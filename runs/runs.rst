@@ -1,0 +1,73 @@
+Runs
+====
+
+Placed timing is at the slow corner (SS, 0.63 V, 100 C) with scan flops, the RTL's clock gates, 5%
+derates, 10% on the typical-only macros and 30 ps of setup uncertainty, with ideal clocks and
+placement parasitics. The B0 gap counts the endpoints, and the distinct cells on their paths, that
+have less than 43.4 ps of slack and so fail at 1.0204 ns. Figures that rest on the fakeram and
+fakeregfile views are estimates, since those views are typical only. The commit is the one that
+the runs were made over, with the RTL and flow files of the working tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold
+     - overflow
+     - DRC
+     - utilization
+     - cells
+     - B0 gap (endpoints, cells)
+     - commit
+     - record
+   * - ``coherence_slice``
+     - global placement
+     - -128.7
+     - -11,399
+     - not timed
+     - not run
+     - not run
+     - 62.8%
+     - 42,350
+     - 699, 1,644
+     - f91edfd
+     - :doc:`slice_first_placement`
+   * - ``coherence_slice``
+     - placement, after repair
+     - +3.1
+     - 0
+     - not timed
+     - not run
+     - not run
+     - 62.8%
+     - 42,350
+     - 183, 585
+     - f91edfd
+     - :doc:`slice_first_placement`
+   * - ``host_channel``
+     - floorplan, grid failed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 42,098 (synthesis)
+     - 
+     - f91edfd
+     - :doc:`host_channel_floorplan`
+   * - ``dcoh``
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 29,717 (synthesis)
+     - 
+     - f91edfd
+     - :doc:`cell_counts`

@@ -1,0 +1,320 @@
+# Holds a placed level and its flow settings to the floorplan and scan targets.
+# openroad -exit scripts/check_floorplan.tcl, with LEVEL set, and DAMAGE naming a script of tests/cases
+# that spoils the design first. Exits 1 with one line per miss.
+
+set level $::env(LEVEL)
+
+# targets
+# utilization is the routed target in percent, which the placed level must not pass already
+set targets {
+  coherence_slice {
+    utilization 52 chains SLICE_CHAINS top_layer M6 halo 2.0 pin_room 10.0
+    sides {
+      west {hsnp_* hrsp_* hdata_* dreq_* drsp_* ddata_* dsent_*}
+      east {areq_* awdata_* wb_credit asnprsp_* arsp_* asnp_* xdrop_done init_busy ev_*}
+      north {clk rst_n scan_*}
+    }
+  }
+  host_channel {
+    utilization 54 chains HC_CHAINS top_layer M6 halo 2.0 pin_room 10.0
+    sides {
+      west {lnk_*}
+      east {s0_* s1_*}
+      south {sp_*}
+      north {clk rst_n scan_* filter_busy ev_*}
+    }
+  }
+  dcoh {
+    utilization 100 chains TOP_CHAINS top_layer M7 halo 2.0 pin_room 0.0 channel 12.0
+    sides {
+      west {lnk_*}
+      east {acc_*}
+      north {axi_* clk rst_n scan_*}
+    }
+  }
+}
+set target [dict get $targets $level]
+
+# design
+set results build/$level/results/asap7/$level/base
+set database $results/3_place.odb
+if {[info exists ::env(DATABASE)]} {
+  set database $::env(DATABASE)
+}
+if {![file exists $database]} {
+  set database $results/3_3_place_gp.odb
+}
+read_db $database
+set block [ord::get_db_block]
+set scale [expr {double([$block getDbUnitsPerMicron])}]
+if {[info exists ::env(DAMAGE)]} {
+  source $::env(DAMAGE)
+}
+
+# A miss whose key (check_floorplan.LEVEL.KIND) stands in signoff/pending is printed as open and
+# does not fail the check.
+set pending {}
+if {[file exists signoff/pending]} {
+  foreach line [split [read [open signoff/pending]] "\n"] {
+    if {[regexp {^(check_floorplan\.\S+)} $line -> key]} {
+      lappend pending $key
+    }
+  }
+}
+set misses {}
+proc miss {kind text} {
+  set key check_floorplan.$::level.$kind
+  if {$key in $::pending} {
+    puts "OPEN $key: $text"
+  } else {
+    lappend ::misses $text
+    puts "MISS $key: $text"
+  }
+}
+proc um {dbu} {
+  return [expr {$dbu / $::scale}]
+}
+
+# utilization
+set core [$block getCoreArea]
+set used 0.0
+set macros {}
+set cells {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isFiller]} {
+    continue
+  }
+  set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
+  if {[$master isBlock]} {
+    lappend macros $inst
+  } else {
+    lappend cells $inst
+  }
+}
+set utilization [expr {100.0 * $used / ([$core dx] * double([$core dy]))}]
+puts [format "utilization %.1f%% (target %s%%)" $utilization [dict get $target utilization]]
+if {$utilization > [dict get $target utilization]} {
+  miss utilization [format "utilization %.1f%% is over the target of %s%%" $utilization [dict get $target utilization]]
+}
+
+# keep-outs
+# No row may reach into a macro's halo, so no cell can be legalized there. Once the level is
+# legalized, the cells themselves are checked too.
+set halo [expr {round([dict get $target halo] * $scale)}]
+set legalized [string match *3_place.odb $database]
+foreach macro $macros {
+  set box [$macro getBBox]
+  set low_x [expr {[$box xMin] - $halo}]
+  set high_x [expr {[$box xMax] + $halo}]
+  set low_y [expr {[$box yMin] - $halo}]
+  set high_y [expr {[$box yMax] + $halo}]
+  foreach row [$block getRows] {
+    set near [$row getBBox]
+    if {[$near xMin] < $high_x && [$near xMax] > $low_x && [$near yMin] < $high_y && [$near yMax] > $low_y} {
+      miss keepout "row [$row getName] reaches into the keep-out of [$macro getName]"
+      break
+    }
+  }
+  if {!$legalized} {
+    continue
+  }
+  foreach cell $cells {
+    set near [$cell getBBox]
+    if {[$near xMin] < $high_x && [$near xMax] > $low_x && [$near yMin] < $high_y && [$near yMax] > $low_y} {
+      miss keepout "[$cell getName] lies in the keep-out of [$macro getName]"
+      break
+    }
+  }
+}
+puts "[llength $macros] macros, keep-outs of [dict get $target halo] um checked"
+
+# macro orientation
+# A macro's signal pins are all on one edge of its master. That edge must face at least pin_room um
+# of core, with no other macro in front of it.
+proc pin_side {inst} {
+  set master [$inst getMaster]
+  set sum 0
+  set count 0
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ni {SIGNAL CLOCK}} {
+      continue
+    }
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        incr sum [expr {([$box xMin] + [$box xMax]) / 2}]
+        incr count
+      }
+    }
+  }
+  set left [expr {$count && $sum / $count < [$master getWidth] / 2}]
+  set mirrored [expr {[$inst getOrient] in {MY R180}}]
+  return [expr {$left != $mirrored ? "west" : "east"}]
+}
+set room [expr {round([dict get $target pin_room] * $scale)}]
+if {$room > 0} {
+  foreach macro $macros {
+    set box [$macro getBBox]
+    set side [pin_side $macro]
+    if {$side eq "west"} {
+      set front_low [expr {[$box xMin] - $room}]
+      set front_high [$box xMin]
+    } else {
+      set front_low [$box xMax]
+      set front_high [expr {[$box xMax] + $room}]
+    }
+    if {$front_low < [$core xMin] || $front_high > [$core xMax]} {
+      miss orientation "[$macro getName] ([$macro getOrient]) has its pins against the core edge"
+      continue
+    }
+    foreach other $macros {
+      set near [$other getBBox]
+      if {$other ne $macro && [$near xMin] < $front_high && [$near xMax] > $front_low &&
+          [$near yMin] < [$box yMax] && [$near yMax] > [$box yMin]} {
+        miss orientation "[$macro getName] ([$macro getOrient]) has its pins facing [$other getName]"
+      }
+    }
+  }
+}
+
+# pin sides
+set die [$block getDieArea]
+proc port_side {bterm die} {
+  set box [$bterm getBBox]
+  if {[$box xMin] <= [$die xMin]} { return west }
+  if {[$box xMax] >= [$die xMax]} { return east }
+  if {[$box yMin] <= [$die yMin]} { return south }
+  if {[$box yMax] >= [$die yMax]} { return north }
+  return inside
+}
+set counted 0
+dict for {side patterns} [dict get $target sides] {
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        incr counted
+        set found [port_side $bterm $die]
+        if {$found ne $side} {
+          miss pins "port $name is on the $found edge, not $side"
+        }
+        break
+      }
+    }
+  }
+}
+puts "$counted ports checked against their sides"
+
+# routing layers
+set tech [ord::get_db_tech]
+set top_layer [dict get $target top_layer]
+set top_level [[$tech findLayer $top_layer] getRoutingLevel]
+set config [read [open flow/$level/config.mk]]
+if {![regexp -line {^export MAX_ROUTING_LAYER = (\S+)} $config -> flow_layer] || $flow_layer ne $top_layer} {
+  miss layers "the flow routes up to [expr {[info exists flow_layer] ? $flow_layer : {an unset layer}}], not $top_layer"
+}
+set setup [read [open flow/$level/setup.tcl]]
+if {![regexp -line {set_routing_layers -signal M2-(M\d)} $setup -> setup_layer] || $setup_layer ne $top_layer} {
+  miss layers "setup.tcl routes signals above or below $top_layer"
+}
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[[$box getTechLayer] getRoutingLevel] > $top_level} {
+        miss layers "port [$bterm getName] has a pin on [[$box getTechLayer] getName], above $top_layer"
+      }
+    }
+  }
+}
+
+# channels between partitions
+if {[dict exists $target channel]} {
+  set limit [expr {round([dict get $target channel] * $scale)}]
+  foreach macro $macros {
+    set box [$macro getBBox]
+    set nearest {}
+    foreach other $macros {
+      if {$other eq $macro} continue
+      set near [$other getBBox]
+      if {[$near yMin] < [$box yMax] && [$near yMax] > [$box yMin] && [$near xMin] >= [$box xMax]} {
+        lappend nearest [expr {[$near xMin] - [$box xMax]}]
+      }
+      if {[$near xMin] < [$box xMax] && [$near xMax] > [$box xMin] && [$near yMin] >= [$box yMax]} {
+        lappend nearest [expr {[$near yMin] - [$box yMax]}]
+      }
+    }
+    foreach gap $nearest {
+      if {$gap > $limit} {
+        miss channels [format "a channel beside %s is %.2f um wide" [$macro getName] [um $gap]]
+      }
+    }
+  }
+}
+
+# scan chains
+# The chain count of each level is a parameter of dcoh_pkg. Each chain is walked back from
+# scan_out[k] through QN to SI until scan_in[k].
+set package [read [open rtl/dcoh_pkg.sv]]
+regexp "parameter int [dict get $target chains] = (\\d+);" $package -> chains
+set on_chain {}
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set out [$block findBTerm "scan_out\[$chain\]"]
+  set in [$block findBTerm "scan_in\[$chain\]"]
+  if {$out eq "NULL" || $in eq "NULL"} {
+    miss chains "scan_in\[$chain\] or scan_out\[$chain\] is missing"
+    continue
+  }
+  set net [$out getNet]
+  set length 0
+  while {1} {
+    if {$net eq "NULL"} {
+      miss chains "chain $chain is open after $length flops"
+      break
+    }
+    if {$net eq [$in getNet]} {
+      break
+    }
+    set driver [$net getFirstOutput]
+    # buffers and inverters that the resizer put on the chain are stepped through
+    while {$driver ne "NULL" && [regexp {^(BUF|INV|HB)} [[[$driver getInst] getMaster] getName]]} {
+      set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
+    }
+    if {$driver eq "NULL" || ![string match SDFH* [[[$driver getInst] getMaster] getName]]} {
+      miss chains "chain $chain meets [expr {$driver eq {NULL} ? {an undriven net} : [[$driver getInst] getName]}] after $length flops"
+      break
+    }
+    set flop [$driver getInst]
+    if {[dict exists $on_chain [$flop getName]]} {
+      miss chains "chain $chain loops at [$flop getName]"
+      break
+    }
+    dict set on_chain [$flop getName] $chain
+    incr length
+    set net [[$flop findITerm SI] getNet]
+  }
+  puts "chain $chain: $length flops"
+  if {$length > 1500} {
+    miss chain_length "chain $chain has $length flops, over 1,500"
+  }
+}
+if {[$block findBTerm "scan_out\[$chains\]"] ne "NULL"} {
+  miss chains "scan_out\[$chains\] exists, so the level has more than $chains chains"
+}
+set off_chain 0
+foreach cell $cells {
+  set master [[$cell getMaster] getName]
+  if {[string match DFF* $master]} {
+    miss chains "[$cell getName] is a $master, not a scan flop"
+  } elseif {[string match SDFH* $master] && ![dict exists $on_chain [$cell getName]]} {
+    incr off_chain
+  }
+}
+if {$off_chain} {
+  miss chains "$off_chain scan flops are on no chain"
+}
+
+if {[llength $misses]} {
+  puts "check_floorplan $level: [llength $misses] misses"
+  exit 1
+}
+puts "check_floorplan $level: pass"

@@ -1,0 +1,47 @@
+include = "signoff/coherence_slice.limits.toml"
+design = "designs/coherence_slice.json"
+
+[files]
+synth = "build/coherence_slice/results/asap7/coherence_slice/base/1_2_yosys.v"
+odb = "build/coherence_slice/results/asap7/coherence_slice/base/6_final.odb"
+gds = "build/coherence_slice/results/asap7/coherence_slice/base/6_final.gds"
+
+# Port budgets: every partition port is registered, and each side of a crossing keeps 433.8 ps
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.600]
+output_ns = [0.0, 0.600]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[mode]]
+name = "func"
+sdc = ["constraints/coherence_slice.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/coherence_slice.shift.sdc"]
+
+[[macro]]
+name = "fakeram7_256x34"
+model = ["tb/macros/fakeram7_256x34.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/macros/fakeram7_64x256.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the chains are stitched by place after global placement; the RTL ties scan outputs low"

@@ -1,0 +1,49 @@
+include = "signoff/dcoh.limits.toml"
+design = "designs/dcoh.json"
+
+[files]
+synth = "build/dcoh/results/asap7/dcoh/base/1_2_yosys.v"
+odb = "build/dcoh/results/asap7/dcoh/base/6_final.odb"
+gds = "build/dcoh/results/asap7/dcoh/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/dcoh.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dcoh.shift.sdc"]
+
+[[macro]]
+name = "coherence_slice"
+lef = "build/coherence_slice/results/asap7/coherence_slice/base/coherence_slice.lef"
+gds = "build/coherence_slice/results/asap7/coherence_slice/base/6_final.gds"
+lib = { slow = "build/coherence_slice/results/asap7/coherence_slice/base/coherence_slice_typ.lib" }
+
+[[macro]]
+name = "host_channel"
+lef = "build/host_channel/results/asap7/host_channel/base/host_channel.lef"
+gds = "build/host_channel/results/asap7/host_channel/base/6_final.gds"
+lib = { slow = "build/host_channel/results/asap7/host_channel/base/host_channel_typ.lib" }
+
+[[macro]]
+name = "fakeram7_256x34"
+model = ["tb/macros/fakeram7_256x34.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/macros/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["tb/macros/fakeregfile_32x46.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/macros/fakeregfile_64x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the chains are stitched by place after global placement; the RTL ties scan outputs low"
