@@ -23,22 +23,23 @@ the reason for none, and the test or run that covers it. Bench runs are named by
      - Entries record their set and way. S2 searches the table by set as well as by line and masks held ways. A
        request whose set is fully held goes back and keeps its place. A drained write stays searchable for two
        cycles after it reaches the macro.
-     - bench ``+test=review``: same-set pairs, pointer on held ways, all eight ways held; ``model/pipeline.m``
+     - bench ``+test=races`` (two requests to one set, pointer against a way held by an upgrade, a snoop and an
+       unwritten fill) and ``+test=limits`` (all eight ways held); ``model/pipeline.m``
    * - 2
      - One host data pool with two staging lines per slice loses a line when eight fills for one slice arrive with
        ``acc_rsp_ready`` low, since the link has no receive ready. Per-slice snoop and GO queues fail the same way.
      - serious
      - Every credit stands for a place in a shared pool that drains to any slice in any order; the 8-line data
        pool is in the host channel unit; credits return as entries leave the pools.
-     - bench ``+test=review``: eight fills to one slice with ``acc_rsp_ready`` low, snoop and GO bursts; the host
-       model's credit checker
+     - bench ``+test=limits`` (eight fills to one slice with ``acc_rsp_ready`` low, snoop and GO bursts); the host
+       model's credit checker in every run
    * - 3
      - With a warm filter, CleanEvict V then a read to the same set finds no free way, since V's way is freed only
        at GO, and back-invalidates a line that the accelerator kept.
      - serious
      - An eviction frees its way in its own S2 pass and its entry covers the line until GO or until its data has
        left; the filter's geometry matches the cache's.
-     - bench ``+test=workload`` (back-invalidations counted, expected zero); ``+test=review`` evict then fill
+     - bench ``+test=workload`` (back-invalidations counted, expected zero); ``+test=races`` (evict then fill)
    * - 4
      - The slot budget counted every snoop as a miss; a hitting snoop costs two S2 passes, so all-hit traffic needs
        every slot.
@@ -51,7 +52,7 @@ the reason for none, and the test or run that covers it. Bench runs are named by
      - With snoop and victim entries taken out of 32, device requests held only 28 entries per slice, not 32.
      - minor
      - The table has ``TABLE_ENTRIES`` + 4 entries; fill and writeback lines have their own free lists.
-     - bench ``+test=review``: every request entry of every slice filled, the next one back-pressured
+     - bench ``+test=limits`` (every request entry of every slice filled, the next one held back)
    * - 6
      - A snoop to a dirty victim waits in S2 for the data flit, while the GO-WritePull that would send it sits in the
        completion queue behind it: deadlock.
@@ -59,8 +60,8 @@ the reason for none, and the test or run that covers it. Bench runs are named by
      - S2 never waits. A snoop to a line with a live writeback is parked and replayed when the data flit is
        reported sent. S0 issues a snoop or a request only when an entry of its class is free. The host answers
        DirtyEvict without waiting for a snoop response.
-     - ``model/protocol.m`` (deadlock and order); bench ``+test=review``: victim writeback with snoops before and
-       after the pull, snoop and victim entries full
+     - ``model/protocol.m`` (deadlock and order); bench ``+test=limits`` (victim writeback with snoops before and
+       after the pull, snoop and victim entries full)
    * - 7
      - ``rst_n`` alone: the host keeps its credits and gets new ones, and a GO from before the reset matches the
        request that reuses its tag.
@@ -117,7 +118,7 @@ the reason for none, and the test or run that covers it. Bench runs are named by
      - serious
      - A snoop leaves the pool for a slice only after every response for that slice received before it; both paths
        to the slice have the same register stages and completions go first at S0.
-     - bench directed case (snoop behind GO in the south pair)
+     - bench ``+test=races`` (snoop behind GOs in both orders of the south pair and of slices 0 and 1)
    * - 17
      - A fill waits for ``acc_rsp_ready`` while a SnpInv to the same line hits the new state and is sent on
        ``acc_snp``. The accelerator answers invalid before it has the line, so two owners exist and the filter
@@ -125,20 +126,20 @@ the reason for none, and the test or run that covers it. Bench runs are named by
      - serious
      - A fill's entry stays live until ``acc_rsp`` is accepted at the port, and snoops to the line park until then.
        The accelerator applies an accepted response before any later snoop.
-     - bench directed case (snoop against a fill held at ``acc_rsp``)
+     - bench ``+test=races`` (SnpInv and SnpData against a fill held at ``acc_rsp``)
    * - 18
      - A snoop overtakes a DirtyEvict still in the request queue. The plan said neither who answers for the line nor
        what the eviction does afterwards, so either the dirty data is lost or stale data overwrites a new owner's.
      - serious
      - The accelerator answers snoops for an evicting line, with data, until EvictDone. An eviction that meets a live
        snoop waits; afterwards it follows the filter (invalid ends locally, shared becomes CleanEvict).
-     - bench directed case (snoop against a queued DirtyEvict)
+     - bench ``+test=races`` (snoop against a queued DirtyEvict at 16 offsets)
    * - 19
      - A CleanEvict's buffered invalid write for way 3 is still waiting when a completion installs a new line in
        way 3. The old write then overrides the lookup and, once drained, erases the new line.
      - serious
      - A completion's filter write cancels every buffered write to the same set and way.
-     - bench directed case; ``model/pipeline.m``
+     - bench ``+test=races`` (buffered write and completion to one way); ``model/pipeline.m``
    * - 20
      - After ``rst_n`` alone the accelerator could keep lines that the cleared filter and the host no longer know.
      - serious
@@ -150,4 +151,5 @@ the reason for none, and the test or run that covers it. Bench runs are named by
      - serious
      - XlateDrop completes only when no earlier request with its tag remains in a queue, the pipeline or the table;
        a request that waits keeps its place in order.
-     - bench directed case (XlateDrop behind a waiting request)
+     - bench ``+test=limits`` (XlateDrop behind a request whose set is fully held, and with requests in flight in
+       every slice)
