@@ -179,3 +179,277 @@ partitions have M1 and M2 rails with M5 and M6 straps, and their supply pins are
 shared, 2.5% for the top's mesh and cells and 0.5% inside each partition, because the drops add. Macro power for the
 analysis is 1.5 mW per fakeram7_256x34, 3 mW per fakeram7_64x256, 2 mW per fakeregfile_64x64 and 1 mW per
 fakeregfile_32x46.
+
+Protocol
+--------
+
+The agent speaks a CXL.cache-like message set of its own, listed with its codes in the interface document. The
+decode is table-driven, in the manner of the protocol layer of the cache-coherent fabric described in
+*Reconfigurable Computing on a Cache-Coherent Fabric* (section on the QPI link and protocol layer), and the snoop
+filter is inclusive, as in that design. The link format is our own.
+
+Every host-to-device channel is credited, and each credit stands for a place in a shared pool in the host channel
+unit: 16 snoops, 16 responses and 8 data lines. An entry can leave its pool for any slice in any order, and its credit
+goes back to the host in the next outgoing flit. The per-slice queues behind the pools never back a host credit,
+which is why eight fills for one slice with ``acc_rsp_ready`` low are not lost (review finding 2). The device-to-host
+channels are credited by the host in the same way.
+
+Transient states
+~~~~~~~~~~~~~~~~
+
+Each slice's table has ``TABLE_ENTRIES`` entries for device requests, two for host snoops that hit and two for
+victims. An entry holds its line (PA[47:8]), set and way, its transient state, the accelerator's tag and translation
+tag, and its fill or writeback line.
+
+.. list-table::
+   :header-rows: 1
+
+   * - state
+     - meaning
+     - holds its way
+     - parks snoops to its line
+   * - ``RD_VIC``
+     - read waiting for its victim's answer
+     - yes
+     - no
+   * - ``RD_GO``
+     - read sent to the host, waiting for GO (and data)
+     - yes
+     - no
+   * - ``RD_DATA``
+     - data arrived, waiting for GO
+     - yes
+     - no
+   * - ``RD_FILL``
+     - GO applied, waiting for data
+     - yes
+     - yes
+   * - ``RD_RSP``
+     - fill or grant sent, waiting for ``acc_rsp`` to be accepted
+     - yes
+     - yes
+   * - ``CE_GO``
+     - CleanEvict sent, waiting for GO-I
+     - no
+     - no
+   * - ``DE_PULL``
+     - DirtyEvict sent, waiting for GO-WritePull
+     - no
+     - yes
+   * - ``DE_SENT``
+     - writeback line queued, waiting for its data flit to leave
+     - no
+     - yes
+   * - ``EV_RSP``
+     - EvictDone sent, waiting for ``acc_rsp`` to be accepted
+     - no
+     - no
+   * - ``SNP_ACC``
+     - host snoop at the accelerator
+     - yes
+     - yes
+   * - ``SNP_PARK``
+     - host snoop parked behind another entry on its line
+     - no
+     - no
+   * - ``VIC_SNP``
+     - victim back-invalidation at the accelerator
+     - no
+     - yes
+   * - ``VIC_PULL``
+     - victim's DirtyEvict sent, waiting for GO-WritePull
+     - no
+     - yes
+   * - ``VIC_SENT``
+     - victim's line queued, waiting for its data flit to leave
+     - no
+     - yes
+
+coherence_table
+~~~~~~~~~~~~~~~
+
+Every S2 pass is decoded by ``coherence_table`` from its message, the filter's state for its line (after the table
+and update buffer have corrected the way data), the state of the line in the table (no live entry, a live entry, or
+an entry that parks snoops), the room left in the set, and, for a completion, the state of the entry it names.
+
+.. list-table::
+   :header-rows: 1
+
+   * - message
+     - condition
+     - next state
+     - action
+   * - RdShared, RdOwn, RdOwnNoData
+     - a live entry on the line
+     - (unchanged)
+     - send back; the request keeps its place
+   * -
+     - filter hit (upgrade)
+     - ``RD_GO``
+     - take the hit way, request to the host
+   * -
+     - miss, a way free
+     - ``RD_GO``
+     - take the free way, request to the host
+   * -
+     - miss, set full but a way unheld
+     - ``RD_VIC``
+     - take the victim way, allocate a victim entry, SnpInv to the accelerator
+   * -
+     - miss, all eight ways held
+     - (unchanged)
+     - send back
+   * - CleanEvict
+     - a live entry on the line
+     - (unchanged)
+     - send back
+   * -
+     - filter miss
+     - ``EV_RSP``
+     - EvictDone
+   * -
+     - filter hit
+     - ``CE_GO``
+     - free the way (buffered write), CleanEvict to the host
+   * - DirtyEvict
+     - a live entry on the line
+     - (unchanged)
+     - send back
+   * -
+     - filter miss
+     - ``EV_RSP``
+     - EvictDone, discard the line
+   * -
+     - hit in S
+     - ``CE_GO``
+     - free the way, CleanEvict to the host, discard the line
+   * -
+     - hit in E or M
+     - ``DE_PULL``
+     - free the way, DirtyEvict to the host
+   * - XlateDrop
+     - any
+     -
+     - snapshot the live request entries with its translation tag
+   * - SnpData, SnpCur, SnpInv
+     - an entry on the line parks snoops
+     - ``SNP_PARK``
+     - wait for that entry to move on, then replay
+   * -
+     - filter miss
+     -
+     - RspIHitI
+   * -
+     - SnpData or SnpCur, hit in S
+     -
+     - RspSHitSE
+   * -
+     - otherwise (a hit)
+     - ``SNP_ACC``
+     - snoop to the accelerator with the host's opcode
+   * - GO-S, GO-E, GO-M
+     - ``RD_GO``, no data expected
+     - ``RD_RSP``
+     - GrantE or GrantM (the filter way was written in the GO's own S0 slot)
+   * -
+     - ``RD_GO``, data expected
+     - ``RD_FILL``
+     - record the fill opcode
+   * -
+     - ``RD_DATA``
+     - ``RD_RSP``
+     - FillS, FillE or FillM from the fill buffer
+   * - fill line arrived
+     - ``RD_GO``
+     - ``RD_DATA``
+     -
+   * -
+     - ``RD_FILL``
+     - ``RD_RSP``
+     - the fill from the buffer (or straight through, see below)
+   * - GO-I
+     - ``CE_GO``
+     - ``EV_RSP``
+     - EvictDone
+   * - GO-WritePull
+     - ``DE_PULL`` or ``VIC_PULL``
+     - ``DE_SENT`` or ``VIC_SENT``
+     - the writeback line to the host
+   * - data flit sent
+     - ``DE_SENT``
+     - ``EV_RSP``
+     - EvictDone
+   * -
+     - ``VIC_SENT``
+     - free
+     -
+   * - RspI, RspS, RspIFwdM, RspSFwdM
+     - ``SNP_ACC``
+     - free
+     - RspIHitSE, RspSHitSE, RspIFwdM or RspSFwdM to the host, with the line for FwdM; the filter takes I or S
+   * -
+     - ``VIC_SNP``
+     - ``VIC_PULL`` if FwdM, else free
+     - DirtyEvict for a dirty victim; the waiting read goes on and sends its request
+   * - ``acc_rsp`` accepted
+     - ``RD_RSP`` or ``EV_RSP``
+     - free
+     - the entry ends; snoops parked on it replay
+
+A completion that does not match its entry's state changes nothing. GO-S for a RdOwnNoData is taken as GrantE, and
+RspS to a victim's SnpInv is taken as clean.
+
+Host channel unit
+-----------------
+
+The unit registers each received flit and decodes its four slots in order through one table, from slot channel and
+opcode to the pool and the fields to keep, as the protocol layer of the cache-coherent fabric reference does. Snoops go
+to the snoop pool, GO and GO-WritePull to the response pool, and data headers to a queue that pairs each data flit
+with the oldest unpaired header before the line enters the data pool. A slot of an unknown channel or opcode is
+dropped, and so is a data flit with no header waiting. The credit fields of every flit, kind 3 included, feed the
+counters of the device-to-host channels.
+
+An entry leaves its pool when its slice's queue has room, which the unit knows from per-slice credit counters at the
+slices' queue depths. Snoops for one slice leave in the order they arrived, and so do responses and data lines. A
+snoop for slice s also waits until every response for slice s that arrived before it has left its pool. Both paths
+from the pools to a slice, and the slice's own input queues, have the same register stages, and the slice's S0
+always takes a GO that reached it earlier ahead of a snoop. So a snoop can never see the filter from before a GO that
+the host sent ahead of it (review case 16). Slices 2 and 3 share the south-pair group, whose inbound channels carry a
+slice bit and whose credits come back per slice through the top's crossing registers.
+
+Outbound, each slice group has small input queues that return credits to the slice. An arbiter moves one device
+request per cycle into the request queue (two fakeregfile_32x46 side by side), one snoop response per cycle into the
+response queue (one fakeregfile_32x46), and one line per cycle into the data queue (eight fakeregfile_64x64, with the
+kind and tag of each line in flops beside it). The header queues are bypassed when they are empty, which the snoop
+latency needs. The packer fills a header flit with up to two responses, then at most one data header, then up to two
+requests, each only against a credit from the host, and sends a line in a later data flit, lines in the order of
+their headers. Header and data flits alternate when both are waiting. Every outgoing flit carries the credits of the
+pool entries that have left since the last one, and a flit with nothing but credits is sent only when some are
+waiting. After the data flit of a writeback line is taken by the link layer, the unit pulses ``dsent`` to its slice,
+so that snoops parked behind that writeback can go on.
+
+The top
+-------
+
+The top steers accelerator requests by PA[7:6] into the slices' request queues and sends XlateDrop to all four. Its
+ready outputs are flops that open only when every slice has a credit to spare beyond a transfer that may be taken in
+the same cycle, so ``acc_req_ready`` never depends on the request's own address. A DirtyEvict and a FwdM snoop
+response also take a writeback credit of their slice, since their line will come on ``acc_wdata`` without any further
+flow control. A table of accelerator tags, written when a DirtyEvict is accepted, tells ``acc_wdata`` which slice its
+line belongs to. Only one XlateDrop is outstanding at a time, and ``acc_req_ready`` stays low until its XlateDone has
+been taken.
+
+``acc_rsp`` and ``acc_snp`` merge the four slices round robin, two places per slice, through an output register. A
+slice gets its response credit back exactly when one of its responses is taken on ``acc_rsp``, which is how it knows
+that a fill has reached the accelerator. XlateDone, which the top makes when all four slices have reported the drop
+done, goes ahead of the slices' responses.
+
+The south pair's channels cross one register in the top each way. The top looks like a host channel unit to slices 2
+and 3, with queues of the unit's depths, and merges their outbound channels onto the unit's south-pair group.
+
+The AXI4-Lite slave runs on ``axi_clk``. ``ID``, ``CONFIG`` and ``STATUS`` are in its own domain. The counters and their
+configuration are on ``clk``. Because ``axi_clk`` is ``clk`` divided by two with aligned edges, the two are timed
+together and a write strobe from the AXI side is seen by two ``clk`` edges, so every main-domain write is idempotent.
+A read of ``COUNT_LO[i]`` captures all 48 bits of counter i in one ``clk`` edge, so the following read of
+``COUNT_HI[i]`` belongs to the same value. Each 48-bit counter is built from four 12-bit segments, so its carry never
+limits the clock.
