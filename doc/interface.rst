@@ -350,8 +350,11 @@ What the accelerator must do
 
 * It keeps at most one request per line outstanding, from the ``acc_req`` transfer until its ``acc_rsp`` transfer.
 * It sends RdShared and RdOwn only for a line that it holds invalid, and RdOwn or RdOwnNoData also for a line that
-  it holds shared. It sends CleanEvict for a line that it holds S or E unmodified and DirtyEvict for a line that it
-  holds modified, and it may drop a line only by one of these.
+  it holds shared. It sends RdOwnNoData only for a line that it will write whole, and writes the whole line after
+  the grant, since a snoop may take its shared copy before the grant arrives.
+* It sends CleanEvict for a line that it holds S or E unmodified and DirtyEvict for a line that it holds modified,
+  and it may drop a line only by one of these. A line received with FillM or GrantM counts as modified even if it
+  was never written, because the host gave away its only copy with it.
 * Its ``acc_req_tag`` values are unique among its outstanding requests.
 * The line of a DirtyEvict or of a FwdM snoop response goes on ``acc_wdata`` in a later cycle than its header
   transfer on ``acc_req`` or ``acc_snprsp``. ``acc_wdata_ready`` is 1 whenever ``rst_n`` is high and the filter clear
@@ -417,7 +420,9 @@ Where requests meet
      - they take different ways; a way held by a live entry is never chosen
    * - host snoop to a line whose read is waiting for GO
      - the snoop is answered from the filter as it was before the read (RspIHitI for a new line). A GO received
-       before the snoop is always applied first, so a snoop never overtakes an earlier GO or data line for its slice.
+       before the snoop, in an earlier flit or an earlier slot, is always applied first, so a snoop never overtakes
+       an earlier GO for its slice. Data lines are not ordered against snoops; a snoop to a line whose GO has been
+       applied waits for the fill, as the next row says.
    * - host snoop to a line whose fill is waiting to be accepted on ``acc_rsp``
      - the snoop waits until the accelerator has accepted the fill, and then sees the new state
    * - host snoop to a line with a live writeback (DirtyEvict or victim)
