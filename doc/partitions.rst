@@ -163,7 +163,9 @@ host_channel
 ------------
 
 The link ports ``lnk_rx_valid``, ``lnk_rx_flit``, ``lnk_tx_valid``, ``lnk_tx_ready`` and ``lnk_tx_flit`` are on the
-west edge and are the top's ports, registered inside the unit. ``filter_busy`` (in) holds back every credit return
+west edge and are the top's ports, registered inside the unit. The top registers ``rst_n`` once before it reaches the
+partitions, so the unit also takes ``port_rst_n``, the top's reset pin ANDed with that register, which clears
+``lnk_tx_valid`` at the first edge of a reset; the rest of the unit resets at the second. ``filter_busy`` (in) holds back every credit return
 to the host while any slice's ``init_busy`` is high.
 
 Slice 0 and slice 1 each have a group on the east edge, prefixed ``s0_`` and ``s1_``, that mirrors the host side of a
@@ -185,7 +187,9 @@ Ordering rules in the host channel unit
 ---------------------------------------
 
 * A snoop leaves the snoop pool for slice s only after every response (GO or GO-WritePull) for slice s that was
-  received before it has left its pool. The slice's completion queue has priority over its snoop
+  received before it, in an earlier flit or an earlier slot, has left its pool.
+* The snoop and response pools each send up to one entry per slice group per cycle (slices 2 and 3 take turns on the
+  south-pair group), into separate output registers. The data pool sends one line per cycle. The slice's completion queue has priority over its snoop
   queue, and both paths from the pools to a slice have the same register stages, so the order holds up to S0.
 * Responses and data lines for a slice leave their pools in the order they were received, and so do snoops.
 * Device-to-host messages of one slice go out in the order the slice sent them, per channel. A writeback line's

@@ -313,6 +313,7 @@ module dcoh
   host_channel u_host_channel (
     .clk            (main_clk),
     .rst_n          (main_rst_n),
+    .port_rst_n     (port_rst_n),
     .scan_mode      (scan_mode),
     .scan_en        (scan_en),
     .scan_in        (scan_in[SLICES*SLICE_CHAINS +: HC_CHAINS]),

@@ -1,6 +1,8 @@
 // Host data pool (POOL_DATA lines)
 // A data header takes a pool entry and a header number in arrival order. Each data flit pairs with the oldest
-// header that has no line yet, and the entry may leave for its slice once its line is in.
+// header that has no line yet, and the entry may leave for its slice once its line is in. One line leaves per
+// cycle. The 512-bit line is selected by the registered grant a cycle after the departure, and the pool's own
+// output is delayed by a register to stay beside it; the three groups share these registers.
 module hc_data_pool
   import dcoh_pkg::*;
 (
@@ -48,19 +50,23 @@ module hc_data_pool
   end
 
   logic [POOL_DATA-1:0]                entry_valid;
-  logic [POOL_DATA-1:0]                entry_write;
   logic [POOL_DATA-1:0][NUMBER_W-1:0]  entry_number;
-  logic [POOL_DATA-1:0]                line_valid_q;
+  logic [POOL_DATA-1:0]                line_in;
+  logic [POOL_DATA-1:0]                pair;
   logic [POOL_DATA-1:0]                grant;
+  logic [2:0]                          pool_valid;
+  logic [2:0][ENTRY_W-1:0]             pool_entries;
+  logic                                pool_pair_slice;
   logic [SLICES-1:0][3:0]              unused_in_sequence;
   logic [SLICES-1:0][3:0]              unused_out_sequence;
   logic [POOL_DATA-1:0][1:0]           unused_slice;
 
   hc_pool #(
-    .SIZE   (POOL_DATA),
-    .WIDTH  (ENTRY_W),
-    .SIDE_W (NUMBER_W),
-    .DEPTH  (SLICE_FILL_DEPTH)
+    .SIZE    (POOL_DATA),
+    .WIDTH   (ENTRY_W),
+    .SIDE_W  (NUMBER_W),
+    .DEPTH   (SLICE_FILL_DEPTH),
+    .PARALLEL(1'b0)
   ) u_pool (
     .clk           (clk),
     .rst_n         (rst_n),
@@ -69,27 +75,32 @@ module hc_data_pool
     .insert_slice  (insert_slice),
     .insert_data   (insert_entry),
     .insert_side   (insert_number),
+    .insert_ready  ('0),
     .entry_valid   (entry_valid),
-    .entry_write   (entry_write),
     .entry_slice   (unused_slice),
     .entry_side    (entry_number),
-    .entry_ready   (line_valid_q),
+    .entry_ready   (line_in),
+    .entry_release (pair),
     .in_sequence   (unused_in_sequence),
     .out_sequence  (unused_out_sequence),
     .slice_credit  (slice_credit),
     .grant         (grant),
-    .out_valid     (out_valid),
-    .out_data      (out_entry),
-    .out_pair_slice(out_pair_slice)
+    .out_valid     (pool_valid),
+    .out_data      (pool_entries),
+    .out_pair_slice(pool_pair_slice)
   );
 
+  // The groups share one output register.
+  logic unused_entries;
+
+  assign unused_entries = ^pool_entries[2:1];
+
   // pairing
-  logic [NUMBER_W-1:0]   line_number_q;
-  logic [POOL_DATA-1:0]  pair;
+  logic [NUMBER_W-1:0] line_number_q;
 
   always_comb begin
     for (int i = 0; i < POOL_DATA; i++) begin
-      pair[i] = data_flit && entry_valid[i] && !line_valid_q[i] && (entry_number[i] == line_number_q);
+      pair[i] = data_flit && entry_valid[i] && !line_in[i] && (entry_number[i] == line_number_q);
     end
   end
 
@@ -97,11 +108,9 @@ module hc_data_pool
     if (!rst_n) begin
       header_number_q <= '0;
       line_number_q <= '0;
-      line_valid_q <= '0;
     end else begin
       header_number_q <= next_header_number;
       line_number_q <= line_number_q + NUMBER_W'(|pair);
-      line_valid_q <= (line_valid_q | pair) & ~entry_write;
     end
   end
 
@@ -128,27 +137,43 @@ module hc_data_pool
     assign line_q[i] = stored;
   end
 
-  // line output register, beside the pool's own
-  logic              out_clk;
-  logic [LINE_W-1:0] selected;
+  // output registers
+  logic [POOL_DATA-1:0] grant_q;
+  logic                 granted_q;
+  logic                 out_clk;
+  logic [LINE_W-1:0]    selected;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      grant_q <= '0;
+      granted_q <= 1'b0;
+      out_valid <= '0;
+    end else begin
+      grant_q <= grant;
+      granted_q <= |grant;
+      out_valid <= pool_valid;
+    end
+  end
 
   always_comb begin
     selected = '0;
     for (int i = 0; i < POOL_DATA; i++) begin
-      selected = selected | ({LINE_W{grant[i]}} & line_q[i]);
+      selected = selected | ({LINE_W{grant_q[i]}} & line_q[i]);
     end
   end
 
   dcoh_clock_gate u_out_gate (
     .clk      (clk),
     .rst_n    (rst_n),
-    .enable   (|grant),
+    .enable   (granted_q),
     .scan_en  (scan_en),
     .gated_clk(out_clk)
   );
 
   always_ff @(posedge out_clk) begin
     out_line <= selected;
+    out_entry <= pool_entries[0];
+    out_pair_slice <= pool_pair_slice;
   end
 
   // Tag bits 11:8 of an agent tag are zero and not checked.

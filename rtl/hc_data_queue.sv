@@ -1,8 +1,9 @@
 // Outgoing data queue: OUT_DATA_DEPTH lines in register file macros, their headers in flops
 // Each entry goes out twice: first its header in a header flit, then its line in a later data flit, both in queue
-// order. The register file keeps reading the oldest line whose header has gone, so its data is ready in the cycle
-// the packer wants it. The next header is offered from a register, a cycle after it is written or after the
-// previous header has gone.
+// order. The register file keeps reading the oldest line whose header has gone, from the registered line pointer,
+// so the packer's decision never reaches the macro address. A line is therefore offered again only in the second
+// cycle after the last one went. The next header is offered from a register, a cycle after it is written or after
+// the previous header has gone.
 module hc_data_queue
   import dcoh_pkg::*;
 (
@@ -39,9 +40,11 @@ module hc_data_queue
   logic [COUNT_W-1:0]   count_q;
   logic                 write;
 
+  logic                 line_popped_q;
+
   assign in_ready = count_q != COUNT_W'(OUT_DATA_DEPTH);
   assign write = in_valid && in_ready;
-  assign line_valid = unsent_lines_q != '0;
+  assign line_valid = unsent_lines_q != '0 && !line_popped_q;
 
   // headers
   logic [OUT_DATA_DEPTH-1:0]             kind_q;
@@ -87,17 +90,13 @@ module hc_data_queue
   assign line_tag = tag_q[line_q][ATAG_W-1:0];
 
   // lines
-  logic [ADDRESS_W-1:0] read_address;
-
-  assign read_address = line_pop ? line_q + ADDRESS_W'(1) : line_q;
-
   hc_data_ram u_ram (
     .clk          (clk),
     .write_enable (write),
     .write_address(write_q),
     .write_data   (in_line),
     .read_enable  (count_q != '0),
-    .read_address (read_address),
+    .read_address (line_q),
     .read_data    (line_data)
   );
 
@@ -109,6 +108,7 @@ module hc_data_queue
       unsent_headers_q <= '0;
       unsent_lines_q <= '0;
       count_q <= '0;
+      line_popped_q <= 1'b0;
     end else begin
       if (write) begin
         write_q <= write_q + ADDRESS_W'(1);
@@ -122,6 +122,7 @@ module hc_data_queue
       unsent_headers_q <= unsent_headers_q + COUNT_W'(write) - COUNT_W'(header_pop);
       unsent_lines_q <= unsent_lines_q + COUNT_W'(header_pop) - COUNT_W'(line_pop);
       count_q <= count_q + COUNT_W'(write) - COUNT_W'(line_pop);
+      line_popped_q <= line_pop;
     end
   end
 

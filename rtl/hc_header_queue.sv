@@ -135,11 +135,13 @@ module hc_header_queue #(
     end
   end
 
-  // The packer pops only what it was offered.
+  // The packer pops only what it was offered, and the merge writes only while there is room.
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (pop_count <= 2'(head_valid[0]) + 2'(head_valid[1]))
         else $error("hc_header_queue: pop of an empty place");
+      assert (!in_valid || in_ready)
+        else $error("hc_header_queue: write while full");
     end
   end
 

@@ -197,20 +197,33 @@ module hc_packer
   assign push_slice = line_tag[ATAG_W-1 -: 2];
   assign push_entry = line_tag[ENTRY_W-1:0];
 
-  // Credit counters. The late pops only pick among precomputed sums.
-  logic [HOST_CREDIT_W:0] request_sum;
-  logic [HOST_CREDIT_W:0] response_sum;
-  logic [HOST_CREDIT_W:0] data_sum;
-  logic [HOST_CREDIT_W:0] request_next;
-  logic [HOST_CREDIT_W:0] response_next;
-  logic [HOST_CREDIT_W:0] data_next;
+  // Credit counters. The late pops only pick among precomputed counts and slot limits.
+  logic [HOST_CREDIT_W:0]      request_sum;
+  logic [HOST_CREDIT_W:0]      response_sum;
+  logic [HOST_CREDIT_W:0]      data_sum;
+  logic [2:0][HOST_CREDIT_W:0] request_after;
+  logic [2:0][HOST_CREDIT_W:0] response_after;
+  logic [1:0][HOST_CREDIT_W:0] data_after;
+  logic [2:0][1:0]             request_allowed_after;
+  logic [2:0][1:0]             response_allowed_after;
+  logic [1:0]                  data_allowed_after;
 
   assign request_sum = (HOST_CREDIT_W+1)'(request_credit_q) + (HOST_CREDIT_W+1)'(request_credits);
   assign response_sum = (HOST_CREDIT_W+1)'(response_credit_q) + (HOST_CREDIT_W+1)'(response_credits);
   assign data_sum = (HOST_CREDIT_W+1)'(data_credit_q) + (HOST_CREDIT_W+1)'(data_credits);
-  assign request_next = request_sum - (HOST_CREDIT_W+1)'(request_pop);
-  assign response_next = response_sum - (HOST_CREDIT_W+1)'(response_pop);
-  assign data_next = data_sum - (HOST_CREDIT_W+1)'(header_pop);
+
+  always_comb begin
+    for (int p = 0; p < 3; p++) begin
+      request_after[p] = request_sum - (HOST_CREDIT_W+1)'(p);
+      response_after[p] = response_sum - (HOST_CREDIT_W+1)'(p);
+      request_allowed_after[p] = allowed(request_after[p]);
+      response_allowed_after[p] = allowed(response_after[p]);
+    end
+    for (int p = 0; p < 2; p++) begin
+      data_after[p] = data_sum - (HOST_CREDIT_W+1)'(p);
+      data_allowed_after[p] = data_after[p] != '0;
+    end
+  end
 
   logic [1:0] snoop_left;
   logic [1:0] response_left;
@@ -237,12 +250,12 @@ module hc_packer
       last_data_q <= 1'b0;
     end else begin
       filter_busy_q <= filter_busy;
-      request_credit_q <= request_next[HOST_CREDIT_W-1:0];
-      response_credit_q <= response_next[HOST_CREDIT_W-1:0];
-      data_credit_q <= data_next[HOST_CREDIT_W-1:0];
-      request_allowed_q <= allowed(request_next);
-      response_allowed_q <= allowed(response_next);
-      data_allowed_q <= data_next != '0;
+      request_credit_q <= request_after[request_pop][HOST_CREDIT_W-1:0];
+      response_credit_q <= response_after[response_pop][HOST_CREDIT_W-1:0];
+      data_credit_q <= data_after[header_pop][HOST_CREDIT_W-1:0];
+      request_allowed_q <= request_allowed_after[request_pop];
+      response_allowed_q <= response_allowed_after[response_pop];
+      data_allowed_q <= data_allowed_after[header_pop];
       snoop_return_q <= snoop_return_q + SNP_RETURN_W'(snoop_left)
                         - (credits_sent ? SNP_RETURN_W'(snoop_field) : '0);
       response_return_q <= response_return_q + RSP_RETURN_W'(response_left)

@@ -18,8 +18,8 @@ module hc_response_pool
   input  logic [SLICES-1:0]            slice_credit,
 
   output logic [2:0]                   out_valid,
-  output logic [2:0]                   out_opcode,
-  output logic [ENTRY_W-1:0]           out_entry,
+  output logic [2:0][2:0]              out_opcode,
+  output logic [2:0][ENTRY_W-1:0]      out_entry,
   output logic                         out_pair_slice
 );
 
@@ -36,18 +36,19 @@ module hc_response_pool
     end
   end
 
-  logic [WIDTH-1:0]           out_data;
+  logic [2:0][WIDTH-1:0]      out_data;
   logic [POOL_RSP-1:0]        unused_valid;
-  logic [POOL_RSP-1:0]        unused_write;
   logic [POOL_RSP-1:0][1:0]   unused_slice;
   logic [POOL_RSP-1:0]        unused_side;
+  logic [POOL_RSP-1:0]        unused_ready;
   logic [POOL_RSP-1:0]        unused_grant;
 
   hc_pool #(
-    .SIZE   (POOL_RSP),
-    .WIDTH  (WIDTH),
-    .SIDE_W (1),
-    .DEPTH  (SLICE_CMP_DEPTH)
+    .SIZE    (POOL_RSP),
+    .WIDTH   (WIDTH),
+    .SIDE_W  (1),
+    .DEPTH   (SLICE_CMP_DEPTH),
+    .PARALLEL(1'b1)
   ) u_pool (
     .clk           (clk),
     .rst_n         (rst_n),
@@ -56,11 +57,12 @@ module hc_response_pool
     .insert_slice  (insert_slice),
     .insert_data   (insert_data),
     .insert_side   ('0),
+    .insert_ready  ('1),
     .entry_valid   (unused_valid),
-    .entry_write   (unused_write),
     .entry_slice   (unused_slice),
     .entry_side    (unused_side),
-    .entry_ready   ('1),
+    .entry_ready   (unused_ready),
+    .entry_release ('0),
     .in_sequence   (in_sequence),
     .out_sequence  (out_sequence),
     .slice_credit  (slice_credit),
@@ -70,8 +72,10 @@ module hc_response_pool
     .out_pair_slice(out_pair_slice)
   );
 
-  assign out_opcode = out_data[WIDTH-1 -: 3];
-  assign out_entry = out_data[0 +: ENTRY_W];
+  for (genvar g = 0; g < 3; g++) begin : g_group
+    assign out_opcode[g] = out_data[g][WIDTH-1 -: 3];
+    assign out_entry[g] = out_data[g][0 +: ENTRY_W];
+  end
 
   // Tag bits 11:8 of an agent tag are zero and not checked.
   logic unused_tag;

@@ -1,7 +1,8 @@
 // Host snoop pool (POOL_SNP entries)
 // Besides the per-slice order of the pool, a snoop waits until every response for its slice that arrived before it
-// has left the response pool. At insert each snoop records the response sequence number of its slice, counting the
-// responses in earlier slots of its own flit; the wait ends once the response pool's out sequence reaches it.
+// has left the response pool. A snoop is ready at once when no such response is in the pool or in an earlier slot of
+// its flit. Otherwise it records the response sequence number that it waits for, and becomes ready in the cycle
+// after the response pool's registered out sequence reaches it.
 module hc_snoop_pool
   import dcoh_pkg::*;
 #(
@@ -23,47 +24,60 @@ module hc_snoop_pool
   input  logic [SLICES-1:0]                slice_credit,
 
   output logic [2:0]                       out_valid,
-  output logic [1:0]                       out_opcode,
-  output logic [HTAG_W-1:0]                out_htag,
-  output logic [SADDR_W-1:0]               out_addr,
+  output logic [2:0][1:0]                  out_opcode,
+  output logic [2:0][HTAG_W-1:0]           out_htag,
+  output logic [2:0][SADDR_W-1:0]          out_addr,
   output logic                             out_pair_slice
 );
 
   localparam int WIDTH = 2 + HTAG_W + SADDR_W;
 
+  // responses still in the pool, per slice
+  logic [SLICES-1:0] response_waiting;
+
+  always_comb begin
+    for (int s = 0; s < SLICES; s++) begin
+      response_waiting[s] = response_in_sequence[s] != response_out_sequence[s];
+    end
+  end
+
   // insert fields; the slice is PA[7:6]
   logic [3:0][1:0]           insert_slice;
   logic [3:0][WIDTH-1:0]     insert_data;
   logic [3:0][RSP_SEQ_W-1:0] insert_barrier;
+  logic [3:0]                insert_ready;
 
   always_comb begin
     for (int j = 0; j < 4; j++) begin
       insert_slice[j] = slot_addr[j][1:0];
       insert_data[j] = {slot_opcode[j][1:0], slot_tag[j], slot_addr[j][ADDR_W-1:2]};
       insert_barrier[j] = response_in_sequence[insert_slice[j]];
+      insert_ready[j] = !response_waiting[insert_slice[j]];
       for (int k = 0; k < j; k++) begin
         if (slot_response[k] && slot_tag[k][7:6] == insert_slice[j]) begin
           insert_barrier[j] = insert_barrier[j] + RSP_SEQ_W'(1);
+          insert_ready[j] = 1'b0;
         end
       end
     end
   end
 
   logic [POOL_SNP-1:0]                 entry_valid;
-  logic [POOL_SNP-1:0]                 entry_write;
   logic [POOL_SNP-1:0][1:0]            entry_slice;
   logic [POOL_SNP-1:0][RSP_SEQ_W-1:0]  entry_barrier;
   logic [POOL_SNP-1:0]                 entry_ready;
-  logic [WIDTH-1:0]                    out_data;
+  logic [POOL_SNP-1:0]                 barrier_met;
+  logic [2:0][WIDTH-1:0]               out_data;
   logic [SLICES-1:0][4:0]              unused_in_sequence;
   logic [SLICES-1:0][4:0]              unused_out_sequence;
   logic [POOL_SNP-1:0]                 unused_grant;
 
   hc_pool #(
-    .SIZE   (POOL_SNP),
-    .WIDTH  (WIDTH),
-    .SIDE_W (RSP_SEQ_W),
-    .DEPTH  (SLICE_SNP_DEPTH)
+    .SIZE    (POOL_SNP),
+    .WIDTH   (WIDTH),
+    .SIDE_W  (RSP_SEQ_W),
+    .DEPTH   (SLICE_SNP_DEPTH),
+    .PARALLEL(1'b1)
   ) u_pool (
     .clk           (clk),
     .rst_n         (rst_n),
@@ -72,11 +86,12 @@ module hc_snoop_pool
     .insert_slice  (insert_slice),
     .insert_data   (insert_data),
     .insert_side   (insert_barrier),
+    .insert_ready  (insert_ready),
     .entry_valid   (entry_valid),
-    .entry_write   (entry_write),
     .entry_slice   (entry_slice),
     .entry_side    (entry_barrier),
     .entry_ready   (entry_ready),
+    .entry_release (barrier_met),
     .in_sequence   (unused_in_sequence),
     .out_sequence  (unused_out_sequence),
     .slice_credit  (slice_credit),
@@ -86,29 +101,21 @@ module hc_snoop_pool
     .out_pair_slice(out_pair_slice)
   );
 
-  // Responses for a slice leave one per cycle at most, so the out sequence steps through every value and the
-  // match is kept once seen.
-  logic [POOL_SNP-1:0] barrier_met;
-  logic [POOL_SNP-1:0] barrier_passed_q;
-
+  // Responses for a slice leave one per cycle at most, so the registered out sequence steps through every value
+  // and the pool keeps the match once seen.
   always_comb begin
     for (int i = 0; i < POOL_SNP; i++) begin
       barrier_met[i] = entry_barrier[i] == response_out_sequence[entry_slice[i]];
     end
   end
 
-  assign entry_ready = barrier_passed_q | barrier_met;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      barrier_passed_q <= '0;
-    end else begin
-      barrier_passed_q <= ~entry_write & entry_valid & entry_ready;
-    end
+  for (genvar g = 0; g < 3; g++) begin : g_group
+    assign out_opcode[g] = out_data[g][WIDTH-1 -: 2];
+    assign out_htag[g] = out_data[g][SADDR_W +: HTAG_W];
+    assign out_addr[g] = out_data[g][0 +: SADDR_W];
   end
 
-  assign out_opcode = out_data[WIDTH-1 -: 2];
-  assign out_htag = out_data[SADDR_W +: HTAG_W];
-  assign out_addr = out_data[0 +: SADDR_W];
+  logic unused_pool;
+  assign unused_pool = ^{entry_valid, entry_ready};
 
 endmodule

@@ -6,6 +6,7 @@ module hc_tx
 (
   input  logic                     clk,
   input  logic                     rst_n,
+  input  logic                     port_rst_n,
   input  logic                     scan_en,
 
   output logic                     space,
@@ -84,12 +85,20 @@ module hc_tx
     out_side_q <= skid_valid_q ? skid_side_q : push_side;
   end
 
+  // The unit's reset comes a cycle after the port's, so lnk_tx_valid also takes the port reset and drops at the
+  // first edge. The flit and the skid register follow at the next edge with the rest of the unit.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || !port_rst_n) begin
       lnk_tx_valid <= 1'b0;
-      skid_valid_q <= 1'b0;
     end else begin
       lnk_tx_valid <= (lnk_tx_valid && !lnk_tx_ready) || skid_valid_q || push;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      skid_valid_q <= 1'b0;
+    end else begin
       skid_valid_q <= (skid_valid_q || (push && lnk_tx_valid)) && !lnk_tx_ready;
     end
   end

@@ -8,6 +8,7 @@ module host_channel
 (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    port_rst_n,
   input  logic                    scan_mode,
   input  logic                    scan_en,
   input  logic [HC_CHAINS-1:0]    scan_in,
@@ -181,8 +182,8 @@ module host_channel
   logic [SLICES-1:0][4:0]     response_in_sequence;
   logic [SLICES-1:0][4:0]     response_out_sequence;
   logic [2:0]                 hrsp_valid;
-  logic [2:0]                 hrsp_opcode;
-  logic [ENTRY_W-1:0]         hrsp_entry;
+  logic [2:0][2:0]            hrsp_opcode;
+  logic [2:0][ENTRY_W-1:0]    hrsp_entry;
 
   hc_response_pool u_response_pool (
     .clk           (clk),
@@ -201,18 +202,14 @@ module host_channel
   );
 
   assign {sp_hrsp_valid, s1_hrsp_valid, s0_hrsp_valid} = hrsp_valid;
-  assign s0_hrsp_opcode = hrsp_opcode;
-  assign s1_hrsp_opcode = hrsp_opcode;
-  assign sp_hrsp_opcode = hrsp_opcode;
-  assign s0_hrsp_entry = hrsp_entry;
-  assign s1_hrsp_entry = hrsp_entry;
-  assign sp_hrsp_entry = hrsp_entry;
+  assign {sp_hrsp_opcode, s1_hrsp_opcode, s0_hrsp_opcode} = hrsp_opcode;
+  assign {sp_hrsp_entry, s1_hrsp_entry, s0_hrsp_entry} = hrsp_entry;
 
   // snoop pool
   logic [2:0]                 hsnp_valid;
-  logic [1:0]                 hsnp_opcode;
-  logic [HTAG_W-1:0]          hsnp_htag;
-  logic [SADDR_W-1:0]         hsnp_addr;
+  logic [2:0][1:0]            hsnp_opcode;
+  logic [2:0][HTAG_W-1:0]     hsnp_htag;
+  logic [2:0][SADDR_W-1:0]    hsnp_addr;
 
   hc_snoop_pool u_snoop_pool (
     .clk                  (clk),
@@ -234,15 +231,9 @@ module host_channel
   );
 
   assign {sp_hsnp_valid, s1_hsnp_valid, s0_hsnp_valid} = hsnp_valid;
-  assign s0_hsnp_opcode = hsnp_opcode;
-  assign s1_hsnp_opcode = hsnp_opcode;
-  assign sp_hsnp_opcode = hsnp_opcode;
-  assign s0_hsnp_htag = hsnp_htag;
-  assign s1_hsnp_htag = hsnp_htag;
-  assign sp_hsnp_htag = hsnp_htag;
-  assign s0_hsnp_addr = hsnp_addr;
-  assign s1_hsnp_addr = hsnp_addr;
-  assign sp_hsnp_addr = hsnp_addr;
+  assign {sp_hsnp_opcode, s1_hsnp_opcode, s0_hsnp_opcode} = hsnp_opcode;
+  assign {sp_hsnp_htag, s1_hsnp_htag, s0_hsnp_htag} = hsnp_htag;
+  assign {sp_hsnp_addr, s1_hsnp_addr, s0_hsnp_addr} = hsnp_addr;
 
   // data pool
   logic [2:0]                 hdata_valid;
@@ -441,9 +432,12 @@ module host_channel
   logic [DATA_W-1:0]          data_in;
   logic                       data_in_ready;
 
-  hc_merge #(.WIDTH(REQUEST_W)) u_request_merge (
+  // The request merge ends in a register, which cuts the path from the slice-side queues to the flit. Responses
+  // come straight from their merge, which the snoop latency needs.
+  hc_merge #(.WIDTH(REQUEST_W), .REGISTERED(1'b1)) u_request_merge (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .head_valid(dreq_head_valid),
     .head_data (dreq_head),
     .pop       (dreq_pop),
@@ -455,6 +449,7 @@ module host_channel
   hc_merge #(.WIDTH(RESPONSE_W)) u_response_merge (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .head_valid(drsp_head_valid),
     .head_data (drsp_head),
     .pop       (drsp_pop),
@@ -466,6 +461,7 @@ module host_channel
   hc_merge #(.WIDTH(DATA_W)) u_data_merge (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .head_valid(ddata_head_valid),
     .head_data (ddata_head),
     .pop       (ddata_pop),
@@ -584,6 +580,7 @@ module host_channel
   hc_tx u_tx (
     .clk           (clk),
     .rst_n         (rst_n),
+    .port_rst_n    (port_rst_n),
     .scan_en       (scan_en),
     .space         (space),
     .push          (push),
