@@ -24,11 +24,15 @@ logs = build/$(1)/logs/asap7/$(1)/base
 period = $(shell sed -n 's/.*-period \([0-9.]*\).*/\1/p' constraints/$(1).func.sdc | head -1)
 
 # The top takes the partitions as black boxes in synthesis, and as blocks by the views of their
-# own placed runs from the floorplan on.
-BLOCK_VIEWS := $(foreach block,$(PARTITIONS),$(CURDIR)/$(call results,$(block))/$(block).lef $(CURDIR)/$(call results,$(block))/$(block)_typ.lib)
+# own placed runs from the floorplan on. VIEWS_LEVEL names other views of a partition, such as the
+# interim ones from its floorplan (make interim-views-LEVEL), until it is placed.
+views = $(abspath $(or $(VIEWS_$(1)),build/$(1)/views/$(1).lef build/$(1)/views/$(1)_typ.lib))
+views_made = $(or $(VIEWS_$(1)),build/$(1)/abstract.done)
+BLOCK_VIEWS = $(foreach block,$(PARTITIONS),$(call views,$(block)))
 level_args = $(if $(filter dcoh,$(1)),SYNTH_BLACKBOXES="$(PARTITIONS)" $(if $(2),BLOCK_VIEWS="$(BLOCK_VIEWS)"))
 
-orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# The flow's stages of one call run in order, even under make -j.
+orfs = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(CURDIR)/build/$(1) \
   NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)" VERILOG_FILES="$(call rtl_files,$(1))" \
   $(call level_args,$(1),$(2))
@@ -56,7 +60,7 @@ build/$(1)/synth.done: build/$(1)/synth.key
 	$(if $(filter dcoh,$(1)),scripts/drop_block_parameters.py $(call results,$(1))/1_2_yosys.v $(PARTITIONS))
 	cp $$< $$@
 
-build/$(1)/floorplan.key: build/$(1)/synth.done $(if $(filter dcoh,$(1)),$(foreach block,$(PARTITIONS),build/$(block)/abstract.done)) FORCE
+build/$(1)/floorplan.key: build/$(1)/synth.done $(if $(filter dcoh,$(1)),$(foreach block,$(PARTITIONS),$(call views_made,$(block)))) FORCE
 	@scripts/stamp $$@ $$(filter-out FORCE,$$^) constraints/$(1).func.sdc $(FLOW_LIB) $(wildcard flow/$(1)/*.tcl)
 
 build/$(1)/floorplan.done: build/$(1)/floorplan.key
@@ -76,10 +80,10 @@ build/$(1)/place.done: build/$(1)/global_place.done
 	cp $$< $$@
 
 build/$(1)/abstract.done: build/$(1)/place.done
-	$$(call orfs,$(1),views) do-generate_abstract ABSTRACT_SOURCE=3_6_place_repair_timing
+	LEVEL=$(1) OUT=build/$(1)/views openroad -exit -no_splash scripts/block_views.tcl
 	cp $$< $$@
 
-.PHONY: synth-$(1) floorplan-$(1) global-place-$(1) place-$(1) check-floorplan-$(1) timing-$(1) picture-$(1)
+.PHONY: synth-$(1) floorplan-$(1) global-place-$(1) place-$(1) check-floorplan-$(1) timing-$(1) picture-$(1) congestion-$(1)
 synth-$(1): build/$(1)/synth.done
 floorplan-$(1): build/$(1)/floorplan.done
 global-place-$(1): build/$(1)/global_place.done
@@ -93,8 +97,16 @@ timing-$(1):
 
 picture-$(1):
 	LEVEL=$(1) QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/picture.tcl
+
+congestion-$(1):
+	set -o pipefail; LEVEL=$(1) QT_QPA_PLATFORM=offscreen openroad -no_splash -exit -threads $(NUM_CORES) scripts/congestion.tcl 2>&1 | tee build/$(1)/congestion.log
 endef
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+# Interim views of a partition from its floorplan, with supply pins once its grid is built. The
+# Liberty then has no wire delays, so timing through it is an estimate.
+interim-views-%:
+	LEVEL=$* OUT=build/dcoh/interim openroad -exit -no_splash scripts/block_views.tcl
 
 place: $(foreach level,$(LEVELS),place-$(level))
 check-floorplan: $(foreach level,$(LEVELS),check-floorplan-$(level))
@@ -121,11 +133,24 @@ check-cases: build/coherence_slice/global_place.done
 	else echo "caught tests/cases/unmatched_port.sdc"; fi
 
 # CI: the top's function checks, the slice through global placement with its log and floorplan
-# checks, early constraint checks of every level, and the own checks' cases.
+# checks, early constraint checks of every level, and the own checks' cases. The four lines run side
+# by side, each level's early run as soon as its own input is made. CI's global placement is neither
+# timing nor routability driven, which takes it from about 11 to a few minutes; the checks behind it
+# judge constraints, supplies, macros, pins, chains and utilization, which those modes don't change.
+.PHONY: ci ci-bench ci-coherence_slice ci-host_channel ci-dcoh
 ci:
+	$(MAKE) -j 4 ci-bench ci-coherence_slice ci-host_channel ci-dcoh
+
+ci-bench:
 	signoff run signoff/dcoh.toml --only lock,design,bench -j 2 --out build/signoff/ci.dcoh
-	$(MAKE) -j 3 global-place-coherence_slice synth-host_channel synth-dcoh
+
+ci-coherence_slice:
+	$(MAKE) global-place-coherence_slice NUM_CORES=2 GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0
 	scripts/check_flow_logs.sh $(call logs,coherence_slice)/*.log
 	$(MAKE) check-floorplan-coherence_slice
-	$(MAKE) -j 3 early
+	$(MAKE) early-coherence_slice
 	$(MAKE) check-cases
+
+ci-host_channel ci-dcoh: ci-%:
+	$(MAKE) synth-$*
+	$(MAKE) early-$*

@@ -15,7 +15,8 @@ grid then failed its own check:
 720 of the register files' M4 supply bars reach no M5 strap. The same partition grid connects the
 slice's fakeram bars. Giving the macro grid M5 straps of its own at a 2.16 um pitch did not mend it
 (the M5 to M6 vias at the macros' edges were then left out, PDN-0110), and that change was taken back.
-The cause is still open, so the unit has no placed run yet.
+The cause was then still open, so the unit had no placed run. It lay in the tie cells at the
+register files' pins, not in the supply bars (:doc:`host_channel_grid`).
 
 The unit's synthesis also shows that its outline can't hold it: 42,098 cells and 6,647 um2 of cell
 area beside 2,077 um2 of macros would fill 85% of the 11,450 um2 core with the usual 15% growth,

@@ -47,6 +47,30 @@ the runs were made over, with the RTL and flow files of the working tree.
      - 183, 585
      - f91edfd
      - :doc:`slice_first_placement`
+   * - ``coherence_slice`` (24 entries, 207 x 111 um)
+     - global placement
+     - -55.6
+     - -4,478
+     - not timed
+     - not run
+     - not run
+     - 53.2%
+     - 38,999
+     - 449, 1,285
+     - 8ada0b9 and working tree
+     - :doc:`slice_resized_placement`
+   * - ``coherence_slice`` (24 entries, 207 x 111 um)
+     - placement, after repair
+     - +2.6
+     - 0
+     - not timed
+     - not run
+     - not run
+     - 53.3%
+     - 39,010
+     - 281, 784
+     - 8ada0b9 and working tree
+     - :doc:`slice_resized_placement`
    * - ``host_channel``
      - floorplan, grid failed
      - 
@@ -71,3 +95,15 @@ the runs were made over, with the RTL and flow files of the working tree.
      - 
      - f91edfd
      - :doc:`cell_counts`
+   * - ``dcoh`` (interim host channel unit views)
+     - placement, after repair
+     - -53.8
+     - -94
+     - not timed
+     - 177,584 (global route)
+     - not run
+     - 
+     - 34,980
+     - 38, 131
+     - b497a36 and working tree
+     - :doc:`top_first_placement`

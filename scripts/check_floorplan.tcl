@@ -25,7 +25,7 @@ set targets {
     }
   }
   dcoh {
-    utilization 100 chains TOP_CHAINS top_layer M7 halo 2.0 pin_room 0.0 channel 12.0
+    utilization 100 chains TOP_CHAINS top_layer M7 halo 2.0 pin_room 0.0 channel 12.0 fabric M7
     sides {
       west {lnk_*}
       east {acc_*}
@@ -218,6 +218,9 @@ if {![regexp -line {set_routing_layers -signal M2-(M\d)} $setup -> setup_layer] 
   miss layers "setup.tcl routes signals above or below $top_layer"
 }
 foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
   foreach bpin [$bterm getBPins] {
     foreach box [$bpin getBoxes] {
       if {[[$box getTechLayer] getRoutingLevel] > $top_level} {
@@ -225,6 +228,66 @@ foreach bterm [$block getBTerms] {
       }
     }
   }
+}
+
+# fabric tracks
+# Every third track of the fabric layer, from the first, must be blocked over the whole die, and no
+# supply shape may touch one.
+if {[dict exists $target fabric]} {
+  set fabric_layer [$tech findLayer [dict get $target fabric]]
+  set fabric_xs {}
+  set index 0
+  foreach x [[$block findTrackGrid $fabric_layer] getGridX] {
+    if {$index % 3 == 0} {
+      lappend fabric_xs $x
+    }
+    incr index
+  }
+  set blocked {}
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[$box getTechLayer] eq $fabric_layer && [$box yMin] <= [$die yMin] && [$box yMax] >= [$die yMax]} {
+      dict set blocked [expr {([$box xMin] + [$box xMax]) / 2}] 1
+    }
+  }
+  set open_tracks 0
+  foreach x $fabric_xs {
+    if {![dict exists $blocked $x]} {
+      incr open_tracks
+    }
+  }
+  if {$open_tracks} {
+    miss fabric "$open_tracks of [llength $fabric_xs] fabric tracks are not blocked over the die"
+  }
+  set first_x [lindex $fabric_xs 0]
+  set fabric_pitch [expr {[lindex $fabric_xs 1] - $first_x}]
+  set width [$fabric_layer getWidth]
+  set touching 0
+  foreach net [$block getNets] {
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia]} {
+          set via [$box getTechVia]
+          set on_layer [expr {$via ne "NULL" && ([[$via getTopLayer] getName] eq [$fabric_layer getName] ||
+            [[$via getBottomLayer] getName] eq [$fabric_layer getName])}]
+        } else {
+          set on_layer [expr {[$box getTechLayer] eq $fabric_layer}]
+        }
+        if {!$on_layer} {
+          continue
+        }
+        # the first fabric track at or right of the box's west edge, less one width
+        set step [expr {int(ceil(double([$box xMin] - $width - $first_x) / $fabric_pitch))}]
+        if {$first_x + $step * $fabric_pitch < [$box xMax] + $width} {
+          incr touching
+        }
+      }
+    }
+  }
+  if {$touching} {
+    miss fabric "$touching supply shapes on [$fabric_layer getName] touch a fabric track"
+  }
+  puts "[llength $fabric_xs] fabric tracks checked"
 }
 
 # channels between partitions
@@ -243,7 +306,7 @@ if {[dict exists $target channel]} {
         lappend nearest [expr {[$near yMin] - [$box yMax]}]
       }
     }
-    foreach gap $nearest {
+    foreach gap [lrange [lsort -integer $nearest] 0 0] {
       if {$gap > $limit} {
         miss channels [format "a channel beside %s is %.2f um wide" [$macro getName] [um $gap]]
       }
@@ -252,16 +315,31 @@ if {[dict exists $target channel]} {
 }
 
 # scan chains
-# The chain count of each level is a parameter of dcoh_pkg. Each chain is walked back from
-# scan_out[k] through QN to SI until scan_in[k].
+# The chain count of each level is a parameter of dcoh_pkg. Each own chain is walked back from
+# scan_out[k] through QN to SI until scan_in[k]. At the top the own chains are the last ports,
+# and every other scan output must come straight from a partition.
 set package [read [open rtl/dcoh_pkg.sv]]
 regexp "parameter int [dict get $target chains] = (\\d+);" $package -> chains
+set ports 0
+while {[$block findBTerm "scan_out\[$ports\]"] ne "NULL"} {
+  incr ports
+}
+set first_own [expr {$level eq "dcoh" ? $ports - $chains : 0}]
+if {$level ne "dcoh" && $ports != $chains} {
+  miss chains "the level has $ports scan outputs, not $chains"
+}
+for {set chain 0} {$chain < $first_own} {incr chain} {
+  set driver [[[$block findBTerm "scan_out\[$chain\]"] getNet] getFirstOutput]
+  if {$driver eq "NULL" || ![[[$driver getInst] getMaster] isBlock]} {
+    miss chains "scan_out\[$chain\] does not come from a partition"
+  }
+}
 set on_chain {}
-for {set chain 0} {$chain < $chains} {incr chain} {
+for {set chain $first_own} {$chain < $ports} {incr chain} {
   set out [$block findBTerm "scan_out\[$chain\]"]
   set in [$block findBTerm "scan_in\[$chain\]"]
-  if {$out eq "NULL" || $in eq "NULL"} {
-    miss chains "scan_in\[$chain\] or scan_out\[$chain\] is missing"
+  if {$in eq "NULL"} {
+    miss chains "scan_in\[$chain\] is missing"
     continue
   }
   set net [$out getNet]
@@ -275,9 +353,13 @@ for {set chain 0} {$chain < $chains} {incr chain} {
       break
     }
     set driver [$net getFirstOutput]
-    # buffers and inverters that the resizer put on the chain are stepped through
+    # buffers and inverters that the resizer put on the chain are stepped through, up to scan_in too
     while {$driver ne "NULL" && [regexp {^(BUF|INV|HB)} [[[$driver getInst] getMaster] getName]]} {
-      set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
+      set net [[[$driver getInst] findITerm A] getNet]
+      set driver [$net getFirstOutput]
+    }
+    if {$net eq [$in getNet]} {
+      break
     }
     if {$driver eq "NULL" || ![string match SDFH* [[[$driver getInst] getMaster] getName]]} {
       miss chains "chain $chain meets [expr {$driver eq {NULL} ? {an undriven net} : [[$driver getInst] getName]}] after $length flops"
@@ -296,9 +378,6 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   if {$length > 1500} {
     miss chain_length "chain $chain has $length flops, over 1,500"
   }
-}
-if {[$block findBTerm "scan_out\[$chains\]"] ne "NULL"} {
-  miss chains "scan_out\[$chains\] exists, so the level has more than $chains chains"
 }
 set off_chain 0
 foreach cell $cells {

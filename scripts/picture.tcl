@@ -7,7 +7,7 @@ if {![file exists $database]} {
 }
 read_db $database
 set ::picture [file normalize runs/$level.png]
-set ::resolution [expr {[ord::dbu_to_microns [[[ord::get_db_block] getBBox] getDY]] / 300.0}]
+set ::resolution [expr {[ord::dbu_to_microns [[[ord::get_db_block] getBBox] getDY]] / 500.0}]
 gui::show {
   gui::fit
   gui::set_display_controls "*" visible false
@@ -18,5 +18,7 @@ gui::show {
   gui::set_display_controls "Nets/Power" visible true
   gui::set_display_controls "Nets/Ground" visible true
   gui::set_display_controls "Shape Types/Pins" visible true
+  # Cells are too small to see at this size, so their density is drawn instead.
+  gui::set_display_controls "Heat Maps/Placement Density" visible true
   save_image -resolution $::resolution $::picture
 } false

@@ -16,15 +16,15 @@ sdc = ["constraints/dcoh.shift.sdc"]
 
 [[macro]]
 name = "coherence_slice"
-lef = "build/coherence_slice/results/asap7/coherence_slice/base/coherence_slice.lef"
+lef = "build/coherence_slice/views/coherence_slice.lef"
 gds = "build/coherence_slice/results/asap7/coherence_slice/base/6_final.gds"
-lib = { slow = "build/coherence_slice/results/asap7/coherence_slice/base/coherence_slice_typ.lib" }
+lib = { slow = "build/coherence_slice/views/coherence_slice_typ.lib" }
 
 [[macro]]
 name = "host_channel"
-lef = "build/host_channel/results/asap7/host_channel/base/host_channel.lef"
+lef = "build/host_channel/views/host_channel.lef"
 gds = "build/host_channel/results/asap7/host_channel/base/6_final.gds"
-lib = { slow = "build/host_channel/results/asap7/host_channel/base/host_channel_typ.lib" }
+lib = { slow = "build/host_channel/views/host_channel_typ.lib" }
 
 [[macro]]
 name = "fakeram7_256x34"

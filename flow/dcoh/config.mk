@@ -15,11 +15,15 @@ export MACRO_MASTERS = fakeram7_256x34 fakeram7_64x256 fakeregfile_32x46 fakereg
 export ADDITIONAL_LEFS += $(filter %.lef,$(BLOCK_VIEWS))
 export ADDITIONAL_LIBS += $(filter %.lib,$(BLOCK_VIEWS))
 
-# 317 x 445 um: west strip, host channel unit column, channel, slice column, east strip
-export DIE_AREA = 0 0 316.8 445.44
-export CORE_AREA = 0.54 0.54 316.26 444.96
+# 345.024 x 491.136 um (1.42 to 1): west strip, host channel unit column, channel, slice column,
+# east strip, and the north strip over them
+export DIE_AREA = 0 0 345.024 491.136
+export CORE_AREA = 0.54 0.54 344.484 490.596
 export MAX_ROUTING_LAYER = M7
 export PDN_TCL = $(FLOW_ROOT)/dcoh/grid.tcl
 export PLACE_DENSITY = 0.50
 
 include $(FLOW_ROOT)/common.mk
+
+# The top's grid adds its own via stacks from M6 to M8 before the shared grid check.
+export POST_PDN_TCL = $(FLOW_ROOT)/dcoh/via_stacks.tcl

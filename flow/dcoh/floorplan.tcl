@@ -4,26 +4,37 @@ source $::env(FLOW_ROOT)/lib/pins.tcl
 
 set block [ord::get_db_block]
 set scale [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set die_width [expr {[$die xMax] / double($scale)}]
+set die_height [expr {[$die yMax] / double($scale)}]
 
 # partitions
-# Every origin is a multiple of 0.576 um in x and 5.52 um in y, so the partitions' pins sit on
-# the top's M3 to M7 tracks and their M6 straps under the top's M8 straps. Slices are 110.4 um
-# apart, which leaves 10.56 um channels.
-set slice_x 72.0
-set slice_pitch 110.4
-set slice_top 331.2
+# x origins are multiples of 0.576 um and y origins of 0.192 um, so the partitions' pins sit on
+# the top's M3 to M7 tracks. The partitions' M6 straps repeat every 5.52 um, and the slice pitch
+# is 0.096 um short of 22 strap pitches, so slice 3 starts at 0.576 um and the four slices stay
+# within 0.3 um of one phase under the top's M8 straps.
+set west_strip 5.184
+set channel 10.368
+set slice_x [expr {$west_strip + 81.792 + $channel}]
+set slice_bottom 0.576
+set slices [macros_of coherence_slice]
 set index 0
-foreach slice [macros_of coherence_slice] {
-  place_macro_at $slice $slice_x [expr {$slice_top - $index * $slice_pitch}] R0
+foreach slice $slices {
+  set y [expr {$slice_bottom + ([llength $slices] - 1 - $index) * [slice_pitch]}]
+  place_macro_at $slice $slice_x $y R0
   incr index
 }
-place_macro_at [lindex [macros_of host_channel] 0] 5.184 220.8 R0
+
+# Slice 1 faces the host channel unit's s1_ group at the unit's bottom, and slice 0 its s0_ group
+# one slice pitch higher.
+set host_channel [lindex [macros_of host_channel] 0]
+set slice1_y [lindex [[lindex $slices 1] getLocation] 1]
+place_macro_at $host_channel $west_strip [expr {$slice1_y / double($scale)}] R0
 
 # fabric tracks
 # One M7 track in three belongs to the chip's fabric buses over the whole outline.
 set layer [[ord::get_db_tech] findLayer M7]
 set grid [$block findTrackGrid $layer]
-set die [$block getDieArea]
 set half_width [expr {[$layer getWidth] / 2}]
 set index 0
 foreach x [$grid getGridX] {
@@ -33,17 +44,42 @@ foreach x [$grid getGridX] {
   incr index
 }
 
-# pins
-# Link pins face the host channel unit, accelerator pins the middle of the east strip, and the
-# clock enters at the middle of the slice column.
-set clock_x [expr {$slice_x + 205.056 / 2}]
-place_pin_group west [expr {220.8 + 0.5}] [expr {220.8 + 209.7}] {M4 M6} {lnk_rx_* lnk_tx_*}
-place_pin_group east 152.0 292.0 {M4 M6} {
+# link pins
+# Each link pin sits at the height and on the layer of the host channel unit's pin of the same
+# name, so the 5 um west strip holds only its buffer and a straight wire.
+set link_pins 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {![string match lnk_* $name]} {
+    continue
+  }
+  set iterm [$host_channel findITerm $name]
+  if {$iterm eq "NULL"} {
+    error "the host channel unit has no pin $name"
+  }
+  lassign [$host_channel getLocation] origin_x origin_y
+  set box [lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0]
+  set layer [$box getTechLayer]
+  set y [expr {($origin_y + ([$box yMin] + [$box yMax]) / 2) / double($scale)}]
+  set width [expr {[$layer getWidth] / double($scale)}]
+  place_pin -pin_name $name -layer [$layer getName] -location [list 0 $y] -pin_size [list 0.240 $width] -force_to_die_boundary
+  incr link_pins
+}
+puts "placed $link_pins link pins at the host channel unit's heights"
+
+# accelerator pins
+# The east strip merges the four slices at mid-height, where the accelerator pins are.
+set middle [expr {$die_height / 2}]
+place_pin_group east [expr {$middle - 70}] [expr {$middle + 70}] {M4 M6} {
   acc_wdata_data* acc_wdata_* acc_rsp_data* acc_rsp_* acc_req_* acc_snp_* acc_snprsp_*
 }
+
+# north pins
+# The clock enters at the middle of the slice column, where the top's trunk starts.
+set clock_x [expr {$slice_x + [macro_width [lindex $slices 0]] / 2}]
 place_pin_group north [expr {$clock_x - 0.1}] [expr {$clock_x + 0.1}] {M5} {clk}
 place_pin_group north 20.0 [expr {$clock_x - 2}] {M5} {axi_*}
-place_pin_group north [expr {$clock_x + 2}] 300.0 {M5} {rst_n scan_*}
+place_pin_group north [expr {$clock_x + 2}] [expr {$die_width - 20}] {M5} {rst_n scan_*}
 
 # placed partitions legal
 check_macros 2.0

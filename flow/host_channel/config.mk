@@ -9,9 +9,10 @@ endif
 export SDC_FILE = $(PROJECT_ROOT)/constraints/host_channel.func.sdc
 export MACRO_MASTERS = fakeregfile_32x46 fakeregfile_64x64
 
-# as tall as slices 0 and 1 with the channel between them
-export DIE_AREA = 0 0 56.448 210.24
-export CORE_AREA = 0.54 0.54 55.908 209.70
+# 81.792 x 232.704 um: as tall as slices 0 and 1 with the channel between them, and as wide as the
+# synthesized cells with 15% growth and the macros need at 54%
+export DIE_AREA = 0 0 81.792 232.704
+export CORE_AREA = 0.54 0.54 81.252 232.164
 export MAX_ROUTING_LAYER = M6
 export PDN_TCL = $(FLOW_ROOT)/lib/grid_partition.tcl
 export PLACE_DENSITY = 0.62

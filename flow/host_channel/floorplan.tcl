@@ -1,4 +1,4 @@
-# Host channel unit floorplan: two macro columns back to back down the middle
+# Host channel unit floorplan: outgoing queues in two macro columns beside the link transmit pins
 source $::env(FLOW_ROOT)/lib/macros.tcl
 source $::env(FLOW_ROOT)/lib/pins.tcl
 
@@ -7,39 +7,55 @@ set scale [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set core_left [expr {[$core xMin] / double($scale)}]
 set core_right [expr {[$core xMax] / double($scale)}]
+set core_bottom [expr {[$core yMin] / double($scale)}]
 set centre [expr {($core_left + $core_right) / 2}]
 
 # outgoing queues
-# The west column faces the flit packer and the link, the east column the slice groups. The
-# columns leave rows of at least 14 um on either side, so every row keeps its tap cells.
+# Writeback lines and headers come in from the east and south groups, and leave through the packer
+# and the transmit register to the lower half of the west edge. The two columns stand in that half
+# with their pin edges facing a 20 um channel, which holds the queues' read and write logic and
+# the packer. The west strip keeps 15 um of rows for the link registers, since rows under 14 um get
+# no tap cell. The south strip holds the south-pair group's writeback queue and the wires of its
+# 1,199 pins, which overflowed global routing when the columns stood 10 um above the edge. Line
+# bits rise with the macro index, as the transmit pins do, so macro 2k goes west and 2k+1 east at
+# the k-th height. The header queues sit on top, the request queue's two halves side by side.
+set halo 2.0
+set west_strip 15.0
+set channel 20.0
+set south_strip 26.0
 set data [macros_of fakeregfile_64x64]
-set headers [macros_of fakeregfile_32x46]
-set west_column [concat [lrange $data 0 3] [lrange $headers 0 1]]
-set east_column [concat [lrange $data 4 7] [lindex $headers 2]]
-set gap 4.0
-set y 30.0
-foreach inst $west_column {
-  place_macro_at $inst [expr {$centre - 1.0 - [macro_width $inst]}] $y R0
-  set y [expr {$y + [macro_height $inst] + $gap}]
+lassign [macros_of fakeregfile_32x46] request_low request_high response
+set data_width [macro_width [lindex $data 0]]
+set west_x [expr {$core_left + $west_strip + $halo}]
+set east_x [expr {$west_x + $data_width + $channel}]
+set west_y [expr {$core_bottom + $south_strip + $halo}]
+set east_y $west_y
+foreach {west east} $data {
+  place_macro_at $west $west_x $west_y MY
+  place_macro_at $east $east_x $east_y R0
+  set west_y [expr {$west_y + [macro_height $west] + $halo}]
+  set east_y [expr {$east_y + [macro_height $east] + $halo}]
 }
-set y 30.0
-foreach inst $east_column {
-  place_macro_at $inst [expr {$centre + 1.0}] $y MY
-  set y [expr {$y + [macro_height $inst] + $gap}]
+# Header macros are narrower, so each is set flush with its column's pin edge.
+foreach inst [list $request_low $response] {
+  place_macro_at $inst [expr {$west_x + $data_width - [macro_width $inst]}] $west_y MY
+  set west_y [expr {$west_y + [macro_height $inst] + $halo}]
 }
+place_macro_at $request_high $east_x $east_y R0
 
 # pins
-# Slice 1 sits beside the lower half and slice 0 beside the upper half, 110.4 um higher, so each
-# group repeats the slice's own host-side order at that offset.
+# Slice 1 faces the lower part of the east edge and slice 0 the upper part, one slice pitch
+# higher, and each group repeats its slice's host-side order over the same span. The link pins
+# spread over the whole west edge, transmit below and receive above.
 lassign [host_side_span] low high
-set offset 110.4
-place_pin_group west $low [expr {$offset + $high}] {M4 M6} {lnk_rx_* lnk_tx_*}
+set pitch [slice_pitch]
+place_pin_group west $low [expr {$pitch + $high}] {M4 M6} {lnk_tx_* lnk_rx_*}
 place_pin_group east $low $high {M4 M6} [host_side_patterns s1_]
-place_pin_group east [expr {$offset + $low}] [expr {$offset + $high}] {M4 M6} [host_side_patterns s0_]
+place_pin_group east [expr {$pitch + $low}] [expr {$pitch + $high}] {M4 M6} [host_side_patterns s0_]
 place_pin_group south $core_left $core_right {M3 M5} [host_side_patterns sp_]
 place_pin_group north [expr {$centre - 0.1}] [expr {$centre + 0.1}] {M5} {clk}
 place_pin_group north $core_left [expr {$centre - 1}] {M5} {filter_busy ev_* scan_in* scan_mode rst_n}
 place_pin_group north [expr {$centre + 1}] $core_right {M5} {scan_en scan_out*}
 
 # placed macros legal
-check_macros 2.0
+check_macros $halo

@@ -1,13 +1,23 @@
 # Partition power grid: M1 and M2 rails, M5 and M6 straps, supply pins on M6
 
+# tie cells off the grid until placement
+# The floorplan step puts one tie cell on each tied macro pin (the register files' write masks and
+# padding), where it lies inside the macro and off every row, and the grid check would count it as
+# unconnected. Global placement places these cells with all the others.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match TIE* [[$inst getMaster] getName]] && ![$inst isFixed]} {
+    $inst setPlacementStatus NONE
+  }
+}
+
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # standard cells
-# The M6 straps come in pairs every 5.52 um, VDD and VSS half a pitch apart. 5.52 um divides every
-# block origin of the top, so the top's M8 straps, at the same pitch, lie over them.
+# The M6 straps come in pairs every 5.52 um, VDD and VSS half a pitch apart, at the pitch of the
+# top's M8 straps that lie over them.
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins

@@ -111,17 +111,32 @@ proc buffer_pins {name master insts pin input} {
   return $output
 }
 
-# Stitch the scan flops into as many chains as the level has scan inputs, by place. The flops are ordered along a serpentine of
-# horizontal bands, two bands per chain, and cut into equal chains; chain k runs from
-# scan_in[k] to scan_out[k]. SDFH has only QN, so every chain inverts at each stage.
+# Stitch the scan flops into the level's own chains, by place. The flops are ordered along a serpentine of
+# horizontal bands, two bands per chain, and cut into equal chains; each runs from scan_in[k] to
+# scan_out[k] of one own port k. SDFH has only QN, so every chain inverts at each stage.
 # scan_en reaches the flops through a tree that follows the chains: a buffer per chain, and
 # below it one per 32 flops that lie next to each other. The resizer left alone builds a long
 # string of buffers on this net, over 400 ps at the slow corner.
 proc scan_stitch {} {
   set block [ord::get_db_block]
-  set chains 0
-  while {[$block findBTerm "scan_in\[$chains\]"] ne "NULL"} {
-    incr chains
+
+  # The level's own chains are those whose scan output the RTL ties low, through a buffer that
+  # synthesis may add. At the top, the others pass straight through the partitions.
+  set ports {}
+  set index 0
+  while {[set bterm [$block findBTerm "scan_out\[$index\]"]] ne "NULL"} {
+    set driver [[$bterm getNet] getFirstOutput]
+    while {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
+    }
+    if {$driver eq "NULL" || [string match TIE* [[[$driver getInst] getMaster] getName]]} {
+      lappend ports $index
+    }
+    incr index
+  }
+  set chains [llength $ports]
+  if {$chains == 0} {
+    error "scan_stitch: no scan output is tied low"
   }
   set flops [scan_flops]
   set total [llength $flops]
@@ -155,7 +170,8 @@ proc scan_stitch {} {
   set per_chain [expr {int(ceil(double($total) / $chains))}]
   for {set chain 0} {$chain < $chains} {incr chain} {
     set members [lrange $ordered [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]]
-    set previous [port_net "scan_in\[$chain\]"]
+    set port [lindex $ports $chain]
+    set previous [port_net "scan_in\[$port\]"]
     set insts [lmap flop $members {lindex $flop 0}]
     set chain_enable [buffer_pins scan_enable_$chain BUFx12f_ASAP7_75t_R $insts "" $scan_enable]
     for {set first 0} {$first < [llength $insts]} {incr first 32} {
@@ -171,7 +187,7 @@ proc scan_stitch {} {
         [$inst findITerm QN] connect $previous
       }
     }
-    connect_scan_output "scan_out\[$chain\]" $previous
-    puts "scan chain $chain: [llength $members] flops"
+    connect_scan_output "scan_out\[$port\]" $previous
+    puts "scan chain $port: [llength $members] flops"
   }
 }

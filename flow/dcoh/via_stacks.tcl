@@ -1,0 +1,104 @@
+# M6 to M8 via stacks of the top's grid, then the shared grid check
+#
+# Each M8 strap meets the M6 straps of its own net that lie under it, the top's and the partitions'
+# supply pins alike, through single-cut stacks of VIA67 and VIA78. The stacks stand on every 36th M7
+# track, counted from the second, so none lands on a fabric track (every third, from the first)
+# and our own M7 routing loses one track in 36. pdngen's own stacks would run an M7 bar along
+# every strap, across all M7 tracks.
+
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set scale [$block getDbUnitsPerMicron]
+set m6 [$tech findLayer M6]
+set m7 [$tech findLayer M7]
+set m8 [$tech findLayer M8]
+set lower_via [$tech findVia VIA67]
+set upper_via [$tech findVia VIA78]
+
+# stack tracks
+set stack_xs {}
+set index 0
+foreach x [[$block findTrackGrid $m7] getGridX] {
+  if {$index % 36 == 1} {
+    lappend stack_xs $x
+  }
+  incr index
+}
+
+# supply shapes
+# The top's straps and the partitions' M6 supply pins by net and layer, each as {x0 y0 x1 y1}.
+array set shapes {VDD,M6 {} VDD,M8 {} VSS,M6 {} VSS,M8 {}}
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        continue
+      }
+      set layer_name [[$box getTechLayer] getName]
+      if {$layer_name in {M6 M8}} {
+        lappend shapes($net_name,$layer_name) [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  if {[$inst getOrient] ne "R0"} {
+    error "via stacks expect [$inst getName] in R0, not [$inst getOrient]"
+  }
+  lassign [$inst getLocation] origin_x origin_y
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] ni {POWER GROUND}} {
+      continue
+    }
+    set net_name [[$iterm getNet] getName]
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[$box getTechLayer] eq $m6} {
+          lappend shapes($net_name,M6) [list [expr {$origin_x + [$box xMin]}] [expr {$origin_y + [$box yMin]}] \
+            [expr {$origin_x + [$box xMax]}] [expr {$origin_y + [$box yMax]}]]
+        }
+      }
+    }
+  }
+}
+
+# stacks
+# A stack sits at the middle of the M6 strap's height, with its pads clear of both straps' ends.
+# VIA67 and VIA78 leave 0.054 um of M7, under the layer's minimum area, so each stack gets an M7
+# patch 0.08 um tall.
+set pad [expr {round(0.027 * $scale)}]
+set patch_width [expr {[$m7 getWidth] / 2}]
+set patch_height [expr {round(0.040 * $scale)}]
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  set swire [odb::dbSWire_create $net ROUTED]
+  set count 0
+  foreach lower $shapes($net_name,M6) {
+    lassign $lower low_x0 low_y0 low_x1 low_y1
+    set y [expr {($low_y0 + $low_y1) / 2}]
+    foreach upper $shapes($net_name,M8) {
+      lassign $upper high_x0 high_y0 high_x1 high_y1
+      if {$y - $pad < $high_y0 || $y + $pad > $high_y1} {
+        continue
+      }
+      set from [expr {max($low_x0, $high_x0) + $pad}]
+      set to [expr {min($low_x1, $high_x1) - $pad}]
+      foreach x $stack_xs {
+        if {$x < $from || $x > $to} {
+          continue
+        }
+        odb::dbSBox_create $swire $lower_via $x $y STRIPE
+        odb::dbSBox_create $swire $upper_via $x $y STRIPE
+        odb::dbSBox_create $swire $m7 [expr {$x - $patch_width}] [expr {$y - $patch_height}] \
+          [expr {$x + $patch_width}] [expr {$y + $patch_height}] STRIPE
+        incr count
+      }
+    }
+  }
+  puts "via_stacks: $count stacks from M6 to M8 on $net_name"
+}
+
+source $::env(FLOW_ROOT)/lib/post_pdn.tcl

@@ -1,0 +1,50 @@
+# LEF and Liberty of a partition for the top, from its placed database or, before that, its last
+# floorplan database. LEVEL names the partition, OUT the folder, RESULTS another results folder.
+set level $::env(LEVEL)
+set results build/$level/results/asap7/$level/base
+if {[info exists ::env(RESULTS)]} {
+  set results $::env(RESULTS)
+}
+set platform $::env(FLOW_HOME)/platforms/asap7
+foreach library [glob $platform/lib/NLDM/asap7sc7p5t_*_SS_nldm_2*.lib*] {
+  if {![string match *SRAM* $library]} {
+    read_liberty $library
+  }
+}
+foreach macro {fakeram7_256x34 fakeram7_64x256 fakeregfile_32x46 fakeregfile_64x64} {
+  read_liberty $platform/lib/NLDM/$macro.lib
+}
+
+# The grid's databases have the supply pins; a LEF from an earlier one has none.
+foreach stage {3_6_place_repair_timing 2_floorplan 2_4_floorplan_pdn 2_3_floorplan_tapcell 2_1_floorplan} {
+  if {[file exists $results/$stage.odb]} {
+    break
+  }
+}
+puts "views of $level from $stage.odb"
+read_db $results/$stage.odb
+read_sdc constraints/$level.func.sdc
+source $platform/setRC.tcl
+if {[string match 3_* $stage]} {
+  estimate_parasitics -placement
+}
+
+# Before the tree, clk reaches the registers through unbuffered nets and clock gates, which the
+# view would carry as a clock tree path of 1.5 to 4 ns. The top is placed with ideal clocks, and
+# its tree will be balanced against the partitions' own trees, so these views drop the tree path
+# and count the partition as clocked at its pin. The setup, hold and clock-to-output arcs are
+# counted from the registers' clock pins, so they stay as written.
+file mkdir $::env(OUT)
+set view $::env(OUT)/${level}_typ.lib
+write_timing_model $view
+set file [open $view]
+set text [read $file]
+close $file
+set arc {\n *cell_(rise|fall)\(scalar\) \{\n *values\("[^"]*"\);\n *\}}
+set count [regsub -all "\\n *timing\\(\\) \\{\\n *timing_sense : positive_unate;\\n *timing_type : (min|max)_clock_tree_path;$arc$arc\\n *\\}" $text {} text]
+set file [open $view w]
+puts -nonewline $file $text
+close $file
+puts "dropped $count clock tree paths from $view"
+
+write_abstract_lef -bloat_occupied_layers $::env(OUT)/$level.lef
