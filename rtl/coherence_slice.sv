@@ -1,10 +1,10 @@
 // Coherence slice: one quarter of the agent's snoop filter and transient-state table
 //
-// S0 picks one operation per cycle, completions first, then host snoops, then accelerator requests, and
-// drives the eight filter ways: a read for a lookup, a write for a completion that knows its way, or a queued
-// invalidation when neither is needed. S1 compares the eight tags and the table. S2 corrects both for what
-// changed since, decodes coherence_table and updates the table; it never waits, because S0 only issues when
-// the entries and queue places that the operation may need are reserved.
+// S0 picks one operation per cycle, the accelerator's snoop responses and host snoops first, then completions,
+// then accelerator requests, and drives the eight filter ways: a read for a lookup, a write for a completion
+// that knows its way, or a queued invalidation when neither is needed. S1 compares the eight tags and the
+// table. S2 corrects both for what changed since, decodes coherence_table and updates the table; it never
+// waits, because S0 only issues when the entries and queue places that the operation may need are reserved.
 module coherence_slice
   import dcoh_pkg::*;
   import slice_pkg::*;
@@ -93,6 +93,7 @@ module coherence_slice
   localparam int RQ_W = 3 + SADDR_W + ATAG_W + XTAG_W;
   localparam int RW = $clog2(R);
   localparam int NW = $clog2(N);
+  localparam int SNP_PW = $clog2(SLICE_SNP_DEPTH);
 
   assign scan_out = '0;
 
@@ -136,12 +137,17 @@ module coherence_slice
   logic [ENTRY_W-1:0]    req_index;
   logic [R-1:0]          req_returned;
   logic [R-1:0]          req_returned_q;
-  logic [1:0]            snp_returned_q;
   logic [1:0]            vic_returned_q;
   logic [FILL_LINES-1:0] fill_returned_q;
   logic                  snp_free;
   logic                  snp_index;
   logic [1:0]            snp_returned;
+  logic [1:0]            snp_ended;
+  logic [1:0]            snoop_data_wait;
+  logic [1:0]            snoop_data_due;
+  logic [1:0]            snoop_data_written;
+  logic [1:0]            snoop_end_late;
+  logic [1:0]            snoop_fwd;
   logic                  vic_free;
   logic                  vic_index;
   logic [1:0]            vic_returned;
@@ -156,14 +162,16 @@ module coherence_slice
 
   // table contents
   logic [N-1:0]               line_match;
-  logic [N-1:0]               set_match;
+  logic [N-1:0]               set_now;
   logic [R-1:0]               xtag_match;
   logic [N-1:0][3:0]          state;
   logic [N-1:0]               live;
   logic [N-1:0]               blocks;
   logic [N-1:0]               hold;
+  logic [R-1:0]               wants_fill;
   logic [N-1:0][SADDR_W-1:0]  line;
   logic [N-1:0][2:0]          way;
+  logic [N-1:0][2:0]          way_eff;
   logic [3:0][ENTRY_W-1:0]    link;
   logic [N-1:0][2:0]          req_op;
   logic [R-1:0][2:0]          rsp_op;
@@ -172,14 +180,9 @@ module coherence_slice
   logic [N-1:0][4:0]          wb_line;
   logic [1:0][HTAG_W-1:0]     htag;
   logic [N-1:0][1:0]          snp_op;
-  logic [N-1:0]               dreq_pending;
-  logic [R-1:0]               arsp_pending;
-  logic [R-1:0]               arsp_ram;
   logic [3:0]                 asnp_pending;
   logic [1:0]                 no_write;
   logic [N-1:0]               accept_end;
-  logic [N-1:0]               dreq_clear;
-  logic [R-1:0]               arsp_clear;
   logic [3:0]                 asnp_clear;
   logic [1:0]                 no_write_set;
   logic [3:0][4:0]            special_wb_line;
@@ -200,6 +203,14 @@ module coherence_slice
   logic [1:0]            replay_wake;
   logic                  replay_index;
   logic [ENTRY_W-1:0]    replay_entry;
+
+  // snoops behind GOs
+  logic [3:0]            go_unapplied;
+  logic [3:0]            go_unapplied_next;
+  logic [SNP_PW-1:0]     ahead_write;
+  logic [SNP_PW-1:0]     ahead_read;
+  logic [3:0]            snoop_ahead [SLICE_SNP_DEPTH];
+  logic                  snoop_go_clear;
 
   // S0
   logic [$clog2(DRSP_SLOTS+1)-1:0]   drsp_used;
@@ -244,8 +255,10 @@ module coherence_slice
   logic                  s0_write;
   logic [7:0]            s0_write_set;
   logic [2:0]            s0_write_way;
-  logic [SF_WORD_W-1:0]  s0_write_word;
   logic                  s0_drain;
+  logic                  s0_lookup_slot;
+  logic [1:0]            sr_snoop_end;
+  logic                  asnp_idle;
   logic                  drain_valid;
   logic [7:0]            drain_set;
   logic [2:0]            drain_way;
@@ -280,10 +293,7 @@ module coherence_slice
   logic [7:0]            s1_way_valid;
   logic                  read_replay;
   logic                  read_snoop;
-  logic                  read_request;
-  logic                  read_any;
   logic [SADDR_W-1:0]    replay_line;
-  logic [7:0]            read_set;
   logic [7:0]            s1_way_hit;
   logic                  s1_is_req;
 
@@ -321,7 +331,6 @@ module coherence_slice
   logic [7:0]            s2_set;
   logic [N-1:0]          s2_onehot;
   logic [N-1:0]          line_eff;
-  logic [N-1:0]          set_eff;
   logic [R-1:0]          xtag_eff;
   logic [N-1:0]          live_match;
   logic [N-1:0]          block_match;
@@ -329,6 +338,10 @@ module coherence_slice
   logic [ENTRY_W-1:0]    blocker;
   logic [1:0]            line_state;
   logic [7:0]            held;
+  logic [7:0]            held_s1;
+  logic [7:0]            held_q;
+  logic                  last_holds;
+  logic [2:0]            last_way;
   logic [7:0]            buffer_invalid;
   logic [7:0]            eff_valid;
   logic [7:0]            eff_hit;
@@ -532,7 +545,7 @@ module coherence_slice
     .clk        (clk),
     .rst_n      (rst_n),
     .take       (pick_snoop),
-    .returned   (snp_returned_q),
+    .returned   (snp_returned),
     .any_free   (snp_free),
     .pick_index (snp_index)
   );
@@ -632,7 +645,15 @@ module coherence_slice
   // snoop responses, replays and victims only ever name the last four entries
   assign special_state = state[N-1:R];
   assign special_line = line[N-1:R];
-  assign special_way = way[N-1:R];
+  // An entry's way reaches its field a cycle after S2 chose it, so the entry that S2 wrote last takes it from
+  // the copy. That keeps the choice off the fan-out to every entry.
+  always_comb begin
+    for (int e = 0; e < N; e++) begin
+      way_eff[e] = last_fields[e] ? last_way : way[e];
+    end
+  end
+
+  assign special_way = way_eff[N-1:R];
   assign special_link = link;
   assign special_htag = {{2 * HTAG_W{1'b0}}, htag};
   assign special_no_write = {2'b00, no_write};
@@ -663,18 +684,50 @@ module coherence_slice
   assign replay_index = !replay_ready[0];
   assign replay_entry = ENTRY_W'(R) + ENTRY_W'(replay_index);
 
-  // pick: completions, snoops, requests
-  assign pick_go = !init_run && go_valid;
-  assign pick_sr = !init_run && !pick_go && sr_valid && drsp_room;
-  assign pick_fill = !init_run && !pick_go && !pick_sr && fill_event_valid;
-  assign pick_dsent = !init_run && !pick_go && !pick_sr && !pick_fill && dsent_any;
-  assign pick_replay = !init_run && !pick_go && !pick_sr && !pick_fill && !pick_dsent
-                    && (|replay_ready) && drsp_room && read_ok;
-  // a snoop never passes a GO that reached the slice before it or with it
-  assign pick_snoop = !init_run && !pick_go && !pick_sr && !pick_fill && !pick_dsent && !pick_replay
-                   && !cmp_valid && snp_valid && snp_free && drsp_room && read_ok;
-  assign pick_req = !init_run && !pick_go && !pick_sr && !pick_fill && !pick_dsent && !pick_replay
-                 && !pick_snoop && rq_ready;
+  // A host snoop never passes a GO that reached the slice before it or in the same cycle, so that it sees the
+  // GO's state. Each queued snoop counts the GOs still ahead of it; GOs are picked in order, so every GO pick
+  // takes one off each nonzero count. Later GOs do not hold the snoop back.
+  assign go_unapplied_next = go_unapplied + 4'(hrsp_valid) - 4'(pick_go);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      go_unapplied <= '0;
+      ahead_write <= '0;
+      ahead_read <= '0;
+      for (int k = 0; k < SLICE_SNP_DEPTH; k++) begin
+        snoop_ahead[k] <= '0;
+      end
+    end else begin
+      go_unapplied <= go_unapplied_next;
+      if (hsnp_valid) begin
+        ahead_write <= (ahead_write == SNP_PW'(SLICE_SNP_DEPTH - 1)) ? '0 : ahead_write + 1'b1;
+      end
+      if (pick_snoop) begin
+        ahead_read <= (ahead_read == SNP_PW'(SLICE_SNP_DEPTH - 1)) ? '0 : ahead_read + 1'b1;
+      end
+      for (int k = 0; k < SLICE_SNP_DEPTH; k++) begin
+        if (hsnp_valid && (ahead_write == SNP_PW'(k))) begin
+          snoop_ahead[k] <= go_unapplied_next;
+        end else if (pick_go && (snoop_ahead[k] != '0)) begin
+          snoop_ahead[k] <= snoop_ahead[k] - 1'b1;
+        end
+      end
+    end
+  end
+
+  assign snoop_go_clear = (snoop_ahead[ahead_read] == '0);
+
+  // pick: accelerator snoop responses, host snoops, GOs, fill and sent events, replays, requests
+  // Snoop responses and host snoops come first because the two snoop entries are the scarce resource: a
+  // response gives one back, and a snoop only passes GOs that came after it.
+  assign pick_sr = !init_run && sr_valid && drsp_room;
+  assign pick_snoop = !init_run && !pick_sr && read_snoop;
+  assign pick_go = !init_run && !pick_sr && !read_snoop && go_valid;
+  assign pick_fill = !init_run && !pick_sr && !read_snoop && !go_valid && fill_event_valid;
+  assign pick_dsent = !init_run && !pick_sr && !read_snoop && !go_valid && !fill_event_valid && dsent_any;
+  assign s0_lookup_slot = !init_run && !pick_sr && !go_valid && !fill_event_valid && !dsent_any;
+  assign pick_replay = s0_lookup_slot && !read_snoop && read_replay;
+  assign pick_req = s0_lookup_slot && !read_snoop && !read_replay && rq_ready;
   assign s0_valid = pick_go || pick_sr || pick_fill || pick_dsent || pick_replay || pick_snoop || pick_req;
 
   always_comb begin
@@ -683,14 +736,14 @@ module coherence_slice
     s0_entry = req_index;
     s0_line = rq_line;
     s0_htag = snp_htag;
-    if (pick_go) begin
-      s0_src = SRC_GO;
-      s0_message = {MC_GO, go_opcode};
-      s0_entry = go_entry;
-    end else if (pick_sr) begin
+    if (pick_sr) begin
       s0_src = SRC_ACC_RSP;
       s0_message = {MC_ACC_RSP, sr_opcode};
       s0_entry = sr_entry;
+    end else if (pick_go) begin
+      s0_src = SRC_GO;
+      s0_message = {MC_GO, go_opcode};
+      s0_entry = go_entry;
     end else if (pick_fill) begin
       s0_src = SRC_FILL;
       s0_message = M_FILL;
@@ -713,22 +766,20 @@ module coherence_slice
     end
   end
 
-  // Lookups take their set from the first eligible reader, so the address does not wait for the whole pick.
+  // lookup candidates
   assign read_replay = (|replay_ready) && drsp_room && read_ok;
-  assign read_snoop = !cmp_valid && snp_valid && snp_free && drsp_room && read_ok;
+  assign read_snoop = snoop_go_clear && snp_valid && snp_free && drsp_room && read_ok;
   assign replay_line = special_line[replay_index];
-  assign read_request = rq_ready && !rq_xdrop;
-  assign read_any = read_replay || read_snoop || read_request;
-  assign read_set = read_replay ? replay_line[7:0] : (read_snoop ? snp_line[7:0] : rq_line[7:0]);
 
   // filter port: clear, lookup, completion write, or a queued invalidation
   assign s0_read = pick_replay || pick_snoop || (pick_req && !rq_xdrop);
   assign s0_write = (pick_go && go_write) || (pick_sr && sr_write);
-  assign s0_write_set = pick_go ? go_set : sr_line[7:0];
-  assign s0_write_way = pick_go ? go_way : special_way[sr_special];
-  assign s0_write_word = pick_go ? {go_tag_q, go_opcode[1:0]} : sr_word;
-  // A queued invalidation uses a slot that neither writes nor has a lookup waiting.
-  assign s0_drain = !init_run && !s0_write && !read_any && drain_valid;
+  assign s0_write_set = pick_sr ? sr_line[7:0] : go_set;
+  assign s0_write_way = pick_sr ? special_way[sr_special] : go_way;
+  // A queued invalidation takes any slot that neither writes nor looks up, such as the GO-I of a CleanEvict,
+  // except a snoop response slot: the address follows the pick from its earliest terms, and a response that
+  // does not write is rare.
+  assign s0_drain = !init_run && !pick_sr && !(pick_go && go_write) && !s0_read && drain_valid;
 
   always_comb begin
     for (int k = 0; k < WAYS; k++) begin
@@ -737,15 +788,28 @@ module coherence_slice
     end
     if (init_run) begin
       way_addr = init_count[7:0];
-      way_wdata = '0;
-    end else if (s0_write) begin
-      way_addr = s0_write_set;
-      way_wdata = s0_write_word;
-    end else if (read_any) begin
-      way_addr = read_set;
-      way_wdata = '0;
+    end else if (pick_sr) begin
+      way_addr = sr_line[7:0];
+    end else if (read_snoop) begin
+      way_addr = snp_line[7:0];
+    end else if (go_valid) begin
+      way_addr = go_write ? go_set : drain_set;
+    end else if (fill_event_valid || dsent_any) begin
+      way_addr = drain_set;
+    end else if (read_replay) begin
+      way_addr = replay_line[7:0];
+    end else if (rq_ready && !rq_xdrop) begin
+      way_addr = rq_line[7:0];
     end else begin
       way_addr = drain_set;
+    end
+    if (init_run) begin
+      way_wdata = '0;
+    end else if (pick_sr) begin
+      way_wdata = sr_word;
+    end else if (go_valid && go_write) begin
+      way_wdata = {go_tag_q, go_opcode[1:0]};
+    end else begin
       way_wdata = '0;
     end
   end
@@ -839,12 +903,14 @@ module coherence_slice
       s2_squash <= 1'b0;
       send_back_q <= 1'b0;
       last_fields <= '0;
+      last_holds <= 1'b0;
       last_victim <= '0;
     end else begin
       s2_valid <= s1_valid;
       s2_squash <= s1_is_req && (send_back || send_back_q);
       send_back_q <= send_back;
       last_fields <= (request_fields || snoop_fields) ? s2_onehot : '0;
+      last_holds <= (request_fields || snoop_fields) && holds_way(t_next_state);
       last_victim <= '0;
       last_victim[N-2] <= victim_write && victim_select[0];
       last_victim[N-1] <= victim_write && victim_select[1];
@@ -875,6 +941,7 @@ module coherence_slice
     fix_set_eq <= (s1_line[7:0] == s2_line[7:0]);
     fix_xtag_eq <= (s1_xtag == s2_xtag);
     last_victim_way <= victim_way;
+    last_way <= chosen_way;
   end
 
   // victim tags are needed only by reads
@@ -904,7 +971,7 @@ module coherence_slice
     .s1_line       (s1_line),
     .s1_xtag       (s1_xtag),
     .line_match    (line_match),
-    .set_match     (set_match),
+    .set_now       (set_now),
     .xtag_match    (xtag_match),
     .primary       (s2_onehot),
     .primary_write (primary_write),
@@ -912,7 +979,8 @@ module coherence_slice
     .request_fields(request_fields),
     .snoop_fields  (snoop_fields),
     .write_line    (s2_line),
-    .write_way     (chosen_way),
+    .way_late      (last_fields[R+1:0]),
+    .late_way      (last_way),
     .write_req_op  (t_dreq_op),
     .write_atag    (s2_atag),
     .write_xtag    (s2_xtag),
@@ -923,10 +991,7 @@ module coherence_slice
     .write_link    (blocker),
     .rsp_op_write  (s2_act && t_rsp_op_write),
     .write_rsp_op  (t_rsp_op),
-    .set_dreq      (t_dreq),
-    .set_arsp      (t_arsp),
-    .set_arsp_ram  (t_arsp_ram),
-    .set_asnp      (t_asnp),
+    .set_asnp      (t_asnp && !asnp_idle),
     .victim_select (victim_select),
     .victim_write  (victim_write),
     .victim_line   (victim_line),
@@ -935,13 +1000,12 @@ module coherence_slice
     .wake          (wake),
     .no_write_set  (no_write_set),
     .accept_end    (accept_end),
-    .dreq_clear    (dreq_clear),
-    .arsp_clear    (arsp_clear),
     .asnp_clear    (asnp_clear),
     .state         (state),
     .live          (live),
     .blocks        (blocks),
     .hold          (hold),
+    .wants_fill    (wants_fill),
     .line          (line),
     .way           (way),
     .link          (link),
@@ -952,9 +1016,6 @@ module coherence_slice
     .wb_line       (wb_line),
     .htag          (htag),
     .snp_op        (snp_op),
-    .dreq_pending  (dreq_pending),
-    .arsp_pending  (arsp_pending),
-    .arsp_ram      (arsp_ram),
     .asnp_pending  (asnp_pending),
     .no_write      (no_write)
   );
@@ -963,9 +1024,10 @@ module coherence_slice
   assign s2_act = s2_valid && !s2_squash;
   assign s2_set = s2_line[7:0];
 
-  always_comb begin
-    s2_onehot = '0;
-    s2_onehot[NW'(s2_entry)] = 1'b1;
+  // S2's entry, decoded in S1
+  always_ff @(posedge clk) begin
+    s2_onehot <= '0;
+    s2_onehot[NW'(s1_entry)] <= 1'b1;
   end
 
   // Entries written in the last cycle were compared in S1 before the write, so their results come from
@@ -973,7 +1035,6 @@ module coherence_slice
   assign line_eff = (line_match & ~last_fields & ~last_victim)
                   | (last_fields & {N{fix_line_eq}})
                   | (last_victim & {N{fix_set_eq && s2_way_hit[last_victim_way]}});
-  assign set_eff = (set_match & ~last_fields & ~last_victim) | ((last_fields | last_victim) & {N{fix_set_eq}});
   assign xtag_eff = (xtag_match & ~last_fields[R-1:0]) | (last_fields[R-1:0] & {R{fix_xtag_eq}});
 
   // entries on the line
@@ -1000,13 +1061,26 @@ module coherence_slice
     end
   end
 
-  // ways held by live entries of the set
+  // Ways held by live entries of the set. S1 builds the mask from the table as it is then, and S2 adds the way
+  // that its previous operation took in the same set. Nothing else starts holding a way, and a hold that ended
+  // in between only keeps its way out of the choice for one more operation.
   always_comb begin
     for (int k = 0; k < WAYS; k++) begin
-      held[k] = 1'b0;
+      held_s1[k] = 1'b0;
       for (int e = 0; e < N; e++) begin
-        held[k] = held[k] || (set_eff[e] && hold[e] && (way[e] == 3'(k)));
+        held_s1[k] = held_s1[k] || (set_now[e] && hold[e] && (way_eff[e] == 3'(k)));
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    held_q <= held_s1;
+  end
+
+  always_comb begin
+    held = held_q;
+    if (last_holds && fix_set_eq) begin
+      held[last_way] = 1'b1;
     end
   end
 
@@ -1102,13 +1176,13 @@ module coherence_slice
 
   always_comb begin
     req_returned = accept_end[R-1:0];
-    snp_returned = '0;
+    snp_ended = '0;
     vic_returned = '0;
     if (primary_release) begin
       if (s2_entry < ENTRY_W'(R)) begin
         req_returned[RW'(s2_entry)] = 1'b1;
       end else if (s2_entry < ENTRY_W'(R + 2)) begin
-        snp_returned[s2_entry[0]] = 1'b1;
+        snp_ended[s2_entry[0]] = (s2_src != SRC_ACC_RSP);
       end else begin
         vic_returned[s2_entry[0]] = 1'b1;
       end
@@ -1122,16 +1196,35 @@ module coherence_slice
     end
   end
 
-  // Entries and lines go back to their free lists a cycle later, to keep the S2 decode off the lists.
+  // Snoop entries go straight back to their free list, since a hitting snoop holds one for the whole
+  // accelerator round trip. The answer of a snoop at the accelerator always ends it, so its entry is given back
+  // when S0 picks the answer: the next snoop in it reaches S2 after the answer does. A snoop entry whose FwdM
+  // line has not come in on awdata yet stays taken until it does, because awdata names the line by the entry.
+  assign sr_snoop_end[0] = pick_sr && (sr_special == 2'd0) && (sr_state == T_SNP_ACC);
+  assign sr_snoop_end[1] = pick_sr && (sr_special == 2'd1) && (sr_state == T_SNP_ACC);
+  assign snoop_fwd[0] = sr_arrive && sr_arrive_data[7] && (sr_arrive_data[ENTRY_W-1:0] == ENTRY_W'(R));
+  assign snoop_fwd[1] = sr_arrive && sr_arrive_data[7] && (sr_arrive_data[ENTRY_W-1:0] == ENTRY_W'(R + 1));
+  assign snoop_data_due = (snoop_data_wait | snoop_fwd) & ~snoop_data_written;
+  assign snp_returned = ((snp_ended | sr_snoop_end) & ~snoop_data_due) | (snoop_end_late & snoop_data_written);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      snoop_data_wait <= '0;
+      snoop_end_late <= '0;
+    end else begin
+      snoop_data_wait <= (snoop_data_wait | snoop_fwd) & ~snoop_data_written;
+      snoop_end_late <= (snoop_end_late | ((snp_ended | sr_snoop_end) & snoop_data_due)) & ~snoop_data_written;
+    end
+  end
+
+  // Other entries and lines go back to their free lists a cycle later, to keep the S2 decode off the lists.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       req_returned_q <= '0;
-      snp_returned_q <= '0;
       vic_returned_q <= '0;
       fill_returned_q <= '0;
     end else begin
       req_returned_q <= req_returned;
-      snp_returned_q <= snp_returned;
       vic_returned_q <= vic_returned;
       fill_returned_q <= fill_returned;
     end
@@ -1235,6 +1328,7 @@ module coherence_slice
     .wb_take_snoop   (sr_arrive && sr_arrive_data[7]),
     .wb_take_special (2'(sr_arrive_data[ENTRY_W-1:0] - ENTRY_W'(R))),
     .special_wb_line (special_wb_line),
+    .snoop_data_written(snoop_data_written),
     .wb_credit       (wb_credit),
     .job_valid       (job_valid),
     .job_line        (job_line),
@@ -1246,13 +1340,14 @@ module coherence_slice
     .fill_event_entry(fill_event_entry),
     .fill_event_pop  (pick_fill),
     .fill_free       (fill_freed),
-    .state           (state[R-1:0]),
-    .arsp_pending    (arsp_pending),
-    .arsp_ram        (arsp_ram),
+    .wants_fill      (wants_fill),
+    .arsp_load_tail  (s2_valid),
+    .arsp_push       (s2_act && t_arsp),
+    .arsp_push_entry (RW'(s2_entry)),
+    .arsp_push_ram   (t_arsp_ram),
     .rsp_op          (rsp_op),
     .atag            (atag),
     .fill_line       (fill_line),
-    .arsp_clear      (arsp_clear),
     .accept_end      (accept_end),
     .arsp_valid      (arsp_valid),
     .arsp_opcode     (arsp_opcode),
@@ -1273,12 +1368,21 @@ module coherence_slice
   ) u_channels (
     .clk           (clk),
     .rst_n         (rst_n),
-    .dreq_pending  (dreq_pending),
+    .scan_en       (scan_en),
+    .dreq_load     (s2_valid),
+    .dreq_wake     (s2_act && t_wake),
+    .dreq_wake_entry(NW'(special_link[s2_special])),
+    .dreq_push     (s2_act && t_dreq),
+    .dreq_push_entry(NW'(s2_entry)),
+    .asnp_now      (s2_act && t_asnp),
+    .asnp_now_opcode(s2_message[1:0]),
+    .asnp_now_addr (s2_line),
+    .asnp_now_entry(s2_entry),
+    .asnp_idle     (asnp_idle),
     .asnp_pending  (asnp_pending),
     .req_op        (req_op),
     .snp_op        (snp_op[N-1:R]),
     .line          (line),
-    .dreq_clear    (dreq_clear),
     .asnp_clear    (asnp_clear),
     .drsp_push     (drsp_push),
     .drsp_push_op  (t_drsp_op),

@@ -1,8 +1,10 @@
 // Request, snoop-response and accelerator-snoop channels out of the slice
 //
-// Device requests and accelerator snoops are pending flags in the table (at most one per entry), so S2 never
-// waits for them: a picker sends the lowest pending entry whenever the channel has a credit. Snoop responses
-// have no entry, so they go through a small FIFO that S0 reserves space in, and skip it when it is empty.
+// Device requests leave in the order S2 made them: S2 queues the entry number, at most one place per entry, so
+// the queue never fills and S2 never waits. The two places at the tail are loaded in every S2 cycle and only
+// count when S2 pushes, to keep the decode off the clock gates. Accelerator snoops are pending flags on the
+// four snoop and victim entries, but a host snoop skips its flag when nothing else waits. Snoop responses have
+// no entry, so they go through a small FIFO that S0 reserves space in, and skip it when it is empty.
 module slice_channels
   import dcoh_pkg::*;
 #(
@@ -12,14 +14,27 @@ module slice_channels
 ) (
   input  logic                       clk,
   input  logic                       rst_n,
+  input  logic                       scan_en,
+
+  // device requests from S2; a read woken by its victim goes ahead of the victim's writeback
+  input  logic                       dreq_load,
+  input  logic                       dreq_wake,
+  input  logic [$clog2(N)-1:0]       dreq_wake_entry,
+  input  logic                       dreq_push,
+  input  logic [$clog2(N)-1:0]       dreq_push_entry,
+
+  // a host snoop that S2 sends to the accelerator; it goes straight to the port when the channel is idle
+  input  logic                       asnp_now,
+  input  logic [1:0]                 asnp_now_opcode,
+  input  logic [SADDR_W-1:0]         asnp_now_addr,
+  input  logic [ENTRY_W-1:0]         asnp_now_entry,
+  output logic                       asnp_idle,
 
   // table
-  input  logic [N-1:0]               dreq_pending,
   input  logic [3:0]                 asnp_pending,
   input  logic [N-1:0][2:0]          req_op,
   input  logic [3:0][1:0]            snp_op,
   input  logic [N-1:0][SADDR_W-1:0]  line,
-  output logic [N-1:0]               dreq_clear,
   output logic [3:0]                 asnp_clear,
 
   // snoop responses from S2
@@ -47,9 +62,17 @@ module slice_channels
 
   localparam int UW = $clog2(DRSP_SLOTS + 1);
   localparam int PW = $clog2(DRSP_SLOTS);
+  localparam int NW = $clog2(N);
+  localparam int QW = $clog2(N + 1);
 
-  logic [N-1:0]        dreq_pick;
-  logic [ENTRY_W-1:0]  dreq_index;
+  logic [NW-1:0]       dreq_head;
+  logic [NW-1:0]       dreq_tail;
+  logic [NW-1:0]       dreq_tail_next;
+  logic [QW-1:0]       dreq_count;
+  logic [NW-1:0]       dreq_order [N];
+  logic [NW-1:0]       dreq_index;
+  logic                dreq_two;
+  logic                dreq_any;
   logic [2:0]          dreq_credits;
   logic                dreq_credit_in;
   logic                dreq_send;
@@ -60,6 +83,7 @@ module slice_channels
   logic [1:0]          asnp_credits;
   logic                asnp_credit_in;
   logic                asnp_send;
+  logic                asnp_direct;
   logic [2:0]          drsp_credits;
   logic                drsp_credit_in;
   logic [UW-1:0]       drsp_count;
@@ -71,19 +95,57 @@ module slice_channels
   logic                drsp_store;
 
   // device requests
-  assign dreq_pick = dreq_pending & (~dreq_pending + 1'b1);
-  assign dreq_send = (|dreq_pending) && (dreq_credits != 3'd0);
+  assign dreq_two = dreq_wake && dreq_push;
+  assign dreq_any = dreq_wake || dreq_push;
+  assign dreq_tail_next = (dreq_tail == NW'(N - 1)) ? '0 : dreq_tail + 1'b1;
+  assign dreq_index = dreq_order[dreq_head];
+  assign dreq_send = (dreq_count != '0) && (dreq_credits != 3'd0);
 
-  always_comb begin
-    dreq_index = '0;
-    for (int e = 0; e < N; e++) begin
-      if (dreq_pick[e]) begin
-        dreq_index = dreq_index | ENTRY_W'(e);
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      dreq_head <= '0;
+      dreq_tail <= '0;
+      dreq_count <= '0;
+    end else begin
+      dreq_count <= dreq_count + QW'(dreq_wake) + QW'(dreq_push) - QW'(dreq_send);
+      if (dreq_send) begin
+        dreq_head <= (dreq_head == NW'(N - 1)) ? '0 : dreq_head + 1'b1;
+      end
+      if (dreq_two) begin
+        dreq_tail <= (dreq_tail_next == NW'(N - 1)) ? '0 : dreq_tail_next + 1'b1;
+      end else if (dreq_any) begin
+        dreq_tail <= dreq_tail_next;
       end
     end
   end
 
-  assign dreq_clear = dreq_send ? dreq_pick : '0;
+  for (genvar i = 0; i < N; i++) begin : g_dreq_place
+    logic          first;
+    logic          second;
+    logic          place_clk;
+    logic [NW-1:0] place_q;
+
+    assign first = (dreq_tail == NW'(i));
+    assign second = (dreq_tail_next == NW'(i));
+
+    dcoh_clock_gate u_gate (
+      .clk      (clk),
+      .rst_n    (rst_n),
+      .enable   (dreq_load && (first || second)),
+      .scan_en  (scan_en),
+      .gated_clk(place_clk)
+    );
+
+    always_ff @(posedge place_clk) begin
+      if (first && dreq_wake) begin
+        place_q <= dreq_wake_entry;
+      end else begin
+        place_q <= dreq_push_entry;
+      end
+    end
+
+    assign dreq_order[i] = place_q;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -100,7 +162,7 @@ module slice_channels
   always_ff @(posedge clk) begin
     if (dreq_send) begin
       dreq_opcode <= req_op[dreq_index];
-      dreq_entry <= dreq_index;
+      dreq_entry <= ENTRY_W'(dreq_index);
       dreq_addr <= line[dreq_index];
     end
   end
@@ -109,6 +171,8 @@ module slice_channels
   assign asnp_ready = asnp_pending;
   assign asnp_pick = asnp_ready & (~asnp_ready + 1'b1);
   assign asnp_send = (|asnp_ready) && (asnp_credits != 2'd0);
+  assign asnp_idle = !(|asnp_ready) && (asnp_credits != 2'd0);
+  assign asnp_direct = asnp_now && asnp_idle;
 
   always_comb begin
     asnp_index = '0;
@@ -129,9 +193,9 @@ module slice_channels
       asnp_credits <= 2'(TOP_ASNP_DEPTH);
       asnp_credit_in <= 1'b0;
     end else begin
-      asnp_valid <= asnp_send;
+      asnp_valid <= asnp_send || asnp_direct;
       asnp_credit_in <= asnp_credit;
-      asnp_credits <= asnp_credits - 2'(asnp_send) + 2'(asnp_credit_in);
+      asnp_credits <= asnp_credits - 2'(asnp_send || asnp_direct) + 2'(asnp_credit_in);
     end
   end
 
@@ -140,6 +204,10 @@ module slice_channels
       asnp_opcode <= snp_op[asnp_index];
       asnp_addr <= line[asnp_slot];
       asnp_entry <= asnp_slot;
+    end else if (asnp_direct) begin
+      asnp_opcode <= asnp_now_opcode;
+      asnp_addr <= asnp_now_addr;
+      asnp_entry <= asnp_now_entry;
     end
   end
 

@@ -4,7 +4,8 @@
 // writeback lines, so a whole line is read or written in one cycle. Accelerator lines (awdata) have no credit
 // and take the port in the cycle after they arrive. A fill whose GO has been applied goes straight from the
 // fill input to arsp when there is a credit; any other fill is written to the buffer and reported to S0 as a
-// fill event. Writeback lines are sent on ddata once S2 has queued them and their data has arrived.
+// fill event. Other responses leave in the order S2 queued them, taking turns with bypassed fills. Writeback
+// lines are sent on ddata once S2 has queued them and their data has arrived.
 module slice_data
   import dcoh_pkg::*;
   import slice_pkg::*;
@@ -35,6 +36,7 @@ module slice_data
   input  logic                       wb_take_snoop,
   input  logic [1:0]                 wb_take_special,
   output logic [3:0][4:0]            special_wb_line,
+  output logic [1:0]                 snoop_data_written,
   output logic                       wb_credit,
 
   // S2
@@ -51,14 +53,17 @@ module slice_data
   input  logic                       fill_event_pop,
   output logic [FILL_LINES-1:0]      fill_free,
 
+  // responses queued by S2
+  input  logic                       arsp_load_tail,
+  input  logic                       arsp_push,
+  input  logic [$clog2(REQUESTS)-1:0] arsp_push_entry,
+  input  logic                       arsp_push_ram,
+
   // table
-  input  logic [REQUESTS-1:0][3:0]        state,
-  input  logic [REQUESTS-1:0]             arsp_pending,
-  input  logic [REQUESTS-1:0]             arsp_ram,
+  input  logic [REQUESTS-1:0]             wants_fill,
   input  logic [REQUESTS-1:0][2:0]        rsp_op,
   input  logic [REQUESTS-1:0][ATAG_W-1:0] atag,
   input  logic [REQUESTS-1:0][4:0]        fill_line,
-  output logic [REQUESTS-1:0]        arsp_clear,
   output logic [N-1:0]               accept_end,
 
   // response to the accelerator
@@ -79,6 +84,7 @@ module slice_data
   localparam int HALF = LINE_W / 2;
   localparam int RW = $clog2(REQUESTS);
   localparam int NW = $clog2(N);
+  localparam int QW = $clog2(REQUESTS + 1);
 
   // line buffer port
   logic              ram_ce;
@@ -93,7 +99,6 @@ module slice_data
   logic [ENTRY_W-1:0]        fill_head_entry;
   logic [RW-1:0]             fill_head_index;
   logic [LINE_W-1:0]         fill_head_data;
-  logic [3:0]                fill_head_state;
   logic [4:0]                fill_head_line;
   logic                      fill_pop;
   logic                      fill_bypass;
@@ -111,6 +116,7 @@ module slice_data
   logic              aw_clk;
   logic [4:0]        aw_line;
   logic [4:0]        aw_cam_line;
+  logic [WB_LINES-1:0] aw_hit;
   logic [1:0]        aw_special;
 
   // writeback lines
@@ -129,11 +135,21 @@ module slice_data
   logic                discard_now;
   logic                arrival_release;
   logic [5:0]          wb_returns;
+  logic [1:0]          wb_released;
 
   // arsp launcher
-  logic [REQUESTS-1:0] rsp_ready;
-  logic [REQUESTS-1:0] rsp_pick;
+  logic [RW-1:0]       rsp_head;
+  logic [RW-1:0]       rsp_tail;
+  logic [QW-1:0]       rsp_count;
+  logic [RW+5:0]       rsp_order [REQUESTS];
+  logic [4:0]          rsp_fill;
+  logic                rsp_ready;
+  logic                rsp_load;
+  logic                rsp_ram;
   logic [RW-1:0]       rsp_index;
+  logic                rsp_pop;
+  logic                rsp_turn;
+  logic                bypass_first;
   logic [1:0]          arsp_credits;
   logic                arsp_credit_in;
   logic                arsp_can;
@@ -186,9 +202,11 @@ module slice_data
     .rdata(ram_rdata[LINE_W-1:HALF])
   );
 
-  // accelerator lines first, since they have no credit; then fill writes, arsp reads and ddata reads
+  // Accelerator lines first, since they have no credit; then fill writes, arsp reads and ddata reads. The
+  // buffer is enabled whenever any of them waits, to keep the pick off the enable; a read that nobody takes is
+  // harmless.
   always_comb begin
-    ram_ce = aw_valid || fill_write || arsp_read || ddata_read;
+    ram_ce = aw_valid || fill_head_valid || (rsp_ready && rsp_ram) || (|ddata_ready);
     ram_we = aw_valid || fill_write;
     ram_wdata = aw_valid ? aw_data : fill_head_data;
     if (aw_valid) begin
@@ -196,7 +214,7 @@ module slice_data
     end else if (fill_write) begin
       ram_addr = {1'b0, fill_head_line};
     end else if (arsp_read) begin
-      ram_addr = {1'b0, fill_line[rsp_index]};
+      ram_addr = {1'b0, rsp_fill};
     end else begin
       ram_addr = {1'b1, ddata_line};
     end
@@ -225,12 +243,11 @@ module slice_data
   assign fill_head_entry = fill_head[LINE_W +: ENTRY_W];
   assign fill_head_data = fill_head[LINE_W-1:0];
   assign fill_head_index = RW'(fill_head_entry);
-  assign fill_head_state = (fill_head_entry < ENTRY_W'(REQUESTS)) ? state[fill_head_index] : T_FREE;
   assign fill_head_line = fill_line[fill_head_index];
 
   // A fill whose entry will take it waits a cycle for a busy launcher rather than going to the buffer.
-  assign bypass_ready = fill_head_valid && (fill_head_state == T_RD_FILL);
-  assign fill_bypass = arsp_can && bypass_ready;
+  assign bypass_ready = fill_head_valid && (fill_head_entry < ENTRY_W'(REQUESTS)) && wants_fill[fill_head_index];
+  assign fill_bypass = arsp_can && bypass_first;
   assign fill_wait = bypass_ready && (arsp_credits != 2'd0);
   assign event_room = (fill_events != 2'd2);
   assign fill_write = fill_head_valid && !fill_wait && !aw_valid && event_room;
@@ -281,9 +298,12 @@ module slice_data
   end
 
   // kind 0 finds its line by accelerator tag, kind 1 by snoop or victim entry
+  // The line flags use the one-hot match; only the buffer address needs the line number.
   always_comb begin
     aw_cam_line = '0;
     for (int l = 0; l < WB_LINES; l++) begin
+      aw_hit[l] = aw_valid && (aw_kind ? (special_wb_line[aw_special] == 5'(l))
+                                       : (cam_valid[l] && (cam_tag[l] == aw_tag)));
       if (cam_valid[l] && (cam_tag[l] == aw_tag)) begin
         aw_cam_line = aw_cam_line | 5'(l);
       end
@@ -292,6 +312,8 @@ module slice_data
 
   assign aw_special = 2'(aw_tag[ENTRY_W-1:0] - ENTRY_W'(REQUESTS));
   assign aw_line = aw_kind ? special_wb_line[aw_special] : aw_cam_line;
+  assign snoop_data_written[0] = aw_valid && aw_kind && (aw_special == 2'd0);
+  assign snoop_data_written[1] = aw_valid && aw_kind && (aw_special == 2'd1);
 
   // ---------------------------------------------------------------- writeback lines
   // a DirtyEvict header takes the lowest free line, a FwdM snoop response the highest
@@ -321,17 +343,15 @@ module slice_data
   end
 
   // a line goes back when ddata has read it out, or when it is discarded and has arrived
-  assign discard_now = discard_valid && (arrived[discard_line] || (aw_valid && (aw_line == discard_line)));
-  assign arrival_release = aw_valid && discarded[aw_line];
+  assign discard_now = discard_valid && (arrived[discard_line] || aw_hit[discard_line]);
+  assign arrival_release = |(aw_hit & discarded);
 
   always_comb begin
     wb_release = ddata_release;
     if (discard_now) begin
       wb_release[discard_line] = 1'b1;
     end
-    if (arrival_release) begin
-      wb_release[aw_line] = 1'b1;
-    end
+    wb_release = wb_release | (aw_hit & discarded);
   end
 
   always_ff @(posedge clk) begin
@@ -342,6 +362,7 @@ module slice_data
       discarded <= '0;
       job <= '0;
       wb_returns <= '0;
+      wb_released <= '0;
       wb_credit <= 1'b0;
     end else begin
       for (int l = 0; l < WB_LINES; l++) begin
@@ -358,7 +379,7 @@ module slice_data
           discarded[l] <= 1'b0;
           job[l] <= 1'b0;
         end else begin
-          if (aw_valid && (aw_line == 5'(l))) begin
+          if (aw_hit[l]) begin
             arrived[l] <= 1'b1;
             cam_valid[l] <= 1'b0;
           end
@@ -372,7 +393,8 @@ module slice_data
           end
         end
       end
-      wb_returns <= wb_returns + 6'(|ddata_release) + 6'(discard_now) + 6'(arrival_release) - 6'(wb_returns != 6'd0);
+      wb_released <= 2'(|ddata_release) + 2'(discard_now) + 2'(arrival_release);
+      wb_returns <= wb_returns + 6'(wb_released) - 6'(wb_returns != 6'd0);
       wb_credit <= (wb_returns != 6'd0);
     end
   end
@@ -435,23 +457,66 @@ module slice_data
   end
 
   // ---------------------------------------------------------------- arsp launcher
-  assign rsp_ready = arsp_pending;
-  assign rsp_pick = rsp_ready & (~rsp_ready + 1'b1);
+  // S2 queues each request entry at most once, so the queue never overflows. The tail place is loaded in every
+  // S2 cycle unless the queue is full, and only counts when S2 pushes, to keep the decode off the clock gates.
+  // A place keeps the entry's fill line too, so the buffer address does not wait for a second lookup.
+  assign rsp_ready = (rsp_count != '0);
+  assign rsp_load = arsp_load_tail && (rsp_count != QW'(REQUESTS));
+  assign {rsp_fill, rsp_ram, rsp_index} = rsp_order[rsp_head];
+  assign rsp_pop = rsp_now || arsp_read;
 
-  always_comb begin
-    rsp_index = '0;
-    for (int e = 0; e < REQUESTS; e++) begin
-      if (rsp_pick[e]) begin
-        rsp_index = rsp_index | RW'(e);
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rsp_head <= '0;
+      rsp_tail <= '0;
+      rsp_count <= '0;
+    end else begin
+      rsp_count <= rsp_count + QW'(arsp_push) - QW'(rsp_pop);
+      if (rsp_pop) begin
+        rsp_head <= (rsp_head == RW'(REQUESTS - 1)) ? '0 : rsp_head + 1'b1;
+      end
+      if (arsp_push) begin
+        rsp_tail <= (rsp_tail == RW'(REQUESTS - 1)) ? '0 : rsp_tail + 1'b1;
       end
     end
   end
 
+  for (genvar i = 0; i < REQUESTS; i++) begin : g_rsp_place
+    logic          place_clk;
+    logic [RW+5:0] place_q;
+
+    dcoh_clock_gate u_gate (
+      .clk      (clk),
+      .rst_n    (rst_n),
+      .enable   (rsp_load && (rsp_tail == RW'(i))),
+      .scan_en  (scan_en),
+      .gated_clk(place_clk)
+    );
+
+    always_ff @(posedge place_clk) begin
+      place_q <= {fill_line[arsp_push_entry], arsp_push_ram, arsp_push_entry};
+    end
+
+    assign rsp_order[i] = place_q;
+  end
+
+  // A bypassed fill and the queue take turns when both are waiting, so neither can starve the other.
+  assign bypass_first = bypass_ready && (!rsp_ready || !rsp_turn);
   assign arsp_can = !arsp_wait && (arsp_credits != 2'd0);
-  assign rsp_go = arsp_can && !fill_bypass && (|rsp_ready);
-  assign rsp_now = rsp_go && !arsp_ram[rsp_index];
-  assign arsp_read = rsp_go && arsp_ram[rsp_index] && !aw_valid && !fill_write;
+  assign rsp_go = arsp_can && !bypass_first && rsp_ready;
+  assign rsp_now = rsp_go && !rsp_ram;
+  assign arsp_read = rsp_go && rsp_ram && !aw_valid && !fill_write;
   assign arsp_load = fill_bypass || rsp_now || arsp_wait;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rsp_turn <= 1'b0;
+    end else if (fill_bypass) begin
+      rsp_turn <= 1'b1;
+    end else if (rsp_pop) begin
+      rsp_turn <= 1'b0;
+    end
+  end
 
   always_comb begin
     if (arsp_wait) begin
@@ -460,13 +525,6 @@ module slice_data
       load_entry = fill_head_entry;
     end else begin
       load_entry = ENTRY_W'(rsp_index);
-    end
-  end
-
-  always_comb begin
-    arsp_clear = '0;
-    if (rsp_now || arsp_read) begin
-      arsp_clear[rsp_index] = 1'b1;
     end
   end
 
@@ -499,7 +557,7 @@ module slice_data
       wait_op <= rsp_op[rsp_index];
       wait_tag <= atag[rsp_index];
       wait_entry <= ENTRY_W'(rsp_index);
-      wait_fill <= fill_line[rsp_index];
+      wait_fill <= rsp_fill;
     end
     if (arsp_load) begin
       sent_entry <= load_entry;

@@ -2,8 +2,9 @@
 //
 // TABLE_ENTRIES request entries are followed by two host-snoop entries and two victim entries, all in flops.
 // State and pending flags are reset. Line, way and tag fields sit behind a clock gate per entry and are
-// written only when S2 allocates the entry. S1 compares the next operation's line, set and translation tag
-// with every entry, so S2 only has to correct the entries that it wrote in the cycle before.
+// written only when S2 allocates the entry, except the way, which follows a cycle later. S1 compares the next
+// operation's line, set and translation tag with every entry, so S2 only has to correct the entries that it
+// wrote in the cycle before. The set compare also goes out unregistered, for the held-way mask that S1 builds.
 module slice_table
   import dcoh_pkg::*;
   import slice_pkg::*;
@@ -20,7 +21,7 @@ module slice_table
   input  logic [SADDR_W-1:0]          s1_line,
   input  logic [XTAG_W-1:0]           s1_xtag,
   output logic [N-1:0]                line_match,
-  output logic [N-1:0]                set_match,
+  output logic [N-1:0]                set_now,
   output logic [REQUESTS-1:0]         xtag_match,
 
   // S2 update of the entry that the operation names or allocates
@@ -30,7 +31,6 @@ module slice_table
   input  logic                        request_fields,
   input  logic                        snoop_fields,
   input  logic [SADDR_W-1:0]          write_line,
-  input  logic [2:0]                  write_way,
   input  logic [2:0]                  write_req_op,
   input  logic [ATAG_W-1:0]           write_atag,
   input  logic [XTAG_W-1:0]           write_xtag,
@@ -41,9 +41,6 @@ module slice_table
   input  logic [ENTRY_W-1:0]          write_link,
   input  logic                        rsp_op_write,
   input  logic [2:0]                  write_rsp_op,
-  input  logic                        set_dreq,
-  input  logic                        set_arsp,
-  input  logic                        set_arsp_ram,
   input  logic                        set_asnp,
 
   // S2 victim allocation and the read that waits for it
@@ -54,13 +51,15 @@ module slice_table
   input  logic [ENTRY_W-1:0]          victim_link,
   input  logic [N-1:0]                wake,
 
+  // the way that S2 chose, written a cycle after the other fields
+  input  logic [REQUESTS+1:0]         way_late,
+  input  logic [2:0]                  late_way,
+
   // S0 marks host snoops whose way a GO has written
   input  logic [1:0]                  no_write_set,
 
   // ends and launches
   input  logic [N-1:0]                accept_end,
-  input  logic [N-1:0]                dreq_clear,
-  input  logic [REQUESTS-1:0]         arsp_clear,
   input  logic [3:0]                  asnp_clear,
 
   // contents
@@ -68,6 +67,7 @@ module slice_table
   output logic [N-1:0]                live,
   output logic [N-1:0]                blocks,
   output logic [N-1:0]                hold,
+  output logic [REQUESTS-1:0]         wants_fill,
   output logic [N-1:0][SADDR_W-1:0]   line,
   output logic [N-1:0][2:0]           way,
   output logic [3:0][ENTRY_W-1:0]     link,
@@ -78,9 +78,6 @@ module slice_table
   output logic [N-1:0][4:0]           wb_line,
   output logic [1:0][HTAG_W-1:0]      htag,
   output logic [N-1:0][1:0]           snp_op,
-  output logic [N-1:0]                dreq_pending,
-  output logic [REQUESTS-1:0]         arsp_pending,
-  output logic [REQUESTS-1:0]         arsp_ram,
   output logic [3:0]                  asnp_pending,
   output logic [1:0]                  no_write
 );
@@ -101,7 +98,6 @@ module slice_table
 
   always_ff @(posedge compare_clk) begin
     for (int e = 0; e < N; e++) begin
-      set_match[e] <= set_equal[e];
       line_match[e] <= set_equal[e] && tag_equal[e];
     end
     for (int e = 0; e < REQUESTS; e++) begin
@@ -118,7 +114,6 @@ module slice_table
     logic               live_q;
     logic               blocks_q;
     logic               hold_q;
-    logic               dreq_q;
     logic [SADDR_W-1:0] line_q;
     logic [2:0]         way_q;
     logic               primary_here;
@@ -130,19 +125,33 @@ module slice_table
     assign live[e] = live_q;
     assign blocks[e] = blocks_q;
     assign hold[e] = hold_q;
-    assign dreq_pending[e] = dreq_q;
     assign line[e] = line_q;
     assign set_equal[e] = (line_q[7:0] == s1_line[7:0]);
+    assign set_now[e] = set_equal[e];
     assign tag_equal[e] = (line_q[SADDR_W-1:8] == s1_line[SADDR_W-1:8]);
     assign way[e] = way_q;
 
     if (!IS_REQUEST && !IS_SNOOP) begin : g_victim_select
       assign victim_here = victim_write && victim_select[e - REQUESTS - 2];
     end else begin : g_no_victim
+      logic way_clk;
+
       assign victim_here = 1'b0;
+
+      dcoh_clock_gate u_way_gate (
+        .clk      (clk),
+        .rst_n    (rst_n),
+        .enable   (way_late[e]),
+        .scan_en  (scan_en),
+        .gated_clk(way_clk)
+      );
+
+      always_ff @(posedge way_clk) begin
+        way_q <= late_way;
+      end
     end
 
-    // next state, with its decodes kept in flops beside it for S2
+    // next state, with its decodes kept in flops beside it for S2 and the fill input
     always_comb begin
       if (primary_here) begin
         state_d = primary_state;
@@ -157,48 +166,37 @@ module slice_table
       end
     end
 
-    // state and request flag
+    // state
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         state_q <= T_FREE;
         live_q <= 1'b0;
         blocks_q <= 1'b0;
         hold_q <= 1'b0;
-        dreq_q <= 1'b0;
       end else begin
         state_q <= state_d;
         live_q <= (state_d != T_FREE);
         blocks_q <= blocks_snoops(state_d);
         hold_q <= holds_way(state_d);
-
-        if ((primary_here && set_dreq) || wake[e]) begin
-          dreq_q <= 1'b1;
-        end else if (dreq_clear[e]) begin
-          dreq_q <= 1'b0;
-        end
       end
     end
 
-    // response flags of request entries, snoop flags of the others
-    if (IS_REQUEST) begin : g_arsp
-      logic arsp_q;
-      logic ram_q;
+    if (IS_REQUEST) begin : g_wants_fill
+      logic wants_fill_q;
 
       always_ff @(posedge clk) begin
         if (!rst_n) begin
-          arsp_q <= 1'b0;
-          ram_q <= 1'b0;
-        end else if (primary_here && set_arsp) begin
-          arsp_q <= 1'b1;
-          ram_q <= set_arsp_ram;
-        end else if (arsp_clear[e]) begin
-          arsp_q <= 1'b0;
+          wants_fill_q <= 1'b0;
+        end else begin
+          wants_fill_q <= (state_d == T_RD_FILL);
         end
       end
 
-      assign arsp_pending[e] = arsp_q;
-      assign arsp_ram[e] = ram_q;
-    end else begin : g_asnp
+      assign wants_fill[e] = wants_fill_q;
+    end
+
+    // snoop flags of the snoop and victim entries
+    if (!IS_REQUEST) begin : g_asnp
       logic asnp_q;
 
       always_ff @(posedge clk) begin
@@ -234,7 +232,6 @@ module slice_table
 
       always_ff @(posedge field_clk) begin
         line_q <= write_line;
-        way_q <= write_way;
         req_op_q <= write_req_op;
         atag_q <= write_atag;
         xtag_q <= write_xtag;
@@ -280,7 +277,6 @@ module slice_table
 
       always_ff @(posedge field_clk) begin
         line_q <= write_line;
-        way_q <= write_way;
         link_q <= write_link;
         htag_q <= write_htag;
         snp_op_q <= write_snp_op;

@@ -29,6 +29,8 @@ module slice_update_buffer #(
   localparam int SW = $clog2(SLOTS);
 
   logic [SLOTS-1:0]      slot_valid;
+  logic [SLOTS-1:0]      valid_next;
+  logic [$clog2(SLOTS+1)-1:0] used_next;
   logic [SLOTS-1:0]      slot_pending;
   logic [SLOTS-1:0]      slot_last;
   logic [7:0]            slot_set [SLOTS];
@@ -60,10 +62,20 @@ module slice_update_buffer #(
   // push into the lowest empty slot
   assign push_pick = ~slot_valid & (slot_valid + 1'b1);
 
+  // The count goes to S0's pick, so it comes from a flop.
   always_comb begin
-    used = '0;
+    used_next = '0;
     for (int i = 0; i < SLOTS; i++) begin
-      used = used + ($clog2(SLOTS+1))'(slot_valid[i]);
+      valid_next[i] = (push && push_pick[i]) || (slot_valid[i] && (slot_pending[i] || !slot_last[i]));
+      used_next = used_next + ($clog2(SLOTS+1))'(valid_next[i]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      used <= '0;
+    end else begin
+      used <= used_next;
     end
   end
 

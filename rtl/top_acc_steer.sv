@@ -160,8 +160,8 @@ module top_acc_steer
   assign evict_spend = areq_valid & {SLICES{areq_opcode == REQ_DIRTYEVICT}};
   assign forward_spend = asnprsp_valid & {SLICES{asnprsp_opcode == ASNPRSP_I_FWDM || asnprsp_opcode == ASNPRSP_S_FWDM}};
 
-  // A transfer accepted in this cycle reaches the counters two edges later, so the room test keeps one beat per
-  // open ready in reserve.
+  // A transfer accepted in this cycle reaches the counters two edges later, so the room test keeps one line per
+  // open ready in reserve, plus two for the cycle after the decision, where both channels may take one.
   assign wb_in_flight = 2'(acc_req_ready) + 2'(acc_snprsp_ready);
 
   always_comb begin
@@ -171,7 +171,7 @@ module top_acc_steer
       wb_credits_next[s] = wb_credits[s] - 6'(evict_spend[s]) - 6'(forward_spend[s]) + 6'(wb_return[s]);
       request_room[s] = request_credits_next[s] > 4'(acc_req_ready);
       snprsp_room[s] = snprsp_credits_next[s] > 3'(acc_snprsp_ready);
-      wb_room[s] = wb_credits_next[s] > 6'(wb_in_flight);
+      wb_room[s] = wb_credits_next[s] > 6'(wb_in_flight) + 6'd1;
     end
   end
 
