@@ -357,7 +357,8 @@ What the accelerator must do
   was never written, because the host gave away its only copy with it.
 * Its ``acc_req_tag`` values are unique among its outstanding requests.
 * The line of a DirtyEvict or of a FwdM snoop response goes on ``acc_wdata`` in a later cycle than its header
-  transfer on ``acc_req`` or ``acc_snprsp``. ``acc_wdata_ready`` is 1 whenever ``rst_n`` is high and the filter clear
+  transfer on ``acc_req`` or ``acc_snprsp``. It sends the line of a DirtyEvict even when EvictDone has come first
+  (the eviction ended locally), and uses that tag again only after the line has gone. ``acc_wdata_ready`` is 1 whenever ``rst_n`` is high and the filter clear
   is done.
 * It applies an ``acc_rsp`` that it has accepted before any ``acc_snp`` that it accepts later.
 * Until it has accepted the EvictDone for an eviction, it still answers snoops to that line: with RspIFwdM and the
@@ -438,8 +439,11 @@ Where requests meet
    * - acc_rsp and a later acc_snp of the same line
      - the snoop is sent only after the response was accepted
 
-The order in which two transfers on different channels or to different lines are answered is free. Responses on
-``acc_rsp`` for different slices may come in any order.
+Device requests of one slice reach the host in the order in which the agent accepted them, except a read that
+waits for a victim: its request goes out once the victim has answered, ahead of the victim's DirtyEvict. The order
+in which two transfers on different channels or to different lines are answered is otherwise free. Responses on
+``acc_rsp`` for different slices may come in any order. An ``acc_snp_tag`` is not used again until the line of its
+FwdM answer has arrived.
 
 Throughput and latency
 ~~~~~~~~~~~~~~~~~~~~~~

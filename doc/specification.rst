@@ -399,6 +399,60 @@ an entry that parks snoops), the room left in the set, and, for a completion, th
 A completion that does not match its entry's state changes nothing. GO-S for a RdOwnNoData is taken as GrantE, and
 RspS to a victim's SnpInv is taken as clean.
 
+Slice pipeline
+--------------
+
+Each slice starts at most one lookup per cycle. The pipeline has three stages, and S2 never waits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - work
+   * - S0
+     - pick one operation: an accelerator snoop response, a host snoop, a GO, a fill-arrival or data-sent event, a
+       replay of a parked snoop, or a request, in that order; drive the eight way macros for a lookup, or write the
+       filter for a completion that knows its set and way, or drain a buffered write in a slot that neither reads nor
+       writes the filter
+   * - S1
+     - way data out; compare the eight tags; register hit, way and state; build the mask of ways that live entries
+       hold; compare the operation's line and set against the table
+   * - S2
+     - correct the way data from the table and the update buffer, add the way that the previous operation took to
+       the held mask, pick the highest-priority match, choose a free or victim way, decode ``coherence_table``, update
+       the entry, queue the filter write, and emit messages
+   
+A host snoop is picked only when a snoop entry is free, and a request only when a request entry, a victim entry and
+(for a read with data) a fill line are free, counting the operations already in S1 and S2, since S2 cannot wait for
+an entry (the pipeline model's first finding). A snoop waits only for the GOs that reached the slice before it or in
+the same cycle, which it counts when it is queued, and never for a later one. An accelerator snoop response frees
+its snoop entry when S0 picks it, so a hitting snoop holds its entry for about ten cycles with an accelerator that
+answers at once.
+
+The table and the four-entry update buffer override the stale way data that S1 read. The update buffer holds only
+the invalidations of evictions. A completion writes its own filter word in its S0 slot and cancels any buffered write
+to the same set and way, so that an older invalidation can neither override the lookup of a line that the completion
+has just installed nor erase it when it drains (review case 19). A write that reaches the macro stays searchable for
+two more cycles, which covers the lookups already between S0 and S2. When all four places are taken, lookups stall.
+
+The request queue is in order. A request that cannot go on at S2 (its line is held by a live entry, or every way of
+its set is held) is sent back with the younger requests behind it and replayed in order, so it keeps its place and an
+XlateDrop behind it cannot pass it (review case 21). A request leaves the queue, and returns its credit, only when S2
+puts it in the table (the pipeline model's second finding).
+
+The two ``fakeram7_64x256`` macros stand side by side as the low and high halves of every line, with fill lines in
+rows 0 to 31 and writeback lines in rows 32 to 63, so that a line is read or written in one cycle. The architecture
+had one macro for fill lines and one for writeback lines at two cycles per line, but ``acc_wdata`` has no flow
+control and can bring a line every cycle, which one macro at two cycles a line cannot take. Accelerator lines have
+the port first, then fill writes, then ``acc_rsp`` reads, then writeback reads toward the host. A fill goes straight
+to ``acc_rsp`` when its GO has been applied and the response channel has a credit, and through the buffer otherwise.
+
+Device requests leave each slice through an in-order queue of entry numbers, and responses to the accelerator
+likewise, taking turns with fills that go straight through. A read that needs a victim sends its request only after
+the victim's answer, ahead of the victim's DirtyEvict. A snoop entry stays taken until the line of its FwdM answer has
+arrived. After ``rst_n`` the slice writes every set of every way invalid, which takes 257 cycles, with ``init_busy``
+high.
+
 Host channel unit
 -----------------
 
