@@ -153,3 +153,28 @@ the reason for none, and the test or run that covers it. Bench runs are named by
        a request that waits keeps its place in order.
      - bench ``+test=limits`` (XlateDrop behind a request whose set is fully held, and with requests in flight in
        every slice)
+   * - 22
+     - The plan's fill and writeback macros take two cycles per line, but ``acc_wdata`` has no flow control and can
+       bring a writeback line every cycle to one slice, so the writeback macro falls behind.
+     - serious
+     - The two macros of a slice stand side by side as the two halves of every line, fill lines in one half of the
+       rows and writeback lines in the other, so a line takes one cycle.
+     - bench ``+test=limits`` (victim writebacks) and ``+test=random``
+   * - 23
+     - Two snoops one cycle apart with one free snoop entry both pass S0 and reach S2 with no entry left, and S2
+       cannot wait (found by the pipeline model).
+     - serious
+     - S0 counts the operations in S1 and S2 against the free entries of their class.
+     - ``model/pipeline.m``; bench ``+test=limits`` (snoop and victim entries full)
+   * - 24
+     - A request sent back finds its queue place taken by a younger request (found by the pipeline model).
+     - serious
+     - A request frees its place, and its credit, only when S2 puts it in the table.
+     - ``model/pipeline.m``; bench ``+test=races``
+   * - 25
+     - RdOwnNoData from S meets a SnpInv before its grant, and GrantE arrives with no data; a line filled with FillM
+       and evicted clean loses the host's only copy (found by the protocol model).
+     - serious
+     - The accelerator sends RdOwnNoData only for a line it will write whole, and evicts a FillM or GrantM line
+       with DirtyEvict.
+     - ``model/protocol.m``; the accelerator model obeys both rules
