@@ -49,7 +49,7 @@ set_output_delay {*}$outside -max 600 [get_ports ev_*]
 set_output_delay {*}$outside -min 0 [get_ports ev_*]
 
 # reset and scan
-set_input_delay {*}$outside -max 600 [get_ports {rst_n scan_mode scan_en scan_in*}]
-set_input_delay {*}$outside -min 0 [get_ports {rst_n scan_mode scan_en scan_in*}]
+set_input_delay {*}$outside -max 600 [get_ports {rst_n port_rst_n scan_mode scan_en scan_in*}]
+set_input_delay {*}$outside -min 0 [get_ports {rst_n port_rst_n scan_mode scan_en scan_in*}]
 set_output_delay {*}$outside -max 600 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]

@@ -21,7 +21,7 @@ set_load 10 [all_outputs]
 
 # every data port against scan_clk
 set outside [at_mean_arrival scan_clk]
-set inputs [get_ports -filter "direction == input" {lnk_* s0_* s1_* sp_* filter_busy rst_n scan_*}]
+set inputs [get_ports -filter "direction == input" {lnk_* s0_* s1_* sp_* filter_busy rst_n port_rst_n scan_*}]
 set_input_delay {*}$outside -max 3000 $inputs
 set_input_delay {*}$outside -min 0 $inputs
 set_output_delay {*}$outside -max 3000 [all_outputs]

@@ -83,6 +83,66 @@ the runs were made over, with the RTL and flow files of the working tree.
      - 
      - f91edfd
      - :doc:`host_channel_floorplan`
+   * - ``host_channel`` (82 x 233 um)
+     - floorplan, grid passes with ties unplaced
+     - 
+     - 
+     - not timed
+     - not run
+     - not run
+     - 
+     - 44,783 (synthesis)
+     - 
+     - b497a36 and working tree
+     - :doc:`host_channel_grid`
+   * - ``host_channel`` (82 x 233 um)
+     - global placement, columns 10 um up
+     - -58.9
+     - -289
+     - not timed
+     - not run
+     - not run
+     - 56.4%
+     - 49,536
+     - 210, 538
+     - b497a36 and working tree
+     - :doc:`host_channel_placement`
+   * - ``host_channel`` (82 x 233 um)
+     - placement, after repair, columns 10 um up
+     - +1.1
+     - 0
+     - not timed
+     - 6,461 (global route)
+     - not run
+     - 56.6%
+     - 49,639
+     - 137, 330
+     - b497a36 and working tree
+     - :doc:`host_channel_placement`
+   * - ``host_channel`` (82 x 233 um)
+     - placement, after repair, columns 28 um up
+     - +0.2
+     - 0
+     - not timed
+     - 6,076 (global route)
+     - not run
+     - 56.5%
+     - 49,468
+     - 163, 392
+     - b497a36 and working tree
+     - :doc:`host_channel_placement`
+   * - ``host_channel`` (82 x 233 um)
+     - placement, after repair, columns 28 um up
+     - +8.7
+     - 0
+     - not timed
+     - not run
+     - not run
+     - 62.1%
+     - 58,721
+     - 111, 416
+     - b5d7718
+     - :doc:`host_channel_placement`
    * - ``dcoh``
      - synthesis
      - 

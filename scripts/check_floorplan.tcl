@@ -317,7 +317,7 @@ if {[dict exists $target channel]} {
 # scan chains
 # The chain count of each level is a parameter of dcoh_pkg. Each own chain is walked back from
 # scan_out[k] through QN to SI until scan_in[k]. At the top the own chains are the last ports,
-# and every other scan output must come straight from a partition.
+# and every other scan output must come from a partition, though it may end on top flops by its pin.
 set package [read [open rtl/dcoh_pkg.sv]]
 regexp "parameter int [dict get $target chains] = (\\d+);" $package -> chains
 set ports 0
@@ -328,13 +328,34 @@ set first_own [expr {$level eq "dcoh" ? $ports - $chains : 0}]
 if {$level ne "dcoh" && $ports != $chains} {
   miss chains "the level has $ports scan outputs, not $chains"
 }
+set on_chain {}
 for {set chain 0} {$chain < $first_own} {incr chain} {
-  set driver [[[$block findBTerm "scan_out\[$chain\]"] getNet] getFirstOutput]
-  if {$driver eq "NULL" || ![[[$driver getInst] getMaster] isBlock]} {
-    miss chains "scan_out\[$chain\] does not come from a partition"
+  set net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+  while {1} {
+    set driver NULL
+    if {$net ne "NULL"} {
+      set driver [$net getFirstOutput]
+    }
+    if {$driver eq "NULL"} {
+      miss chains "scan_out\[$chain\] does not come from a partition"
+      break
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[[$inst getMaster] isBlock]} {
+      break
+    }
+    if {[regexp {^(BUF|INV|HB)} $master]} {
+      set net [[$inst findITerm A] getNet]
+    } elseif {[string match SDFH* $master] && ![dict exists $on_chain [$inst getName]]} {
+      dict set on_chain [$inst getName] $chain
+      set net [[$inst findITerm SI] getNet]
+    } else {
+      miss chains "scan_out\[$chain\] does not come from a partition"
+      break
+    }
   }
 }
-set on_chain {}
 for {set chain $first_own} {$chain < $ports} {incr chain} {
   set out [$block findBTerm "scan_out\[$chain\]"]
   set in [$block findBTerm "scan_in\[$chain\]"]

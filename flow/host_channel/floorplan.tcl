@@ -16,9 +16,9 @@ set centre [expr {($core_left + $core_right) / 2}]
 # with their pin edges facing a 20 um channel, which holds the queues' read and write logic and
 # the packer. The west strip keeps 15 um of rows for the link registers, since rows under 14 um get
 # no tap cell. The south strip holds the south-pair group's writeback queue and the wires of its
-# 1,199 pins, which overflowed global routing when the columns stood 10 um above the edge. Line
-# bits rise with the macro index, as the transmit pins do, so macro 2k goes west and 2k+1 east at
-# the k-th height. The header queues sit on top, the request queue's two halves side by side.
+# 1,199 pins. Line bits rise with the macro index, as the transmit pins do, so macro 2k goes west
+# and 2k+1 east at the k-th height. The header queues sit on top, the request queue's two halves
+# side by side.
 set halo 2.0
 set west_strip 15.0
 set channel 20.0
