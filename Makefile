@@ -142,7 +142,7 @@ ci:
 	$(MAKE) -j 4 ci-bench ci-coherence_slice ci-host_channel ci-dcoh
 
 ci-bench:
-	signoff run signoff/dcoh.toml --only lock,design,bench -j 2 --out build/signoff/ci.dcoh
+	signoff run signoff/dcoh.toml --only lock,design,bench,mutants -j 6 --out build/signoff/ci.dcoh
 
 ci-coherence_slice:
 	$(MAKE) global-place-coherence_slice NUM_CORES=2 GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0
