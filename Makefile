@@ -3,6 +3,8 @@
 LEVELS := coherence_slice host_channel dcoh
 PARTITIONS := coherence_slice host_channel
 SHELL := /bin/bash
+export FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT ?= /opt/pdk
 export TMPDIR := /tmp
 
 # Four threads for a flow run, so that a second run of two fits beside it.

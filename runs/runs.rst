@@ -167,3 +167,15 @@ the runs were made over, with the RTL and flow files of the working tree.
      - 38, 131
      - b497a36 and working tree
      - :doc:`top_first_placement`
+   * - ``dcoh`` (interim host channel unit views, channels blocked)
+     - placement, after resize (repair stopped)
+     - -432.9
+     - -34,104
+     - not timed
+     - 194,854 (global route)
+     - not run
+     - 10.7 to 19.3% by region
+     - 35,842
+     - 526, 1,346
+     - 1752b96 and working tree
+     - :doc:`top_second_placement`

@@ -98,7 +98,7 @@ Congestion
 
 ``make congestion-dcoh`` routes the placed top globally on M2 to M7 (ten overflow passes, 19
 minutes) and writes ``build/dcoh/congestion.rpt``; ``scripts/congestion_map.py`` draws it as
-``runs/dcoh_congestion.png`` (overflow per um square, partitions in blue).
+``runs/dcoh_first_congestion.png`` (overflow per um square, partitions in blue).
 
 .. code-block:: text
 
@@ -108,15 +108,16 @@ minutes) and writes ``build/dcoh/congestion.rpt``; ``scripts/congestion_map.py``
    M7              892316        196148           21.98%             0 / 10 / 16361
    Total          8989956       2537706           28.23%            25 / 68 / 177584
 
-The route overflows badly, mostly north and south: over slices 1 and 2, and in the east strip
-from 180 to 320 um, where the accelerator pins and the merges are. The layout picture
-(``runs/dcoh.png``, placement density) shows the cause. The placer put much of the top's logic in
-the 10 um channels between the slices and along their edges, and left the column below the host
-channel unit almost empty, so steering and merge nets run north and south over the slices, where
-only M7 is free. The next run puts soft placement blockages over the channels (which hold only
-crossing wires, clock taps and repeaters in the specification), so the steering goes to the east
-strip and the south-pair logic to the west column. Whether the east strip's 40 um then carries the
-merge at mid-height is the open question of design review findings 10 and 11.
+The route overflows badly, mostly north and south: over slices 1 and 2, and in the east strip from
+180 to 320 um, where the accelerator pins and the merges are. The layout picture
+(``runs/dcoh_first.png``, placement density) shows the cause. The placer put much of the top's
+logic in the 10 um channels between the slices and along their edges, and left the column below the
+host channel unit almost empty, so steering and merge nets run north and south over the slices,
+where only M7 is free. The next run (:doc:`top_second_placement`) puts soft placement blockages
+over the channels (which hold only crossing wires, clock taps and repeaters in the specification),
+so the steering goes to the east strip and the south-pair logic to the west column. Whether the
+east strip's 40 um then carries the merge at mid-height is the open question of design review
+findings 10 and 11.
 
 Not run: clock tree, hold, detailed routing, the grid's IR drop, the host channel unit's real
 views.

@@ -42,6 +42,34 @@ set text [read $file]
 close $file
 set arc {\n *cell_(rise|fall)\(scalar\) \{\n *values\("[^"]*"\);\n *\}}
 set count [regsub -all "\\n *timing\\(\\) \\{\\n *timing_sense : positive_unate;\\n *timing_type : (min|max)_clock_tree_path;$arc$arc\\n *\\}" $text {} text]
+
+# tied outputs
+# An output that the partition ties, directly or through buffers, gets its constant as its function.
+# The top then sees a constant there, as flat timing does, and not an unconstrained endpoint.
+set tied 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL"} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  while {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
+  }
+  if {$driver eq "NULL"} {
+    continue
+  }
+  switch -glob [[[$driver getInst] getMaster] getName] {
+    TIELO* { set value 0 }
+    TIEHI* { set value 1 }
+    default { continue }
+  }
+  set pin "pin(\"[$bterm getName]\") \{\n      direction : output;\n"
+  set text [string map [list $pin "$pin      function : \"$value\";\n"] $text]
+  incr tied
+}
+puts "$tied tied outputs in $view"
+
 set file [open $view w]
 puts -nonewline $file $text
 close $file

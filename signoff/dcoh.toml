@@ -1,6 +1,12 @@
 include = "signoff/dcoh.limits.toml"
 design = "designs/dcoh.json"
 
+# The partitions' views, which -D can point at interim ones until a partition is placed. The views
+# are written at the slow corner only, so the typical corner reads the same pessimistic view.
+[vars]
+slice_views = "build/coherence_slice/views"
+host_channel_views = "build/host_channel/views"
+
 [files]
 synth = "build/dcoh/results/asap7/dcoh/base/1_2_yosys.v"
 odb = "build/dcoh/results/asap7/dcoh/base/6_final.odb"
@@ -16,15 +22,15 @@ sdc = ["constraints/dcoh.shift.sdc"]
 
 [[macro]]
 name = "coherence_slice"
-lef = "build/coherence_slice/views/coherence_slice.lef"
+lef = "$slice_views/coherence_slice.lef"
 gds = "build/coherence_slice/results/asap7/coherence_slice/base/6_final.gds"
-lib = { slow = "build/coherence_slice/views/coherence_slice_typ.lib" }
+lib = { slow = "$slice_views/coherence_slice_typ.lib", typical = "$slice_views/coherence_slice_typ.lib" }
 
 [[macro]]
 name = "host_channel"
-lef = "build/host_channel/views/host_channel.lef"
+lef = "$host_channel_views/host_channel.lef"
 gds = "build/host_channel/results/asap7/host_channel/base/6_final.gds"
-lib = { slow = "build/host_channel/views/host_channel_typ.lib" }
+lib = { slow = "$host_channel_views/host_channel_typ.lib", typical = "$host_channel_views/host_channel_typ.lib" }
 
 [[macro]]
 name = "fakeram7_256x34"

@@ -27,3 +27,6 @@ include $(FLOW_ROOT)/common.mk
 
 # The top's grid adds its own via stacks from M6 to M8 before the shared grid check.
 export POST_PDN_TCL = $(FLOW_ROOT)/dcoh/via_stacks.tcl
+
+# The top's chains end beside their pins.
+export POST_GLOBAL_PLACE_TCL = $(FLOW_ROOT)/dcoh/post_global_place.tcl

@@ -31,6 +31,23 @@ set host_channel [lindex [macros_of host_channel] 0]
 set slice1_y [lindex [[lindex $slices 1] getLocation] 1]
 place_macro_at $host_channel $west_strip [expr {$slice1_y / double($scale)}] R0
 
+# channels
+# The channels carry crossing wires, clock taps and repeaters only, and the first placement packed
+# the top's logic into them. Soft blockages keep global placement out, while the legalizer and the
+# resizer can still put buffers there.
+set core [$block getCoreArea]
+set host_box [$host_channel getBBox]
+set channels [list [list [$host_box xMax] [$core yMin] [[[lindex $slices 0] getBBox] xMin] [[[lindex $slices 0] getBBox] yMax]]]
+foreach upper [lrange $slices 0 end-1] lower [lrange $slices 1 end] {
+  set lower_box [$lower getBBox]
+  lappend channels [list [$lower_box xMin] [$lower_box yMax] [$lower_box xMax] [[$upper getBBox] yMin]]
+}
+foreach channel $channels {
+  set blockage [odb::dbBlockage_create $block {*}$channel]
+  $blockage setSoft
+}
+puts "soft placement blockages over [llength $channels] channels"
+
 # fabric tracks
 # One M7 track in three belongs to the chip's fabric buses over the whole outline.
 set layer [[ord::get_db_tech] findLayer M7]
