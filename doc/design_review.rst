@@ -165,16 +165,19 @@ the reason for none, and the test or run that covers it. Bench runs are named by
        cannot wait (found by the pipeline model).
      - serious
      - S0 counts the operations in S1 and S2 against the free entries of their class.
-     - ``model/pipeline.m``; bench ``+test=limits`` (snoop and victim entries full)
+     - ``model/pipeline.m``; bench ``+test=races`` (one free snoop, request or victim entry and two operations a
+       cycle apart) and ``+test=limits`` (snoop and victim entries full)
    * - 24
      - A request sent back finds its queue place taken by a younger request (found by the pipeline model).
      - serious
      - A request frees its place, and its credit, only when S2 puts it in the table.
-     - ``model/pipeline.m``; bench ``+test=races``
+     - ``model/pipeline.m``; bench ``+test=races`` (an eviction meets a live snoop at 12 offsets with the queue
+       filled behind it)
    * - 25
      - RdOwnNoData from S meets a SnpInv before its grant, and GrantE arrives with no data; a line filled with FillM
        and evicted clean loses the host's only copy (found by the protocol model).
      - serious
-     - The accelerator sends RdOwnNoData only for a line it will write whole, and evicts a FillM or GrantM line
-       with DirtyEvict.
-     - ``model/protocol.m``; the accelerator model obeys both rules
+     - After RdOwnNoData the accelerator holds no valid data until it has written the line whole; a FillM or
+       GrantM line counts as modified and goes out by DirtyEvict.
+     - ``model/protocol.m``; bench ``+test=races`` (RdOwnNoData of a shared line with a SnpInv before the grant;
+       FillM and GrantM followed by an eviction)

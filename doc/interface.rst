@@ -350,8 +350,9 @@ What the accelerator must do
 
 * It keeps at most one request per line outstanding, from the ``acc_req`` transfer until its ``acc_rsp`` transfer.
 * It sends RdShared and RdOwn only for a line that it holds invalid, and RdOwn or RdOwnNoData also for a line that
-  it holds shared. It sends RdOwnNoData only for a line that it will write whole, and writes the whole line after
-  the grant, since a snoop may take its shared copy before the grant arrives.
+  it holds shared. After RdOwnNoData it holds the line without valid data until it has written the line whole, and
+  never reads it before then, since a snoop may take its shared copy before the grant arrives. A line that it has
+  written is modified. A line that it never wrote may go out by CleanEvict, as in the sustained workload.
 * It sends CleanEvict for a line that it holds S or E unmodified and DirtyEvict for a line that it holds modified,
   and it may drop a line only by one of these. A line received with FillM or GrantM counts as modified even if it
   was never written, because the host gave away its only copy with it.
@@ -547,7 +548,7 @@ cycle leaves the counter at 0.
    * - 17
      - a snoop is accepted on ``acc_snp``
    * - 18
-     - a request waits for a way or a line in some slice
+     - a request is sent back in some slice to wait for a way or a line (every retry counts)
    * - 19
      - every cycle
    * - 20 to 31

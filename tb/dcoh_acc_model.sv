@@ -82,6 +82,14 @@ module dcoh_acc_model
   int write_percent = 0;
   bit debug = 0;
 
+  // a request sent a set number of cycles after the response for its line is taken
+  bit follow_armed = 0;
+  bit follow_pending = 0;
+  line_t follow_line;
+  logic [2:0] follow_op;
+  int follow_delay;
+  int follow_due;
+
   // state
   int cycle;
   request_t request_queue [$];
@@ -118,6 +126,7 @@ module dcoh_acc_model
   int responses;
   int response_cycle_of [line_t];
   int snoop_cycle_of [line_t];
+  int snoop_done_cycle_of [line_t];
   logic [1:0] snoop_answer_of [line_t];
   int xlate_done_cycle [logic [7:0]];
   int first_accept_cycle;
@@ -129,7 +138,7 @@ module dcoh_acc_model
 
   function automatic bit idle();
     return request_queue.size() == 0 && !presenting && outstanding.size() == 0 && answers.size() == 0 &&
-           wdata_queue.size() == 0;
+           wdata_queue.size() == 0 && !follow_pending;
   endfunction
 
   function automatic void reset_state();
@@ -142,6 +151,8 @@ module dcoh_acc_model
     snoop_line.delete();
     rsp_stalled = 0;
     snp_stalled = 0;
+    follow_armed = 0;
+    follow_pending = 0;
   endfunction
 
   function automatic bit line_queued(line_t line);
@@ -264,6 +275,11 @@ module dcoh_acc_model
     endcase
     if (request.op != REQ_XLATEDROP)
       response_cycle_of[request.line] = cycle;
+    if (follow_armed && is_read(request.op) && request.line == follow_line) begin
+      follow_armed = 0;
+      follow_pending = 1;
+      follow_due = cycle + follow_delay;
+    end
     outstanding.delete(tag);
   endfunction
 
@@ -275,6 +291,8 @@ module dcoh_acc_model
       fail($sformatf("acc_snp opcode %0d", op));
     if (snoop_line.exists(tag))
       fail($sformatf("acc_snp tag %02h reused while its snoop is outstanding", tag));
+    if (tag[5:0] < SNOOP_ENTRY0 || tag[5:0] >= ENTRIES)
+      fail($sformatf("acc_snp tag %02h outside the snoop and victim entries", tag));
     answer = acc_snoop(op, line, tag, data, victim);
     snoop_line[tag] = line;
     snoops_accepted++;
@@ -377,6 +395,10 @@ module dcoh_acc_model
       end else if (acc_req_valid) begin
         accept_stall_cycles++;
       end
+      if (follow_pending && cycle >= follow_due) begin
+        request_queue.push_front('{op: follow_op, line: follow_line, xtag: 0});
+        follow_pending = 0;
+      end
       if (!presenting) begin
         request_t request;
         if (request_queue.size() > 0) begin
@@ -401,6 +423,7 @@ module dcoh_acc_model
         done = answers.pop_front();
         acc_snoop_done(done.line);
         snoop_line.delete(done.tag);
+        snoop_done_cycle_of[done.line] = cycle;
         if (done.answer == ASNPRSP_I_FWDM || done.answer == ASNPRSP_S_FWDM)
           wdata_queue.push_back('{tag: {1'b1, done.tag}, data: done.data,
                                   due: cycle + $urandom_range(0, wdata_delay_max)});

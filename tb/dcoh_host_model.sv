@@ -67,10 +67,12 @@ module dcoh_host_model
   int tx_ready_percent = 100;
   int idle_percent = 0;
   int credit_hold_percent = 0;
+  bit hold_returns [3] = '{0, 0, 0};
   bit early_credits = 0;
   bit enabled = 1;
   bit write_on_invalidate = 0;
   bit rdshared_gets_e = 1;
+  bit snoop_before_line = 0;
   bit debug = 0;
 
   // state
@@ -114,6 +116,8 @@ module dcoh_host_model
   int snoop_credit_stalls;
   int writebacks_received;
   int dirty_evicts_seen [line_t];
+  int go_cycle [logic [7:0]];
+  int snoop_cycle [logic [11:0]];
 
   initial begin
     pool_size[0] = POOL_SNP;
@@ -142,6 +146,8 @@ module dcoh_host_model
 
   function automatic void send_go(logic [7:0] tag, logic [2:0] go);
     message_t message;
+    if (requests.exists(tag))
+      requests[tag].answered = 1;
     message.kind = MSG_GO;
     message.op = go;
     message.tag = {4'b0, tag};
@@ -284,6 +290,8 @@ module dcoh_host_model
           fail($sformatf("device request tag %02h for line %s of slice %0d", tag[7:0], hex(line), line[1:0]));
         else if (tag[5:0] >= ENTRIES)
           fail($sformatf("device request tag %02h names no entry", tag[7:0]));
+        else if (op <= REQ_CLEANEVICT && tag[5:0] >= TABLE_ENTRIES)
+          fail($sformatf("device request %0d with tag %02h outside the request entries", op, tag[7:0]));
         else if (requests.exists(tag[7:0]))
           fail($sformatf("device request tag %02h reused while outstanding", tag[7:0]));
         else begin
@@ -434,7 +442,11 @@ module dcoh_host_model
 
   function automatic bit eligible(message_t message, int credits [3]);
     case (message.kind)
-      MSG_SNOOP: return credits[0] > 0 && host_may_snoop(message.line);
+      MSG_SNOOP: begin
+        if (credits[0] == 0)
+          return 0;
+        return snoop_before_line ? !snoop_live(message.line) : host_may_snoop(message.line);
+      end
       MSG_GO: begin
         if (credits[1] == 0)
           return 0;
@@ -471,6 +483,7 @@ module dcoh_host_model
         snoop_t snoop = snoops[message.tag];
         snoop.sent_cycle = cycle;
         snoops[message.tag] = snoop;
+        snoop_cycle[message.tag] = cycle;
         host_snoop_sent(snoop.op, snoop.line);
         snoops_sent++;
         snoops_queued--;
@@ -479,6 +492,7 @@ module dcoh_host_model
         logic [7:0] tag = message.tag[7:0];
         host_go_sent(message.line, message.op);
         requests[tag].go_sent = 1;
+        go_cycle[tag] = cycle;
         if (requests[tag].op == REQ_RDOWNNODATA || requests[tag].op == REQ_CLEANEVICT ||
             (requests[tag].data_sent && (requests[tag].op == REQ_RDSHARED || requests[tag].op == REQ_RDOWN)))
           requests.delete(tag);
@@ -502,7 +516,7 @@ module dcoh_host_model
 
     for (int channel = 0; channel < 3; channel++) begin
       int give = owe[channel] > 15 ? 15 : owe[channel];
-      if ($urandom_range(0, 99) < credit_hold_percent)
+      if ($urandom_range(0, 99) < credit_hold_percent || hold_returns[channel])
         give = 0;
       flit[CREDIT0_LSB + 4*channel +: 4] = give[3:0];
       if (give != 0)

@@ -32,6 +32,9 @@ package dcoh_ref_model;
     logic [1:0] snoop_op;
     bit snoop_answered;
     logic [1:0] snoop_answer;
+    bit data_read;
+    bit host_stale;
+    int writebacks_owed;
 
     // data
     int tokens;
@@ -58,6 +61,10 @@ package dcoh_ref_model;
 
   // answer policy for SnpData and SnpCur on a clean line: 0 random, 1 keep shared, 2 drop
   int keep_shared_mode;
+
+  // The accelerator writes a granted RdOwnNoData line whole before it reads it. Only the sustained workload
+  // clears this, to keep its flits free of data.
+  bit grant_writes = 1;
 
   function automatic void fail(string message);
     errors++;
@@ -128,6 +135,8 @@ package dcoh_ref_model;
       state.writeback_live = 0;
       state.snoop_live = 0;
       state.tokens = 0;
+      state.writebacks_owed = 0;
+      state.host_stale = 0;
       state.golden = state.mem;
       lines[line] = state;
     end
@@ -173,14 +182,17 @@ package dcoh_ref_model;
       state.read_at_host = 0;
       state.go_sent = 0;
       state.data_sent = 0;
+      state.data_read = 0;
     end else begin
       state.evicting = 1;
       state.evict_dirty = op == REQ_DIRTYEVICT;
       state.evict_snooped = 0;
       state.evict_at_host = 0;
       state.evict_host_done = 0;
-      if (state.evict_dirty)
+      if (state.evict_dirty) begin
         state.tokens++;
+        state.writebacks_owed++;
+      end
     end
     lines[line] = state;
   endfunction
@@ -253,6 +265,8 @@ package dcoh_ref_model;
     state.acc_data = with_data ? data : state.golden;
     lines[line] = state;
     check_owner(line, state);
+    if (!with_data && grant_writes)
+      void'(acc_write(line));
   endfunction
 
   // Count what may hold a way of this set when a victim is taken: lines held, reads outstanding from I,
@@ -312,9 +326,13 @@ package dcoh_ref_model;
 
     keep = keep_shared_mode == 1 || (keep_shared_mode == 0 && $urandom_range(0, 1) == 1);
     if (state.evicting) begin
+      if (state.evict_at_host)
+        fail($sformatf("snoop %0d to line %s after its eviction went to the host", op, hex(line)));
       answer = state.evict_dirty ? ASNPRSP_I_FWDM : ASNPRSP_I;
       state.evict_snooped = 1;
       state.acc_state = SF_I;
+      if (state.evict_dirty && !victim && state.writebacks_owed > 0)
+        state.writebacks_owed--;
     end else if (state.acc_state == SF_M) begin
       if (op == SNP_INV || !keep) begin
         answer = ASNPRSP_I_FWDM;
@@ -324,6 +342,8 @@ package dcoh_ref_model;
         state.acc_state = SF_S;
       end
       state.tokens++;
+      if (victim)
+        state.writebacks_owed++;
     end else if (state.acc_state == SF_I) begin
       answer = ASNPRSP_I;
     end else begin
@@ -399,6 +419,8 @@ package dcoh_ref_model;
         end
       end
       REQ_CLEANEVICT: begin
+        if (state.evicting && state.evict_dirty && !state.evict_snooped)
+          fail($sformatf("CleanEvict for line %s, which the accelerator evicts dirty", hex(line)));
         if (state.evicting && !state.evict_snooped && !state.evict_at_host)
           state.evict_at_host = 1;
         else
@@ -434,6 +456,9 @@ package dcoh_ref_model;
         state.go_state = go == GO_S ? SF_S : go == GO_E ? SF_E : SF_M;
         if (rank(state.go_state) > rank(state.host_dir))
           state.host_dir = state.go_state;
+        // GO-M gives away the host's only copy, once the line of a read has been taken from memory
+        if (go == GO_M && (state.data_read || state.read_op == REQ_RDOWNNODATA))
+          state.host_stale = 1;
       end
     endcase
     lines[line] = state;
@@ -441,8 +466,14 @@ package dcoh_ref_model;
 
   function automatic data_t host_read_data(line_t line);
     line_state_t state = get(line);
-    if (state.mem !== state.golden)
+    if (state.host_stale)
+      fail($sformatf("host reads line %s, whose only copy went out with GO-M and never came back", hex(line)));
+    else if (state.mem !== state.golden)
       fail($sformatf("host memory of line %s is stale: a writeback was lost", hex(line)));
+    state.data_read = 1;
+    if (state.go_sent && state.go_state == SF_M)
+      state.host_stale = 1;
+    lines[line] = state;
     return state.mem;
   endfunction
 
@@ -473,7 +504,10 @@ package dcoh_ref_model;
     if (data !== state.golden)
       fail($sformatf("dirty line %s reached the host with wrong data", hex(line)));
     state.mem = data;
+    state.host_stale = 0;
     if (writeback) begin
+      if (state.writebacks_owed > 0)
+        state.writebacks_owed--;
       state.writeback_live = 0;
       state.host_dir = SF_I;
       state.evict_host_done = state.evict_at_host;
@@ -491,6 +525,9 @@ package dcoh_ref_model;
       fail($sformatf("snoop response for line %s with no snoop outstanding", hex(line)));
       return 0;
     end
+    if (state.writebacks_owed > 0)
+      fail($sformatf("snoop response %0d for line %s before the line of its writeback reached the host", response,
+                     hex(line)));
     if (state.snoop_answered) begin
       case (state.snoop_answer)
         ASNPRSP_I: expected = RSP_IHITSE;
@@ -535,13 +572,18 @@ package dcoh_ref_model;
   endfunction
 
   // The host takes the line for itself and writes it, when nothing of the device's is in flight.
-  function automatic bit host_write(line_t line);
+  // A read that the host holds without a GO does not stop its own write when the host serves that write first.
+  function automatic bit host_write(line_t line, bit before_grant = 0);
     line_state_t state = get(line);
-    if (state.host_dir != SF_I || state.tokens != 0 || state.snoop_live || state.read_at_host || state.evicting ||
-        state.writeback_live)
+    if (state.host_dir != SF_I || state.tokens != 0 || state.snoop_live || state.evicting || state.writeback_live ||
+        (state.read_at_host && !(before_grant && !state.go_sent)))
       return 0;
     if (state.acc_state != SF_I)
       fail($sformatf("host owns line %s while the accelerator holds it", hex(line)));
+    if (state.host_stale) begin
+      fail($sformatf("host writes line %s, whose only copy went out with GO-M and never came back", hex(line)));
+      return 0;
+    end
     state.mem = fresh_data();
     state.golden = state.mem;
     lines[line] = state;

@@ -232,7 +232,7 @@ module dcoh_tb;
     if (!rst_n) begin
       main_reset_edges++;
       if (main_reset_edges >= 2 && lnk_tx_valid)
-        fail("lnk_tx_valid high while rst_n is low");
+        fail($sformatf("lnk_tx_valid high at edge %0d of rst_n low", main_reset_edges));
     end else begin
       main_reset_edges = 0;
       if (!u_acc.clear_done && !acc_wdata_ready && lnk_tx_valid)
@@ -586,6 +586,7 @@ module dcoh_tb;
     u_host.go_exclusive_percent = 100;
     u_host.answer_delay_max = 0;
     keep_shared_mode = 1;
+    grant_writes = 0;
 
     // warm filter: every set of every slice full of exclusive lines
     for (int way = 0; way < WAYS; way++)
@@ -976,6 +977,80 @@ module dcoh_tb;
     read_counter(0, value);
     if (value > 60)
       fail($sformatf("counter reads %0d soon after CLEAR", value));
+
+    check_capture();
+    check_wait_event();
+  endtask
+
+  // COUNT_HI returns the bits captured by the last COUNT_LO read of its counter. A count past 2^32 is out of reach
+  // in a bench run, so we check the snapshot on two running counters read in turn, whose high halves stay 0.
+  task automatic check_capture();
+    logic [31:0] low [2][3];
+    logic [31:0] high;
+    logic [1:0] response;
+    int read_cycle [3];
+    expect_write(16'h044, 32'd19, 0, "EVENT_SEL[1]");
+    expect_write(16'h048, 32'd19, 0, "EVENT_SEL[2]");
+    expect_write(16'h010, 32'h3, 0, "COUNT_CTRL clear");
+    cycles(300);
+    expect_read(16'h114, 32'h0, 0, "COUNT_HI[2] before any COUNT_LO read");
+    for (int k = 0; k < 3; k++) begin
+      reg_read(16'h108, low[0][k], response);
+      read_cycle[k] = tb_cycle;
+      reg_read(16'h110, low[1][k], response);
+      for (int index = 1; index < 3; index++) begin
+        reg_read(16'h104 + 8 * index, high, response);
+        if (response != 0 || high != 0)
+          fail($sformatf("COUNT_HI[%0d] after COUNT_LO reads %08h response %0d", index, high, response));
+      end
+      if (low[1][k] <= low[0][k] || low[1][k] - low[0][k] > 40)
+        fail($sformatf("COUNT_LO[1] and COUNT_LO[2] of one event read %0d and %0d in turn", low[0][k], low[1][k]));
+    end
+    for (int k = 1; k < 3; k++)
+      if (low[0][k] - low[0][k - 1] > read_cycle[k] - read_cycle[k - 1] + 4 ||
+          low[0][k] - low[0][k - 1] + 4 < read_cycle[k] - read_cycle[k - 1])
+        fail($sformatf("COUNT_LO[1] moved %0d in %0d cycles", low[0][k] - low[0][k - 1],
+                       read_cycle[k] - read_cycle[k - 1]));
+    if (low[0][0] < 300)
+      fail($sformatf("COUNT_LO[1] reads %0d after 300 cycles of event 19", low[0][0]));
+  endtask
+
+  // event 18 over a read whose set has every way held
+  task automatic check_wait_event();
+    int index = {8'd240, 2'd2};
+    line_t holders [$];
+    line_t waiting = make_line(32'hD10, index);
+    logic [47:0] value;
+    logic [47:0] later;
+    int start;
+    expect_write(16'h040, 32'd18, 0, "EVENT_SEL[0]");
+    expect_write(16'h010, 32'h3, 0, "COUNT_CTRL clear");
+    u_host.auto_answer = 0;
+    for (int way = 0; way < WAYS; way++) begin
+      holders.push_back(make_line(32'hD00 + way, index));
+      u_acc.push_request(REQ_RDOWNNODATA, holders[way]);
+    end
+    wait_requests_at_host(WAYS, 1000, "event 18");
+    cycles(20);
+    read_counter(0, value);
+    if (value != 0)
+      fail($sformatf("event 18 counted %0d with no request waiting", value));
+    start = tb_cycle;
+    u_acc.push_request(REQ_RDSHARED, waiting);
+    cycles(100);
+    read_counter(0, value);
+    if (value == 0 || value > tb_cycle - start)
+      fail($sformatf("event 18 counted %0d over %0d cycles of a read waiting for a way", value, tb_cycle - start));
+    foreach (holders[k])
+      u_host.answer(tag_of(holders[k]));
+    answer_when_at_host(waiting);
+    u_host.auto_answer = 1;
+    wait_idle(2000, "event 18");
+    read_counter(0, value);
+    cycles(100);
+    read_counter(0, later);
+    if (later != value)
+      fail($sformatf("event 18 moved from %0d to %0d with nothing waiting", value, later));
   endtask
 
   // directed cases where requests meet
@@ -1061,7 +1136,7 @@ module dcoh_tb;
     for (int set = 0; set < 8; set++)
       for (int way = 0; way < WAYS; way++)
         lines.push_back(make_line(base + way, {8'(100 + set), 2'(slice)}));
-    acquire(lines, REQ_RDOWNNODATA, 100);
+    acquire(lines, REQ_RDSHARED, 100);
     cycles(20);
     victims_before = victims;
     u_host.answer_delay_max = 0;
@@ -1216,6 +1291,483 @@ module dcoh_tb;
     snoop_must_hit(SNP_INV, make_line(base + 9, {8'd150, 2'(slice)}), "fill after an eviction");
   endtask
 
+  // protocol model cases
+
+  task automatic fill_set(int index, int unsigned base, logic [2:0] op, int exclusive_percent, output line_t lines [$]);
+    lines.delete();
+    for (int way = 0; way < WAYS; way++)
+      lines.push_back(make_line(base + way, index));
+    acquire(lines, op, exclusive_percent);
+  endtask
+
+  task automatic wait_snoop_at_acc(line_t line, int limit, string what);
+    int waited = 0;
+    while (u_acc.snoop_cycle_of.exists(line) == 0) begin
+      @(posedge clk);
+      if (++waited > limit) begin
+        fail($sformatf("%s: snoop of line %s never reached the accelerator", what, hex(line)));
+        return;
+      end
+    end
+  endtask
+
+  task automatic answer_when_at_host(line_t line);
+    wait_line_at_host(line);
+    u_host.answer(tag_of(line));
+  endtask
+
+  task automatic read_wait_counter(output logic [47:0] value);
+    read_counter(15, value);
+  endtask
+
+  task automatic wait_reads(int slice, int seen, int count, string what);
+    int waited = 0;
+    while (u_host.reads_seen[slice] - seen < count) begin
+      @(posedge clk);
+      if (++waited > 1000) begin
+        fail($sformatf("%s: %0d reads of slice %0d at the host, expected %0d", what, u_host.reads_seen[slice] - seen,
+                       slice, count));
+        return;
+      end
+    end
+  endtask
+
+  // from the host's log, since the host may answer at once
+  task automatic wait_logged(line_t line, int from);
+    int waited = 0;
+    forever begin
+      for (int k = from; k < u_host.request_log.size(); k++)
+        if (u_host.request_log[k] == line)
+          return;
+      @(posedge clk);
+      if (++waited > 1000) begin
+        fail($sformatf("request for line %s never came to the host", hex(line)));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_evicting(line_t line, string what);
+    int waited = 0;
+    while (!get(line).evicting) begin
+      @(posedge clk);
+      if (++waited > 1000) begin
+        fail($sformatf("%s: eviction of line %s never issued", what, hex(line)));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_response(logic [11:0] tag, string what);
+    int waited = 0;
+    while (!u_host.last_response.exists(tag)) begin
+      @(posedge clk);
+      if (++waited > 3000) begin
+        fail($sformatf("%s: host snoop %03h never answered", what, tag));
+        return;
+      end
+    end
+  endtask
+
+  // GO and snoop of one line in one flit, GO first, with GOs of the other slice of the pair between
+  task automatic case_go_snoop_one_flit(int slice, int other, int unsigned base);
+    for (int arrangement = 0; arrangement < 4; arrangement++) begin
+      line_t others [$];
+      line_t target = make_line(base + 8 * arrangement, {8'(32 + arrangement), 2'(slice)});
+      logic [1:0] op = arrangement % 2 ? SNP_DATA : SNP_INV;
+      logic [7:0] target_tag;
+      logic [11:0] snoop_tag;
+      for (int k = 0; k < 2; k++)
+        others.push_back(make_line(base + 8 * arrangement + 1 + k, {8'(48 + 2 * arrangement + k), 2'(other)}));
+      u_host.auto_answer = 0;
+      foreach (others[k])
+        u_acc.push_request(REQ_RDOWNNODATA, others[k]);
+      u_acc.push_request(REQ_RDOWNNODATA, target);
+      wait_requests_at_host(3, 500, "GO and snoop in one flit");
+      cycles(5);
+      target_tag = tag_of(target);
+      if (arrangement < 2) begin
+        u_host.send_go(target_tag, arrangement == 0 ? GO_E : GO_M);
+        snoop_tag = u_host.send_snoop(op, target);
+        u_host.flit_break();
+        foreach (others[k])
+          u_host.send_go(tag_of(others[k]), GO_E);
+      end else begin
+        u_host.send_go(tag_of(others[0]), GO_E);
+        u_host.send_go(target_tag, arrangement == 2 ? GO_E : GO_M);
+        u_host.send_go(tag_of(others[1]), GO_M);
+        snoop_tag = u_host.send_snoop(op, target);
+      end
+      u_host.auto_answer = 1;
+      wait_idle(2000, "GO and snoop in one flit");
+      if (u_host.snoop_cycle[snoop_tag] != u_host.go_cycle[target_tag])
+        fail($sformatf("bench: GO and snoop of line %s left in different flits", hex(target)));
+      if (u_acc.snoop_answer_of.exists(target) == 0 || u_acc.snoop_cycle_of[target] <= u_acc.response_cycle_of[target])
+        fail($sformatf("snoop %0d in the flit of the GO of line %s did not see the GO (slots %s)", op, hex(target),
+                       arrangement < 2 ? "0 and 1" : "1 and 3"));
+    end
+  endtask
+
+  // a GO behind a backlog of GOs in its pool, then a snoop to its line in the same or the next flit
+  task automatic case_go_backlog_snoop(int slice, int other, int unsigned base);
+    for (int arrangement = 0; arrangement < 2; arrangement++) begin
+      line_t others [$];
+      line_t target = make_line(base + 16 * arrangement, {8'(36 + arrangement), 2'(slice)});
+      logic [7:0] target_tag;
+      for (int k = 0; k < 12; k++)
+        others.push_back(make_line(base + 16 * arrangement + 1 + k, {8'(56 + 12 * arrangement + k), 2'(other)}));
+      u_host.auto_answer = 0;
+      foreach (others[k])
+        u_acc.push_request(REQ_RDOWNNODATA, others[k]);
+      u_acc.push_request(REQ_RDOWNNODATA, target);
+      wait_requests_at_host(13, 1000, "GO backlog");
+      cycles(5);
+      target_tag = tag_of(target);
+      foreach (others[k])
+        u_host.send_go(tag_of(others[k]), k % 2 ? GO_M : GO_E);
+      u_host.send_go(target_tag, GO_E);
+      if (arrangement)
+        u_host.flit_break();
+      void'(u_host.send_snoop(SNP_INV, target));
+      u_host.auto_answer = 1;
+      wait_idle(2000, "GO backlog");
+      if (u_acc.snoop_answer_of.exists(target) == 0 || u_acc.snoop_cycle_of[target] <= u_acc.response_cycle_of[target])
+        fail($sformatf("SnpInv of line %s passed its GO behind a backlog of GOs for slice %0d", hex(target), other));
+    end
+  endtask
+
+  // one snoop entry free, two hitting snoops one cycle apart
+  task automatic case_snoop_entries(int slice, int unsigned base);
+    for (int split = 0; split < 2; split++) begin
+      line_t lines [$];
+      for (int k = 0; k < 3; k++)
+        lines.push_back(make_line(base + 4 * split + k, {8'(80 + 4 * split + k), 2'(slice)}));
+      acquire(lines, REQ_RDSHARED, 100);
+      u_acc.snoop_delay_min = 50;
+      u_acc.snoop_delay_max = 50;
+      void'(u_host.send_snoop(SNP_DATA, lines[0]));
+      wait_snoop_at_acc(lines[0], 200, "snoop entries");
+      void'(u_host.send_snoop(SNP_DATA, lines[1]));
+      if (split)
+        u_host.flit_break();
+      void'(u_host.send_snoop(SNP_INV, lines[2]));
+      wait_idle(2000, "snoop entries");
+      u_acc.snoop_delay_min = 0;
+      u_acc.snoop_delay_max = 0;
+      if (!u_acc.snoop_cycle_of.exists(lines[2]) || !u_acc.snoop_done_cycle_of.exists(lines[0]) ||
+          u_acc.snoop_cycle_of[lines[2]] <= u_acc.snoop_done_cycle_of[lines[0]])
+        fail("third hitting snoop reached the accelerator while both snoop entries were in use");
+    end
+  endtask
+
+  // one request entry free, two requests to the slice back to back
+  task automatic case_request_entries(int slice, int unsigned base);
+    line_t held [$];
+    int seen = u_host.reads_seen[slice];
+    u_host.auto_answer = 0;
+    for (int k = 0; k < TABLE_ENTRIES - 1; k++) begin
+      held.push_back(make_line(base + k, {8'(160 + k), 2'(slice)}));
+      u_acc.push_request(REQ_RDOWNNODATA, held[k]);
+    end
+    wait_reads(slice, seen, TABLE_ENTRIES - 1, "request entries");
+    cycles(10);
+    u_acc.push_request(REQ_RDSHARED, make_line(base + 40, {8'd190, 2'(slice)}));
+    u_acc.push_request(REQ_RDSHARED, make_line(base + 41, {8'd191, 2'(slice)}));
+    cycles(150);
+    if (u_host.reads_seen[slice] - seen != TABLE_ENTRIES)
+      fail($sformatf("slice %0d: %0d reads at the host with one request entry free, expected %0d", slice,
+                     u_host.reads_seen[slice] - seen, TABLE_ENTRIES));
+    u_host.answer(tag_of(held[0]));
+    cycles(150);
+    if (u_host.reads_seen[slice] - seen != TABLE_ENTRIES + 1)
+      fail($sformatf("slice %0d: %0d reads at the host after one entry was freed, expected %0d", slice,
+                     u_host.reads_seen[slice] - seen, TABLE_ENTRIES + 1));
+    u_host.auto_answer = 1;
+    foreach (u_host.requests[tag])
+      u_host.answer(tag);
+    wait_idle(3000, "request entries");
+  endtask
+
+  // one victim entry free, two reads into full sets back to back
+  task automatic case_victim_entries(int slice, int unsigned base);
+    line_t sets [3][$];
+    line_t victim [3];
+    int victims_before;
+    for (int set = 0; set < 3; set++)
+      fill_set({8'(210 + set), 2'(slice)}, base + 16 * set, REQ_RDSHARED, 100, sets[set]);
+    victims_before = victims;
+    u_acc.snoop_delay_min = 50;
+    u_acc.snoop_delay_max = 50;
+    u_acc.push_request(REQ_RDSHARED, make_line(base + 8, {8'd210, 2'(slice)}));
+    while (u_acc.snoop_line.size() == 0)
+      @(posedge clk);
+    u_acc.push_request(REQ_RDSHARED, make_line(base + 24, {8'd211, 2'(slice)}));
+    u_acc.push_request(REQ_RDSHARED, make_line(base + 40, {8'd212, 2'(slice)}));
+    wait_idle(3000, "victim entries");
+    u_acc.snoop_delay_min = 0;
+    u_acc.snoop_delay_max = 0;
+    if (victims - victims_before != 3)
+      fail($sformatf("three reads into full sets took %0d victims", victims - victims_before));
+    for (int set = 0; set < 3; set++) begin
+      victim[set] = 0;
+      foreach (sets[set][k])
+        if (acc_state_of(sets[set][k]) == SF_I)
+          victim[set] = sets[set][k];
+    end
+    if (u_acc.snoop_cycle_of.exists(victim[2]) && u_acc.snoop_done_cycle_of.exists(victim[0]) &&
+        u_acc.snoop_cycle_of.exists(victim[1]) &&
+        u_acc.snoop_cycle_of[victim[2]] <= u_acc.snoop_done_cycle_of[victim[0]] &&
+        u_acc.snoop_cycle_of[victim[1]] <= u_acc.snoop_done_cycle_of[victim[0]])
+      fail("third victim snoop reached the accelerator while both victim entries were in use");
+  endtask
+
+  // evictions sent back with the request queue filling behind them
+  task automatic push_fillers(int slice, int unsigned base, int count, ref line_t fillers [$]);
+    for (int k = 0; k < count; k++) begin
+      line_t line = make_line(base + k, {8'(220 + k), 2'(slice)});
+      fillers.push_back(line);
+      u_acc.push_request(REQ_RDSHARED, line);
+    end
+  endtask
+
+  task automatic drop_fillers(ref line_t fillers [$]);
+    foreach (fillers[k])
+      u_acc.push_request(REQ_CLEANEVICT, fillers[k]);
+    wait_idle(3000, "fillers");
+    fillers.delete();
+  endtask
+
+  task automatic case_evict_sent_back(int slice, int unsigned base);
+    int met = 0;
+    logic [47:0] waits_before;
+    logic [47:0] waits_after;
+    line_t fillers [$];
+    read_wait_counter(waits_before);
+    for (int offset = 0; offset < 12; offset++) begin
+      line_t target = make_line(base + offset, {8'(80 + offset), 2'(slice)});
+      acquire_one(target, REQ_RDSHARED, 100);
+      u_acc.snoop_delay_min = 30;
+      u_acc.snoop_delay_max = 30;
+      void'(u_host.send_snoop(SNP_INV, target));
+      cycles(offset);
+      u_acc.push_request(REQ_CLEANEVICT, target);
+      push_fillers(slice, base + 32 * offset + 64, 10, fillers);
+      wait_idle(3000, "eviction meets a snoop");
+      u_acc.snoop_delay_min = 0;
+      u_acc.snoop_delay_max = 0;
+      if (get(target).evict_snooped)
+        met++;
+      drop_fillers(fillers);
+    end
+    read_wait_counter(waits_after);
+    $display("eviction met a live host snoop in %0d of 12 offsets, %0d send-backs counted", met,
+             waits_after - waits_before);
+    if (met == 0)
+      fail("no offset made an eviction meet a live host snoop");
+    else if (waits_after == waits_before)
+      fail("event 18 did not count the evictions sent back behind a host snoop");
+
+    read_wait_counter(waits_before);
+    for (int delay = 0; delay < 6; delay++) begin
+      line_t target = make_line(base + 16 + delay, {8'(100 + delay), 2'(slice)});
+      u_acc.follow_armed = 1;
+      u_acc.follow_line = target;
+      u_acc.follow_op = REQ_CLEANEVICT;
+      u_acc.follow_delay = delay;
+      u_acc.push_request(REQ_RDSHARED, target);
+      wait_evicting(target, "eviction after its own fill");
+      push_fillers(slice, base + 32 * delay + 1024, 10, fillers);
+      wait_idle(3000, "eviction after its own fill");
+      drop_fillers(fillers);
+    end
+    // The fill's response credit reaches the slice before an eviction sent after the fill can, so a send-back is
+    // not required here.
+    read_wait_counter(waits_after);
+    $display("evictions right after their fills: %0d send-backs counted", waits_after - waits_before);
+  endtask
+
+  // RdOwnNoData of a shared line, with a SnpInv and the host's write ahead of its GO
+  task automatic case_no_data_after_snoop(int slice, int unsigned base);
+    logic [2:0] response;
+    for (int k = 0; k < 2; k++) begin
+      line_t target = make_line(base + k, {8'(90 + k), 2'(slice)});
+      acquire_one(target, REQ_RDSHARED, 0);
+      if (acc_state_of(target) != SF_S)
+        fail($sformatf("bench: line %s not shared before its RdOwnNoData", hex(target)));
+      u_host.auto_answer = 0;
+      u_acc.push_request(REQ_RDOWNNODATA, target);
+      wait_line_at_host(target);
+      expect_response(SNP_INV, target, RSP_IHITSE, "SnpInv of a shared line ahead of its RdOwnNoData's GO");
+      if (!host_write(target, 1))
+        fail($sformatf("bench: host could not write line %s ahead of the grant", hex(target)));
+      u_host.send_go(tag_of(target), k ? GO_M : GO_E);
+      u_host.auto_answer = 1;
+      wait_line(target, 1000, "RdOwnNoData after a snoop");
+      if (acc_state_of(target) != SF_M)
+        fail($sformatf("line %s not held modified after its grant", hex(target)));
+      snoop_wait(SNP_DATA, target, response);
+      if (response != RSP_IFWDM && response != RSP_SFWDM)
+        fail($sformatf("host read of line %s after its RdOwnNoData answered %0d, expected the written line",
+                       hex(target), response));
+      wait_idle(2000, "RdOwnNoData after a snoop");
+    end
+  endtask
+
+  // FillM or GrantM, then an eviction, which must be a DirtyEvict
+  task automatic case_modified_eviction(int slice, int unsigned base);
+    for (int k = 0; k < 2; k++) begin
+      line_t target = make_line(base + k, {8'(92 + k), 2'(slice)});
+      int writebacks;
+      acquire_one(target, k ? REQ_RDOWNNODATA : REQ_RDOWN, 0);
+      if (acc_state_of(target) != SF_M)
+        fail($sformatf("line %s not modified after %s", hex(target), k ? "GrantM" : "FillM"));
+      writebacks = u_host.writebacks_received;
+      u_acc.push_request(REQ_CLEANEVICT, target);
+      wait_line(target, 2000, "eviction of a modified line");
+      if (!u_host.dirty_evicts_seen.exists(target) || u_host.writebacks_received == writebacks)
+        fail($sformatf("eviction of line %s after %s was not a DirtyEvict with its line", hex(target),
+                       k ? "GrantM" : "FillM"));
+      acquire_one(target, REQ_RDSHARED, 100);
+      wait_idle(2000, "eviction of a modified line");
+    end
+  endtask
+
+  // GO and snoop of a read whose line is held back
+  task automatic case_snoop_before_line(int slice, int unsigned base);
+    for (int k = 0; k < 4; k++) begin
+      line_t target = make_line(base + k, {8'(94 + k), 2'(slice)});
+      logic [7:0] tag;
+      logic [11:0] snoop_tag;
+      u_host.auto_answer = 0;
+      u_acc.push_request(REQ_RDOWN, target);
+      wait_line_at_host(target);
+      tag = tag_of(target);
+      u_host.snoop_before_line = 1;
+      u_host.send_go(tag, k % 2 ? GO_M : GO_E);
+      if (k < 2)
+        u_host.flit_break();
+      snoop_tag = u_host.send_snoop(k < 2 ? SNP_INV : SNP_DATA, target);
+      cycles(40);
+      if (u_host.last_response.exists(snoop_tag))
+        fail($sformatf("snoop of line %s answered before the line of its granted read arrived", hex(target)));
+      u_host.snoop_before_line = 0;
+      u_host.send_data(tag);
+      u_host.auto_answer = 1;
+      wait_idle(2000, "snoop before the line");
+      if (!u_acc.snoop_cycle_of.exists(target) || u_acc.snoop_cycle_of[target] <= u_acc.response_cycle_of[target])
+        fail($sformatf("snoop of line %s did not follow its fill", hex(target)));
+    end
+  endtask
+
+  // snoop and read against the drain of an eviction's filter write
+  task automatic case_drained_write(int slice, int unsigned base);
+    int victims_before = victims;
+    for (int offset = 0; offset < 12; offset++) begin
+      int index = {8'(110 + offset), 2'(slice)};
+      line_t lines [$];
+      line_t evicted;
+      line_t reader = make_line(base + 8, index);
+      fill_set(index, base, REQ_RDSHARED, 100, lines);
+      evicted = lines[offset % WAYS];
+      cycles(10);
+      u_acc.push_request(REQ_CLEANEVICT, evicted);
+      fork
+        begin
+          cycles(offset);
+          void'(u_host.send_snoop(SNP_DATA, evicted));
+        end
+        begin
+          cycles(11 - offset);
+          u_acc.push_request(REQ_RDSHARED, reader);
+        end
+      join
+      wait_idle(3000, "drained filter write");
+      snoop_must_hit(SNP_INV, reader, "read into the way of an eviction");
+    end
+    if (victims != victims_before)
+      fail($sformatf("reads into the ways of evictions took %0d victims", victims - victims_before));
+  endtask
+
+  // host snoop to the victim line right after the read that takes it
+  task automatic case_victim_snooped(int slice, int unsigned base);
+    for (int offset = 0; offset < 8; offset++) begin
+      int index = {8'(120 + offset), 2'(slice)};
+      line_t shared [$];
+      line_t target = make_line(base + 16 * offset + 7, index);
+      line_t reader = make_line(base + 16 * offset + 8, index);
+      logic [11:0] snoop_tag;
+      for (int way = 0; way < WAYS - 1; way++)
+        shared.push_back(make_line(base + 16 * offset + way, index));
+      acquire(shared, REQ_RDSHARED, 0);
+      acquire_one(target, REQ_RDOWN, 100);
+      if (offset % 2)
+        void'(acc_write(target));
+      u_host.auto_answer = 0;
+      foreach (shared[k])
+        u_acc.push_request(REQ_RDOWN, shared[k]);
+      wait_requests_at_host(WAYS - 1, 1000, "upgrades holding a set");
+      u_host.auto_answer = 1;
+      u_acc.snoop_delay_min = 8;
+      u_acc.snoop_delay_max = 8;
+      u_acc.push_request(REQ_RDSHARED, reader);
+      cycles(offset);
+      snoop_tag = u_host.send_snoop(offset % 4 < 2 ? SNP_INV : SNP_DATA, target);
+      wait_line(reader, 2000, "read beside upgrades");
+      wait_response(snoop_tag, "victim line snooped");
+      u_acc.snoop_delay_min = 0;
+      u_acc.snoop_delay_max = 0;
+      foreach (shared[k])
+        u_host.answer(tag_of(shared[k]));
+      wait_idle(3000, "victim line snooped");
+      snoop_must_hit(SNP_INV, reader, "read that took the unheld way");
+    end
+  endtask
+
+  // buffered free cancelled by a completion, and the table override of a stale hit
+  // Host snoops and a stream of reads keep S0 of the slice busy, so the free of the evicted line's way stays
+  // buffered while the fresh line takes the way.
+  task automatic case_cancel_and_override(int slice, int unsigned base);
+    for (int offset = 0; offset < 8; offset++) begin
+      int index = {8'(170 + offset), 2'(slice)};
+      line_t lines [$];
+      line_t stream [$];
+      line_t evicted;
+      line_t fresh = make_line(base + 16 * offset + 8, index);
+      bit streaming = 1;
+      int logged;
+      fill_set(index, base + 16 * offset, REQ_RDSHARED, 100, lines);
+      evicted = lines[(offset + 3) % WAYS];
+      u_host.answer_delay_max = 0;
+      logged = u_host.request_log.size();
+      fork
+        for (int k = 0; streaming && k < 600; k++) begin
+          if (k % 2 == 0)
+            void'(u_host.send_snoop(SNP_CUR, make_line(32'hE000 + 512 * offset + k, {8'(k % 64), 2'(slice)})));
+          @(posedge clk);
+        end
+        begin
+          for (int k = 0; k < 40; k++) begin
+            stream.push_back(make_line(32'hF800 + 64 * offset + k, {8'(k), 2'(slice)}));
+            u_acc.push_request(REQ_RDSHARED, stream[k]);
+            if (k == 12) begin
+              u_acc.push_request(REQ_CLEANEVICT, evicted);
+              u_acc.push_request(REQ_RDOWNNODATA, fresh);
+            end
+          end
+          wait_logged(fresh, logged);
+          cycles(offset);
+          void'(u_host.send_snoop(SNP_INV, evicted));
+          wait_lines(stream, 3000, "cancel and override");
+          streaming = 0;
+        end
+      join
+      wait_idle(3000, "cancel and override");
+      snoop_must_hit(SNP_DATA, fresh, "line installed over a buffered free");
+      expect_response(SNP_INV, evicted, RSP_IHITI, "evicted line after a completion in its way");
+      drop_fillers(stream);
+    end
+  endtask
+
   task automatic test_races();
     case_go_then_snoop(3, 2, 32'h1000);
     case_go_then_snoop(2, 3, 32'h1010);
@@ -1230,6 +1782,25 @@ module dcoh_tb;
     case_snoop_held(1, 32'h1540);
     case_fill_held(3, 32'h1580);
     case_evict_then_fill(2, 32'h1600);
+    case_go_snoop_one_flit(3, 2, 32'h1700);
+    case_go_snoop_one_flit(2, 3, 32'h1720);
+    case_go_snoop_one_flit(1, 0, 32'h1740);
+    case_go_snoop_one_flit(0, 1, 32'h1760);
+    case_go_backlog_snoop(3, 2, 32'h1780);
+    case_go_backlog_snoop(2, 2, 32'h17A0);
+    case_go_backlog_snoop(1, 1, 32'h17C0);
+    case_go_backlog_snoop(0, 1, 32'h17E0);
+    case_snoop_entries(2, 32'h1800);
+    case_request_entries(1, 32'h1840);
+    case_victim_entries(3, 32'h1880);
+    expect_write(16'h07C, 32'd18, 0, "EVENT_SEL[15]");
+    case_evict_sent_back(0, 32'h1900);
+    case_no_data_after_snoop(1, 32'h1A00);
+    case_modified_eviction(3, 32'h1A10);
+    case_snoop_before_line(0, 32'h1A20);
+    case_drained_write(1, 32'h1A40);
+    case_victim_snooped(2, 32'h1B00);
+    case_cancel_and_override(3, 32'h1C00);
   endtask
 
   // limits: credits and pools, full tables, victim writebacks, XlateDrop
@@ -1260,14 +1831,14 @@ module dcoh_tb;
       void'(u_host.send_snoop(k % 3, make_line(32'h2100 + k, {8'(k), 2'd0})));
     wait_idle(3000, "snoop burst");
 
-    // GO burst to one slice
+    // GO burst to one slice, one GO for each request entry
     u_host.auto_answer = 0;
     lines.delete();
-    for (int k = 0; k < 32; k++) begin
+    for (int k = 0; k < TABLE_ENTRIES; k++) begin
       lines.push_back(make_line(32'h2200 + k, {8'(k), 2'd0}));
       u_acc.push_request(REQ_RDOWNNODATA, lines[k]);
     end
-    wait_requests_at_host(32, 1000, "GO burst");
+    wait_requests_at_host(TABLE_ENTRIES, 1000, "GO burst");
     foreach (lines[k])
       u_host.send_go(tag_of(lines[k]), k % 2 ? GO_M : GO_E);
     u_host.auto_answer = 1;
@@ -1277,7 +1848,17 @@ module dcoh_tb;
   task automatic case_full_table();
     int per_slice = TABLE_ENTRIES + 12;
     int seen [SLICES];
-    int stalls = u_acc.accept_stall_cycles;
+    int stalls;
+    line_t residents [$];
+    line_t placed [$];
+
+    // a line in each set first, so a wrong way in an entry overwrites it
+    for (int k = 0; k < per_slice; k++)
+      for (int slice = 0; slice < SLICES; slice++)
+        residents.push_back(make_line(32'h2480 + k, {8'(k), 2'(slice)}));
+    acquire(residents, REQ_RDSHARED, 0);
+
+    stalls = u_acc.accept_stall_cycles;
     u_host.auto_answer = 0;
     for (int slice = 0; slice < SLICES; slice++)
       seen[slice] = u_host.reads_seen[slice];
@@ -1300,6 +1881,102 @@ module dcoh_tb;
     foreach (u_host.requests[tag])
       u_host.answer(tag);
     wait_idle(5000, "full table");
+    for (int k = 0; k < per_slice; k++)
+      for (int slice = 0; slice < SLICES; slice++)
+        placed.push_back(make_line(32'h2400 + k, {8'(k), 2'(slice)}));
+    snoop_lines(residents, SNP_DATA);
+    snoop_lines(placed, SNP_DATA);
+    wait_idle(5000, "full table snoops");
+  endtask
+
+  // every line must still be in the filter, which the reference model checks from the answers
+  task automatic snoop_lines(line_t lines [$], logic [1:0] op);
+    foreach (lines[k]) begin
+      while (u_host.snoops_queued > 8)
+        @(posedge clk);
+      void'(u_host.send_snoop(op, lines[k]));
+    end
+  endtask
+
+  // host credit returns held until the agent's queues back up to the slices
+  task automatic case_credits_held();
+    line_t lines [$];
+    u_host.hold_returns[1] = 1;
+    for (int k = 0; k < 200; k++)
+      void'(u_host.send_snoop(k % 3, make_line(32'h3000 + k, {8'(k), 2'(k < 120 ? k / 30 : k % 4)})));
+    cycles(300);
+    u_host.hold_returns[1] = 0;
+    wait_idle(4000, "response credits held");
+
+    u_host.hold_returns[0] = 1;
+    for (int k = 0; k < TABLE_ENTRIES; k++)
+      for (int slice = 0; slice < SLICES; slice++) begin
+        lines.push_back(make_line(32'h3100 + k, {8'(64 + k), 2'(slice)}));
+        u_acc.push_request(k % 2 ? REQ_RDOWN : REQ_RDSHARED, lines[$]);
+      end
+    cycles(400);
+    u_host.hold_returns[0] = 0;
+    wait_idle(4000, "request credits held");
+    foreach (lines[k])
+      u_acc.push_request(REQ_CLEANEVICT, lines[k]);
+    wait_idle(4000, "request credits held");
+  endtask
+
+  // answers of two host snoops and two victims reach the slice together with a burst of GOs
+  task automatic case_snoop_answer_burst(int slice, int unsigned base);
+    line_t sets [2][$];
+    line_t hits [$];
+    line_t waiting [$];
+    for (int set = 0; set < 2; set++)
+      fill_set({8'(120 + set), 2'(slice)}, base + 16 * set, REQ_RDSHARED, 100, sets[set]);
+    for (int k = 0; k < 2; k++)
+      hits.push_back(make_line(base + 40 + k, {8'(124 + k), 2'(slice)}));
+    acquire(hits, REQ_RDSHARED, 100);
+    u_host.auto_answer = 0;
+    for (int k = 0; k < 16; k++) begin
+      waiting.push_back(make_line(base + 64 + k, {8'(128 + k), 2'(slice)}));
+      u_acc.push_request(REQ_RDOWNNODATA, waiting[k]);
+    end
+    wait_reads(slice, u_host.reads_seen[slice] - 16, 16, "snoop answer burst");
+    u_acc.snoop_delay_min = 40;
+    u_acc.snoop_delay_max = 40;
+    for (int set = 0; set < 2; set++)
+      u_acc.push_request(REQ_RDSHARED, make_line(base + 16 * set + 8, {8'(120 + set), 2'(slice)}));
+    foreach (hits[k])
+      void'(u_host.send_snoop(SNP_INV, hits[k]));
+    while (u_acc.snoop_line.size() < 4)
+      @(posedge clk);
+    cycles(32);
+    foreach (waiting[k])
+      u_host.send_go(tag_of(waiting[k]), GO_E);
+    u_host.auto_answer = 1;
+    foreach (u_host.requests[tag])
+      u_host.answer(tag);
+    wait_idle(3000, "snoop answer burst");
+    u_acc.snoop_delay_min = 0;
+    u_acc.snoop_delay_max = 0;
+  endtask
+
+  // more writebacks of one slice in flight than half its writeback lines, their lines late on acc_wdata
+  task automatic case_writeback_burst(int slice, int unsigned base);
+    line_t lines [$];
+    for (int k = 0; k < TABLE_ENTRIES; k++)
+      lines.push_back(make_line(base + k, {8'(k), 2'(slice)}));
+    acquire(lines, REQ_RDOWN, 100);
+    foreach (lines[k])
+      void'(acc_write(lines[k]));
+    u_host.auto_answer = 0;
+    u_acc.wdata_delay_max = 12;
+    foreach (lines[k])
+      u_acc.push_request(REQ_DIRTYEVICT, lines[k]);
+    cycles(200);
+    u_host.auto_answer = 1;
+    foreach (u_host.requests[tag])
+      u_host.answer(tag);
+    wait_idle(4000, "writeback burst");
+    u_acc.wdata_delay_max = 0;
+    foreach (lines[k])
+      acquire_one(lines[k], REQ_RDSHARED, 100);
   endtask
 
   task automatic wait_dirty_victim(output line_t victim);
@@ -1472,6 +2149,9 @@ module dcoh_tb;
   task automatic test_limits();
     case_fill_burst();
     case_full_table();
+    case_credits_held();
+    case_snoop_answer_burst(2, 32'h3200);
+    case_writeback_burst(0, 32'h3300);
     case_victim_writeback();
     case_entries_full();
     case_xlate();
