@@ -155,8 +155,8 @@ Findings and decisions
        the slice before the GO, the filter hit sends SnpInv on ``acc_snp``, the answer RspI gives RspIHitSE and the
        way goes to I. The host writes A and then answers GO-E without data. GrantE goes to an accelerator that no
        longer holds the line.
-     - RdOwnNoData is only sent for a line that the accelerator will write whole. After GrantE or GrantM it writes
-       the whole line before any read. The interface gains this rule.
+     - After RdOwnNoData the accelerator holds no valid data until it has written the line whole, and never reads
+       it before then. The interface gains this rule.
      - RdOwnNoData with a host SnpInv to the line ordered before its GO, then a host read of the line after the
        accelerator's write.
    * - RdOwn A is answered GO-M with the host's only copy. The accelerator takes FillM, does not write, and sends
@@ -186,6 +186,9 @@ Findings and decisions
        GO from hitting the old line.
      - CleanEvict A, then RdShared B into the same way under a snoop to another line in every cycle, GO for B, then
        a snoop to A.
+
+Every testbench case in the table is in the bench's ``+test=races`` run, with the entry checks also under
+back-pressure in ``+test=limits``.
 
 Decisions that the models fix without a counterexample:
 
