@@ -186,8 +186,7 @@ Protocol
 The agent speaks a CXL.cache-like message set of its own, listed with its codes in the interface document. The
 decode is table-driven, in the manner of the protocol layer of the cache-coherent fabric described in
 *A Reconfigurable Computing System Based on a Cache-Coherent Fabric* (section III, the QPI Link & Protocol Layer),
-and the snoop
-filter is inclusive, as in that design. The link format is our own.
+and the snoop filter is inclusive, as in that design. The link format is our own.
 
 Every host-to-device channel is credited, and each credit stands for a place in a shared pool in the host channel
 unit: 16 snoops, 16 responses and 8 data lines. An entry can leave its pool for any slice in any order, and its credit
