@@ -75,6 +75,6 @@ Icarus Verilog, KLayout, Python 3 and Debian's `rumur` for `make model`. `build/
 | `flow/` | the Tcl flow: per level setup, floorplan, clock and ECO files, and `flow/lib/` |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
 | `designs/` | design descriptions for the sign-off command |
-| `doc/` | specification, interface, partitions, design review, protocol models |
+| `doc/` | specification, interface, partitions, design review, protocol models, integration notes |
 | `runs/` | runs table, run records, layout pictures |
 | `scripts/`, `tests/cases/` | own checks and the bad inputs that they are seen to fail on |
