@@ -163,9 +163,9 @@ host_channel
 ------------
 
 The link ports ``lnk_rx_valid``, ``lnk_rx_flit``, ``lnk_tx_valid``, ``lnk_tx_ready`` and ``lnk_tx_flit`` are on the
-west edge and are the top's ports, registered inside the unit. The top registers ``rst_n`` once before it reaches the
-partitions, so the unit also takes ``port_rst_n``, the top's reset pin ANDed with that register, which clears
-``lnk_tx_valid`` at the first edge of a reset; the rest of the unit resets at the second. ``filter_busy`` (in) holds back every credit return
+west edge and are the top's ports, registered inside the unit. The top registers ``rst_n`` twice before it reaches the
+partitions, so the unit also takes ``port_rst_n``, the top's reset pin ANDed with the unit's own copy of the second
+register, which clears ``lnk_tx_valid`` at the first edge of a reset. The rest of the unit resets at the third. ``filter_busy`` (in) holds back every credit return
 to the host while any slice's ``init_busy`` is high.
 
 Slice 0 and slice 1 each have a group on the east edge, prefixed ``s0_`` and ``s1_``, that mirrors the host side of a

@@ -160,6 +160,13 @@ a clock gate (the kit's ICG, with its test enable on ``scan_en``). The gate's wr
 reset is low, so gated registers see the synchronous reset. ASAP7's scan flop has no asynchronous reset, which is why
 every reset is synchronous.
 
+``rst_n`` is registered twice in the top. The first register sits at the clock entry, and the second is copied once
+for each partition and once for each region of the top (north strip, east strip, west column), each copy placed beside
+its loads, so that neither stage has to cross the outline and fan out in the same cycle. The copies hold one value,
+and synthesis keeps them apart. The port-side readies and valids of the host channel unit and of the east strip also
+take ``rst_n`` itself, so they drop at the first edge of a reset. The rest of the main domain leaves reset two cycles
+after ``rst_n`` rises, and the ports stay closed until every filter is clear.
+
 Scan covers every flop but the macros, in 32 chains of at most 1,500 flops. The chains are split by flop count: five
 in each slice, six in the host channel unit and six for the top's own flops. Chains are stitched by location after
 placement, and no chain ends on a synchronizer's first stage.

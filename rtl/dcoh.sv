@@ -81,8 +81,13 @@ module dcoh
   logic register_clk;
 
   // resets and filter clear
-  logic main_rst_n;
-  logic port_rst_n;
+  logic [SLICES-1:0] slice_rst_n;
+  logic host_channel_rst_n;
+  logic north_rst_n;
+  logic east_rst_n;
+  logic west_rst_n;
+  logic host_channel_port_rst_n;
+  logic east_port_rst_n;
   logic running;
   logic filter_busy;
   logic status_reset;
@@ -298,22 +303,27 @@ module dcoh
 
   // reset and filter clear
   top_reset u_reset (
-    .clk             (main_clk),
-    .rst_n           (rst_n),
-    .init_busy       (init_busy),
-    .main_rst_n      (main_rst_n),
-    .port_rst_n      (port_rst_n),
-    .running         (running),
-    .filter_busy     (filter_busy),
-    .status_reset    (status_reset),
-    .status_init_busy(status_init_busy)
+    .clk                    (main_clk),
+    .rst_n                  (rst_n),
+    .init_busy              (init_busy),
+    .slice_rst_n            (slice_rst_n),
+    .host_channel_rst_n     (host_channel_rst_n),
+    .north_rst_n            (north_rst_n),
+    .east_rst_n             (east_rst_n),
+    .west_rst_n             (west_rst_n),
+    .host_channel_port_rst_n(host_channel_port_rst_n),
+    .east_port_rst_n        (east_port_rst_n),
+    .running                (running),
+    .filter_busy            (filter_busy),
+    .status_reset           (status_reset),
+    .status_init_busy       (status_init_busy)
   );
 
   // partitions
   host_channel u_host_channel (
     .clk            (main_clk),
-    .rst_n          (main_rst_n),
-    .port_rst_n     (port_rst_n),
+    .rst_n          (host_channel_rst_n),
+    .port_rst_n     (host_channel_port_rst_n),
     .scan_mode      (scan_mode),
     .scan_en        (scan_en),
     .scan_in        (scan_in[SLICES*SLICE_CHAINS +: HC_CHAINS]),
@@ -428,7 +438,7 @@ module dcoh
 
   coherence_slice u_slice0 (
     .clk           (main_clk),
-    .rst_n         (main_rst_n),
+    .rst_n         (slice_rst_n[0]),
     .scan_mode     (scan_mode),
     .scan_en       (scan_en),
     .scan_in       (scan_in[0*SLICE_CHAINS +: SLICE_CHAINS]),
@@ -497,7 +507,7 @@ module dcoh
 
   coherence_slice u_slice1 (
     .clk           (main_clk),
-    .rst_n         (main_rst_n),
+    .rst_n         (slice_rst_n[1]),
     .scan_mode     (scan_mode),
     .scan_en       (scan_en),
     .scan_in       (scan_in[1*SLICE_CHAINS +: SLICE_CHAINS]),
@@ -566,7 +576,7 @@ module dcoh
 
   coherence_slice u_slice2 (
     .clk           (main_clk),
-    .rst_n         (main_rst_n),
+    .rst_n         (slice_rst_n[2]),
     .scan_mode     (scan_mode),
     .scan_en       (scan_en),
     .scan_in       (scan_in[2*SLICE_CHAINS +: SLICE_CHAINS]),
@@ -635,7 +645,7 @@ module dcoh
 
   coherence_slice u_slice3 (
     .clk           (main_clk),
-    .rst_n         (main_rst_n),
+    .rst_n         (slice_rst_n[3]),
     .scan_mode     (scan_mode),
     .scan_en       (scan_en),
     .scan_in       (scan_in[3*SLICE_CHAINS +: SLICE_CHAINS]),
@@ -705,8 +715,8 @@ module dcoh
   // accelerator side
   top_acc_steer u_acc_steer (
     .clk              (main_clk),
-    .rst_n            (main_rst_n),
-    .port_rst_n       (port_rst_n),
+    .rst_n            (east_rst_n),
+    .port_rst_n       (east_port_rst_n),
     .running          (running),
     .scan_en          (scan_en),
     .acc_req_valid    (acc_req_valid),
@@ -743,8 +753,8 @@ module dcoh
 
   top_wdata_steer u_wdata_steer (
     .clk            (main_clk),
-    .rst_n          (main_rst_n),
-    .port_rst_n     (port_rst_n),
+    .rst_n          (east_rst_n),
+    .port_rst_n     (east_port_rst_n),
     .running        (running),
     .scan_en        (scan_en),
     .acc_wdata_valid(acc_wdata_valid),
@@ -762,8 +772,8 @@ module dcoh
 
   top_rsp_merge u_rsp_merge (
     .clk           (main_clk),
-    .rst_n         (main_rst_n),
-    .port_rst_n    (port_rst_n),
+    .rst_n         (east_rst_n),
+    .port_rst_n    (east_port_rst_n),
     .scan_en       (scan_en),
     .arsp_valid    (arsp_valid),
     .arsp_opcode   (arsp_opcode),
@@ -782,8 +792,8 @@ module dcoh
 
   top_snp_merge u_snp_merge (
     .clk           (main_clk),
-    .rst_n         (main_rst_n),
-    .port_rst_n    (port_rst_n),
+    .rst_n         (east_rst_n),
+    .port_rst_n    (east_port_rst_n),
     .scan_en       (scan_en),
     .asnp_valid    (asnp_valid),
     .asnp_opcode   (asnp_opcode),
@@ -801,7 +811,7 @@ module dcoh
   // south pair
   top_south_inbound u_south_inbound (
     .clk            (main_clk),
-    .rst_n          (main_rst_n),
+    .rst_n          (west_rst_n),
     .scan_en        (scan_en),
     .sp_hsnp_valid  (sp_hsnp_valid),
     .sp_hsnp_slice  (sp_hsnp_slice),
@@ -844,7 +854,7 @@ module dcoh
     .DEPTH(HC_DREQ_DEPTH)
   ) u_south_dreq (
     .clk       (main_clk),
-    .rst_n     (main_rst_n),
+    .rst_n     (west_rst_n),
     .scan_en   (scan_en),
     .in_valid  (south_dreq_valid),
     .in_data   ({south_dreq_opcode[1], south_dreq_entry[1], south_dreq_addr[1],
@@ -861,7 +871,7 @@ module dcoh
     .DEPTH(HC_DRSP_DEPTH)
   ) u_south_drsp (
     .clk       (main_clk),
-    .rst_n     (main_rst_n),
+    .rst_n     (west_rst_n),
     .scan_en   (scan_en),
     .in_valid  (south_drsp_valid),
     .in_data   ({south_drsp_opcode[1], south_drsp_htag[1], south_drsp_opcode[0], south_drsp_htag[0]}),
@@ -877,7 +887,7 @@ module dcoh
     .DEPTH(HC_DDATA_DEPTH)
   ) u_south_ddata (
     .clk       (main_clk),
-    .rst_n     (main_rst_n),
+    .rst_n     (west_rst_n),
     .scan_en   (scan_en),
     .in_valid  (south_ddata_valid),
     .in_data   ({south_ddata_kind[1], south_ddata_tag[1], south_ddata_data[1],
@@ -892,7 +902,7 @@ module dcoh
   // events, registers and AXI4-Lite
   top_events u_events (
     .clk             (main_clk),
-    .rst_n           (main_rst_n),
+    .rst_n           (north_rst_n),
     .request_accepted(request_accepted),
     .request_opcode  (request_opcode),
     .snoop_sent      (snoop_sent),
@@ -911,7 +921,7 @@ module dcoh
 
   top_registers u_registers (
     .clk          (main_clk),
-    .rst_n        (main_rst_n),
+    .rst_n        (north_rst_n),
     .scan_en      (scan_en),
     .events       (events),
     .write_request(register_write),
