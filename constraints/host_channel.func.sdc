@@ -20,7 +20,13 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeregfile_32x46 */
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeregfile_32x46 */fakeregfile_64x64}]
 
 # drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R [all_inputs]
+# A partition's timing view is written with no driver on clk, which write_timing_model would
+# count into every arc.
+if {[info exists ::timing_view]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R [all_inputs -no_clocks]
+} else {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R [all_inputs]
+}
 set_load 10 [all_outputs]
 
 set outside [at_mean_arrival clk]
@@ -49,7 +55,11 @@ set_output_delay {*}$outside -max 600 [get_ports ev_*]
 set_output_delay {*}$outside -min 0 [get_ports ev_*]
 
 # reset and scan
-set_input_delay {*}$outside -max 600 [get_ports {rst_n port_rst_n scan_mode scan_en scan_in*}]
-set_input_delay {*}$outside -min 0 [get_ports {rst_n port_rst_n scan_mode scan_en scan_in*}]
+# The top's own copy of the reset register drives rst_n from beside the pin, so the unit keeps
+# 833.8 ps for the reset's fan-out inside.
+set_input_delay {*}$outside -max 200 [get_ports rst_n]
+set_input_delay {*}$outside -min 0 [get_ports rst_n]
+set_input_delay {*}$outside -max 600 [get_ports {port_rst_n scan_mode scan_en scan_in*}]
+set_input_delay {*}$outside -min 0 [get_ports {port_rst_n scan_mode scan_en scan_in*}]
 set_output_delay {*}$outside -max 600 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]

@@ -166,7 +166,7 @@ agent with it.
 * While ``rst_n`` is low no accelerator port accepts a transfer (``acc_req_ready``, ``acc_wdata_ready`` and
   ``acc_snprsp_ready`` are 0), ``acc_rsp_valid``, ``acc_snp_valid`` and ``lnk_tx_valid`` are 0, and AXI4-Lite
   accesses to main-domain registers end with SLVERR.
-* After ``rst_n`` rises the agent clears all 256 sets of every snoop filter, which takes 260 cycles or fewer.
+* After ``rst_n`` rises the agent clears all 256 sets of every snoop filter, which takes 265 cycles or fewer.
   ``STATUS.INIT_BUSY`` is 1 meanwhile. Until the clear is done no accelerator port accepts a transfer and no credit is
   returned to the host.
 * The main-domain registers (``COUNT_CTRL``, ``EVENT_SEL``, the counters) return to their reset values.

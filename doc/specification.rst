@@ -164,8 +164,10 @@ every reset is synchronous.
 for each partition and once for each region of the top (north strip, east strip, west column), each copy placed beside
 its loads, so that neither stage has to cross the outline and fan out in the same cycle. The copies hold one value,
 and synthesis keeps them apart. The port-side readies and valids of the host channel unit and of the east strip also
-take ``rst_n`` itself, so they drop at the first edge of a reset. The rest of the main domain leaves reset two cycles
-after ``rst_n`` rises, and the ports stay closed until every filter is clear.
+take ``rst_n`` itself, so they drop at the first edge of a reset. Each slice registers its copy once more at its pin,
+so that the fan-out inside the slice has a full cycle, while the host channel unit takes its copy straight from the top
+register beside its pin. The top and the host channel unit leave reset two cycles after ``rst_n`` rises and the slices
+three, and the ports stay closed until every filter is clear.
 
 Scan covers every flop but the macros, in 32 chains of at most 1,500 flops. The chains are split by flop count: five
 in each slice, six in the host channel unit and six for the top's own flops. Chains are stitched by location after

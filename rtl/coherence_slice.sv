@@ -97,6 +97,14 @@ module coherence_slice
 
   assign scan_out = '0;
 
+  // reset register
+  // The reset is registered at the port, so that its fan-out inside the partition has a full cycle.
+  logic reset_n;
+
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
+
   // ================================================================ declarations
 
   // input queues
@@ -409,7 +417,7 @@ module coherence_slice
     .DEPTH(SLICE_SNP_DEPTH)
   ) u_snp_queue (
     .clk        (clk),
-    .rst_n      (rst_n),
+    .rst_n      (reset_n),
     .scan_en    (scan_en),
     .in_valid   (hsnp_valid),
     .in_data    ({hsnp_opcode, hsnp_htag, hsnp_addr}),
@@ -426,7 +434,7 @@ module coherence_slice
     .DEPTH(SLICE_CMP_DEPTH)
   ) u_cmp_queue (
     .clk        (clk),
-    .rst_n      (rst_n),
+    .rst_n      (reset_n),
     .scan_en    (scan_en),
     .in_valid   (hrsp_valid),
     .in_data    ({hrsp_opcode, hrsp_entry}),
@@ -444,7 +452,7 @@ module coherence_slice
     .DEPTH(SLICE_SNPRSP_DEPTH)
   ) u_snprsp_queue (
     .clk        (clk),
-    .rst_n      (rst_n),
+    .rst_n      (reset_n),
     .scan_en    (scan_en),
     .in_valid   (asnprsp_valid),
     .in_data    ({asnprsp_opcode, asnprsp_entry}),
@@ -462,7 +470,7 @@ module coherence_slice
     .DEPTH(SLICE_REQ_DEPTH)
   ) u_req_queue (
     .clk        (clk),
-    .rst_n      (rst_n),
+    .rst_n      (reset_n),
     .scan_en    (scan_en),
     .in_valid   (areq_valid),
     .in_data    ({areq_opcode, areq_addr, areq_tag, areq_xtag}),
@@ -481,7 +489,7 @@ module coherence_slice
 
   // writeback-sent reports become completions
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       dsent_in <= 1'b0;
     end else begin
       dsent_in <= dsent_valid;
@@ -516,7 +524,7 @@ module coherence_slice
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       dsent_flag <= '0;
       dsent_any <= 1'b0;
     end else begin
@@ -531,7 +539,7 @@ module coherence_slice
     .W(ENTRY_W)
   ) u_req_alloc (
     .clk        (clk),
-    .rst_n      (rst_n),
+    .rst_n      (reset_n),
     .take       (pick_req && !rq_xdrop),
     .returned   (req_returned_q),
     .any_free   (req_free),
@@ -543,7 +551,7 @@ module coherence_slice
     .W(1)
   ) u_snp_alloc (
     .clk        (clk),
-    .rst_n      (rst_n),
+    .rst_n      (reset_n),
     .take       (pick_snoop),
     .returned   (snp_returned),
     .any_free   (snp_free),
@@ -555,7 +563,7 @@ module coherence_slice
     .W(1)
   ) u_vic_alloc (
     .clk        (clk),
-    .rst_n      (rst_n),
+    .rst_n      (reset_n),
     .take       (pick_req && rq_read),
     .returned   (vic_returned_q),
     .any_free   (vic_free),
@@ -567,7 +575,7 @@ module coherence_slice
     .W(5)
   ) u_fill_alloc (
     .clk        (clk),
-    .rst_n      (rst_n),
+    .rst_n      (reset_n),
     .take       (pick_req && rq_fill),
     .returned   (fill_returned_q),
     .any_free   (fill_free_any),
@@ -578,7 +586,7 @@ module coherence_slice
   assign init_run = !init_count[8];
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       init_count <= '0;
       init_busy <= 1'b1;
     end else begin
@@ -612,7 +620,7 @@ module coherence_slice
   assign go_load = cmp_valid && !init_run && (!go_valid || pick_go);
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       go_valid <= 1'b0;
     end else begin
       go_valid <= go_load || (go_valid && !pick_go);
@@ -621,7 +629,7 @@ module coherence_slice
 
   dcoh_clock_gate u_go_gate (
     .clk      (clk),
-    .rst_n    (rst_n),
+    .rst_n    (reset_n),
     .enable   (go_load),
     .scan_en  (scan_en),
     .gated_clk(go_clk)
@@ -669,7 +677,7 @@ module coherence_slice
   // Replays: a parked snoop wakes when its blocking entry has moved on. The wake is registered, which only
   // delays a replay by a cycle, because the flag that marks a replay in flight is checked as it is now.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       replay_wake <= '0;
     end else begin
       for (int k = 0; k < 2; k++) begin
@@ -690,7 +698,7 @@ module coherence_slice
   assign go_unapplied_next = go_unapplied + 4'(hrsp_valid) - 4'(pick_go);
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       go_unapplied <= '0;
       ahead_write <= '0;
       ahead_read <= '0;
@@ -836,7 +844,7 @@ module coherence_slice
 
   // replay flags
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       replaying <= '0;
     end else begin
       for (int k = 0; k < 2; k++) begin
@@ -851,7 +859,7 @@ module coherence_slice
 
   // ================================================================ S1
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       s1_valid <= 1'b0;
     end else begin
       s1_valid <= s0_valid;
@@ -898,7 +906,7 @@ module coherence_slice
 
   // ================================================================ S2 registers
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       s2_valid <= 1'b0;
       s2_squash <= 1'b0;
       send_back_q <= 1'b0;
@@ -947,7 +955,7 @@ module coherence_slice
   // victim tags are needed only by reads
   dcoh_clock_gate u_tag_gate (
     .clk      (clk),
-    .rst_n    (rst_n),
+    .rst_n    (reset_n),
     .enable   (s1_is_req && s1_read),
     .scan_en  (scan_en),
     .gated_clk(tag_clk)
@@ -965,7 +973,7 @@ module coherence_slice
     .N       (N)
   ) u_table (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (reset_n),
     .scan_en       (scan_en),
     .s1_compare    (s1_valid && (s1_read || s1_xdrop)),
     .s1_line       (s1_line),
@@ -1208,7 +1216,7 @@ module coherence_slice
   assign snp_returned = ((snp_ended | sr_snoop_end) & ~snoop_data_due) | (snoop_end_late & snoop_data_written);
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       snoop_data_wait <= '0;
       snoop_end_late <= '0;
     end else begin
@@ -1219,7 +1227,7 @@ module coherence_slice
 
   // Other entries and lines go back to their free lists a cycle later, to keep the S2 decode off the lists.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       req_returned_q <= '0;
       vic_returned_q <= '0;
       fill_returned_q <= '0;
@@ -1234,7 +1242,7 @@ module coherence_slice
   assign buffer_push = s2_act && t_invalidate;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       victim_pointer <= '0;
     end else if (victim_write) begin
       victim_pointer <= victim_way + 1'b1;
@@ -1245,7 +1253,7 @@ module coherence_slice
     .SLOTS(BUFFER_SLOTS)
   ) u_update_buffer (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (reset_n),
     .push          (buffer_push),
     .push_set      (s2_set),
     .push_way      (chosen_way),
@@ -1272,7 +1280,7 @@ module coherence_slice
 
   // XlateDrop waits for the earlier requests with its tag
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       xd_active <= 1'b0;
       xd_mask <= '0;
       xdrop_done <= 1'b0;
@@ -1293,7 +1301,7 @@ module coherence_slice
 
   // events
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       ev_snoop_hit <= 1'b0;
       ev_snoop_miss <= 1'b0;
       ev_victim <= 1'b0;
@@ -1312,7 +1320,7 @@ module coherence_slice
     .N       (N)
   ) u_data (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (reset_n),
     .scan_en         (scan_en),
     .hdata_valid     (hdata_valid),
     .hdata_entry     (hdata_entry),
@@ -1367,7 +1375,7 @@ module coherence_slice
     .DRSP_SLOTS(DRSP_SLOTS)
   ) u_channels (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (reset_n),
     .scan_en       (scan_en),
     .dreq_load     (s2_valid),
     .dreq_wake     (s2_act && t_wake),

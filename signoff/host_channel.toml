@@ -14,6 +14,12 @@ modes = ["func"]
 input_ns = [0.0, 0.480]
 output_ns = [0.0, 0.480]
 
+# rst_n comes from the top's copy of the reset register, placed beside the pin
+[[timing.port]]
+name = ["rst_n"]
+modes = ["func"]
+input_ns = [0.0, 0.200]
+
 [[timing.port]]
 name = ["*"]
 modes = ["func"]

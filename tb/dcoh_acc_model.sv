@@ -335,7 +335,7 @@ module dcoh_acc_model
         if (acc_wdata_ready) begin
           clear_done = 1;
           clear_cycles = cycle - reset_release_cycle;
-          if (clear_cycles > 262)
+          if (clear_cycles > 267)
             fail($sformatf("filter clear took %0d cycles", clear_cycles));
         end
       end else if (!acc_wdata_ready) begin
