@@ -28,7 +28,7 @@ period = $(shell sed -n 's/.*-period \([0-9.]*\).*/\1/p' constraints/$(1).func.s
 # The top takes the partitions as black boxes in synthesis, and as blocks by the views of their
 # own placed runs from the floorplan on. VIEWS_LEVEL names other views of a partition, such as the
 # interim ones from its floorplan (make interim-views-LEVEL), until it is placed.
-views = $(abspath $(or $(VIEWS_$(1)),build/$(1)/views/$(1).lef build/$(1)/views/$(1)_typ.lib))
+views = $(abspath $(or $(VIEWS_$(1)),build/$(1)/views/$(1).lef build/$(1)/views/$(1)_slow.lib build/$(1)/views/$(1)_fast.lib))
 views_made = $(or $(VIEWS_$(1)),build/$(1)/abstract.done)
 BLOCK_VIEWS = $(foreach block,$(PARTITIONS),$(call views,$(block)))
 level_args = $(if $(filter dcoh,$(1)),SYNTH_BLACKBOXES="$(PARTITIONS)" $(if $(2),BLOCK_VIEWS="$(BLOCK_VIEWS)"))
@@ -39,7 +39,9 @@ orfs = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)" VERILOG_FILES="$(call rtl_files,$(1))" \
   $(call level_args,$(1),$(2))
 
-FLOW_LIB := $(wildcard flow/lib/*.tcl) flow/common.mk
+# Files of the floorplan and placement steps; those of the tree and routing are keyed from the tree on.
+BACKEND_LIB := flow/lib/post_cts.tcl flow/lib/tree_hook.tcl flow/lib/gate_clones.tcl
+FLOW_LIB := $(filter-out $(BACKEND_LIB),$(wildcard flow/lib/*.tcl)) flow/common.mk
 
 .PHONY: all model bench place ci early check-floorplan check-cases pictures FORCE
 all: place
@@ -63,7 +65,7 @@ build/$(1)/synth.done: build/$(1)/synth.key
 	cp $$< $$@
 
 build/$(1)/floorplan.key: build/$(1)/synth.done $(if $(filter dcoh,$(1)),$(foreach block,$(PARTITIONS),$(call views_made,$(block)))) FORCE
-	@scripts/stamp $$@ $$(filter-out FORCE,$$^) constraints/$(1).func.sdc $(FLOW_LIB) $(wildcard flow/$(1)/*.tcl)
+	@scripts/stamp $$@ $$(filter-out FORCE,$$^) constraints/$(1).func.sdc $(FLOW_LIB) $(filter-out flow/$(1)/clock.tcl flow/$(1)/eco.tcl,$(wildcard flow/$(1)/*.tcl))
 
 build/$(1)/floorplan.done: build/$(1)/floorplan.key
 	$$(call orfs,$(1),views) clean_floorplan
@@ -81,15 +83,47 @@ build/$(1)/place.done: build/$(1)/global_place.done
 	$$(call orfs,$(1),views) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-3_6_place_repair_timing
 	cp $$< $$@
 
-build/$(1)/abstract.done: build/$(1)/place.done
-	LEVEL=$(1) OUT=build/$(1)/views openroad -exit -no_splash scripts/block_views.tcl
+build/$(1)/cts.key: build/$(1)/place.done FORCE
+	@scripts/stamp $$@ $$(filter-out FORCE,$$^) flow/lib/backend.mk $(BACKEND_LIB) flow/$(1)/clock.tcl
+
+build/$(1)/cts.done: build/$(1)/cts.key
+	$$(call orfs,$(1),views) clean_cts
+	$$(call orfs,$(1),views) do-cts
 	cp $$< $$@
 
-.PHONY: synth-$(1) floorplan-$(1) global-place-$(1) place-$(1) check-floorplan-$(1) timing-$(1) picture-$(1) congestion-$(1)
+build/$(1)/global_route.done: build/$(1)/cts.done
+	$$(call orfs,$(1),views) clean_route
+	$$(call orfs,$(1),views) do-5_1_grt
+	cp $$< $$@
+
+build/$(1)/route.done: build/$(1)/global_route.done
+	$$(call orfs,$(1),views) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $$< $$@
+
+build/$(1)/final.done: build/$(1)/route.done
+	$$(call orfs,$(1),views) do-finish
+	$$(call orfs,$(1),views) do-gds
+	cp $$< $$@
+
+# A partition's timing views, one corner a session, since with several corners loaded the fast view
+# takes the slow corner's clock-to-output.
+build/$(1)/abstract.done: build/$(1)/final.done scripts/block_views.tcl
+	for corner in slow fast typical; do \
+	  LEVEL=$(1) CORNER=$$$$corner OUT=build/$(1)/views openroad -exit -no_splash scripts/block_views.tcl || exit 1; \
+	done
+	cp $$< $$@
+
+.PHONY: synth-$(1) floorplan-$(1) global-place-$(1) place-$(1) cts-$(1) global-route-$(1) route-$(1) final-$(1) views-$(1)
+.PHONY: check-floorplan-$(1) timing-$(1) picture-$(1) congestion-$(1)
 synth-$(1): build/$(1)/synth.done
 floorplan-$(1): build/$(1)/floorplan.done
 global-place-$(1): build/$(1)/global_place.done
 place-$(1): build/$(1)/place.done
+cts-$(1): build/$(1)/cts.done
+global-route-$(1): build/$(1)/global_route.done
+route-$(1): build/$(1)/route.done
+final-$(1): build/$(1)/final.done
+views-$(1): build/$(1)/abstract.done
 
 check-floorplan-$(1):
 	LEVEL=$(1) openroad -exit -no_splash scripts/check_floorplan.tcl
@@ -134,6 +168,13 @@ check-cases: build/coherence_slice/global_place.done
 	if scripts/check_flow_logs.sh build/case.log; then echo "FAIL unmatched_port.sdc: check_flow_logs passed"; exit 1; \
 	else echo "caught tests/cases/unmatched_port.sdc"; fi
 
+# The outline's aspect ratio is a target of the top alone, so its case runs on the placed top.
+check-cases-dcoh: build/dcoh/global_place.done
+	@if LEVEL=dcoh DAMAGE=tests/cases/outline_square.tcl openroad -exit -no_splash scripts/check_floorplan.tcl > build/case_dcoh.log 2>&1; then \
+	  echo "FAIL outline_square.tcl: check_floorplan passed"; exit 1; \
+	elif ! grep -q "MISS check_floorplan.dcoh.aspect" build/case_dcoh.log; then echo "FAIL outline_square.tcl: no aspect miss"; exit 1; \
+	else echo "caught tests/cases/outline_square.tcl: $$(grep -m1 'MISS.*aspect' build/case_dcoh.log)"; fi
+
 # CI: the top's function checks, the slice through global placement with its log and floorplan
 # checks, early constraint checks of every level, and the own checks' cases. The four lines run side
 # by side, each level's early run as soon as its own input is made. CI's global placement is neither
@@ -144,7 +185,7 @@ ci:
 	$(MAKE) -j 4 ci-bench ci-coherence_slice ci-host_channel ci-dcoh
 
 ci-bench:
-	signoff run signoff/dcoh.toml --only lock,design,bench,mutants -j 6 --out build/signoff/ci.dcoh
+	signoff run signoff/dcoh.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/ci.dcoh
 
 ci-coherence_slice:
 	$(MAKE) global-place-coherence_slice NUM_CORES=2 GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0

@@ -20,7 +20,13 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram7_256x34 */fa
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram7_256x34 */fakeram7_64x256}]
 
 # drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R [all_inputs]
+# A partition's timing view is written with no driver on clk, which write_timing_model would
+# count into every arc.
+if {[info exists ::timing_view]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R [all_inputs -no_clocks]
+} else {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R [all_inputs]
+}
 set_load 10 [all_outputs]
 
 # Port budgets. Every partition port is registered, so a crossing is the sender's flop and its path to

@@ -10,6 +10,12 @@ export SYNTH_ARGS = -noabc
 export ADDER_MAP_FILE =
 export ASAP7_USE_VT = LVT RVT SLVT
 export CORNER = WC
+
+# Repair works at the slow corner for setup and at both for hold. The kit's SRAM views have one
+# corner, which both take.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export ABC_AREA = 0
 export TNS_END_PERCENT = 100
 
@@ -42,9 +48,10 @@ export PRE_DETAIL_PLACE_TCL = $(FLOW_ROOT)/lib/setup_hook.tcl
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_ROOT)/lib/setup_hook.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_ROOT)/lib/post_repair.tcl
 
-# clock tree, from the tree step on
+# clock tree; the SDC is read again after the tree, since port budgets follow it
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(LEVEL_DIR)/clock.tcl
-export POST_CTS_TCL = $(FLOW_ROOT)/lib/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
 export LEVEL_SDC := $(SDC_FILE)
+
+include $(FLOW_ROOT)/lib/backend.mk

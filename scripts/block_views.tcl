@@ -1,12 +1,19 @@
-# LEF and Liberty of a partition for the top, from its placed database or, before that, its last
-# floorplan database. LEVEL names the partition, OUT the folder, RESULTS another results folder.
+# LEF and Liberty of a partition for the top, at one corner (CORNER: slow, fast or typical), from its
+# final database or, before that, its placed or floorplan database. LEVEL names the partition, OUT
+# the folder, RESULTS another results folder. One corner a session, since with several loaded the
+# fast view takes the slow corner's clock-to-output.
 set level $::env(LEVEL)
+set corner slow
+if {[info exists ::env(CORNER)]} {
+  set corner $::env(CORNER)
+}
 set results build/$level/results/asap7/$level/base
 if {[info exists ::env(RESULTS)]} {
   set results $::env(RESULTS)
 }
 set platform $::env(FLOW_HOME)/platforms/asap7
-foreach library [glob $platform/lib/NLDM/asap7sc7p5t_*_SS_nldm_2*.lib*] {
+set process [dict get {slow SS fast FF typical TT} $corner]
+foreach library [glob $platform/lib/NLDM/asap7sc7p5t_*_${process}_nldm_2*.lib*] {
   if {![string match *SRAM* $library]} {
     read_liberty $library
   }
@@ -16,32 +23,41 @@ foreach macro {fakeram7_256x34 fakeram7_64x256 fakeregfile_32x46 fakeregfile_64x
 }
 
 # The grid's databases have the supply pins; a LEF from an earlier one has none.
-foreach stage {3_6_place_repair_timing 2_floorplan 2_4_floorplan_pdn 2_3_floorplan_tapcell 2_1_floorplan} {
+foreach stage {6_final 3_6_place_repair_timing 2_floorplan 2_4_floorplan_pdn 2_3_floorplan_tapcell 2_1_floorplan} {
   if {[file exists $results/$stage.odb]} {
     break
   }
 }
-puts "views of $level from $stage.odb"
+puts "$corner views of $level from $stage.odb"
 read_db $results/$stage.odb
+
+# write_timing_model would count a driver on clk into every arc, so the view is written without one.
+set ::timing_view 1
 read_sdc constraints/$level.func.sdc
 source $platform/setRC.tcl
-if {[string match 3_* $stage]} {
+if {$stage eq "6_final"} {
+  read_spef $results/6_final.spef
+  set_propagated_clock [all_clocks]
+} elseif {[string match 3_* $stage]} {
   estimate_parasitics -placement
 }
-
-# Before the tree, clk reaches the registers through unbuffered nets and clock gates, which the
-# view would carry as a clock tree path of 1.5 to 4 ns. The top is placed with ideal clocks, and
-# its tree will be balanced against the partitions' own trees, so these views drop the tree path
-# and count the partition as clocked at its pin. The setup, hold and clock-to-output arcs are
-# counted from the registers' clock pins, so they stay as written.
+# A built tree's latency stays in the view, and the top's tree is balanced against it. Before the
+# tree, clk reaches the registers through unbuffered nets and clock gates, which the view would
+# carry as a clock tree path of 1.5 to 4 ns. The top is then placed with ideal clocks, so interim
+# views drop the tree path and count the partition as clocked at its pin. Their setup, hold and
+# clock-to-output arcs are counted from the registers' clock pins, so they stay as written.
 file mkdir $::env(OUT)
-set view $::env(OUT)/${level}_typ.lib
-write_timing_model $view
+set view $::env(OUT)/${level}_$corner.lib
+set_clock_latency -source 0 [all_clocks]
+write_timing_model -library_name ${level}_$corner $view
 set file [open $view]
 set text [read $file]
 close $file
+set count 0
 set arc {\n *cell_(rise|fall)\(scalar\) \{\n *values\("[^"]*"\);\n *\}}
-set count [regsub -all "\\n *timing\\(\\) \\{\\n *timing_sense : positive_unate;\\n *timing_type : (min|max)_clock_tree_path;$arc$arc\\n *\\}" $text {} text]
+if {$stage ne "6_final"} {
+  set count [regsub -all "\\n *timing\\(\\) \\{\\n *timing_sense : positive_unate;\\n *timing_type : (min|max)_clock_tree_path;$arc$arc\\n *\\}" $text {} text]
+}
 
 # tied outputs
 # An output that the partition ties, directly or through buffers, gets its constant as its function.
