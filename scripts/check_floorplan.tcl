@@ -8,7 +8,7 @@ set level $::env(LEVEL)
 # utilization is the routed target in percent, which the placed level must not pass already
 set targets {
   coherence_slice {
-    utilization 52 chains SLICE_CHAINS top_layer M6 halo 2.0 pin_room 10.0
+    utilization 52 chains SLICE_CHAINS top_layer M6 halo 2.0 pin_room 10.0 slvt 24
     sides {
       west {hsnp_* hrsp_* hdata_* dreq_* drsp_* ddata_* dsent_*}
       east {areq_* awdata_* wb_credit asnprsp_* arsp_* asnp_* xdrop_done init_busy ev_*}
@@ -16,7 +16,7 @@ set targets {
     }
   }
   host_channel {
-    utilization 54 chains HC_CHAINS top_layer M6 halo 2.0 pin_room 10.0
+    utilization 54 chains HC_CHAINS top_layer M6 halo 2.0 pin_room 10.0 slvt 24
     sides {
       west {lnk_*}
       east {s0_* s1_*}
@@ -25,7 +25,8 @@ set targets {
     }
   }
   dcoh {
-    utilization 100 chains TOP_CHAINS top_layer M7 halo 2.0 pin_room 0.0 channel 12.0 fabric M7
+    utilization 100 chains TOP_CHAINS top_layer M7 halo 2.0 pin_room 0.0 channel 12.0 fabric M7 slvt 24
+    aspect {1.35 1.45}
     sides {
       west {lnk_*}
       east {acc_*}
@@ -400,6 +401,33 @@ for {set chain $first_own} {$chain < $ports} {incr chain} {
     miss chain_length "chain $chain has $length flops, over 1,500"
   }
 }
+# A partition's chain may start on top flops beside the scan_in pins too.
+foreach macro $macros {
+  foreach iterm [$macro getITerms] {
+    if {![string match scan_in* [[$iterm getMTerm] getName]]} {
+      continue
+    }
+    set net [$iterm getNet]
+    while {$net ne "NULL" && ![llength [$net getBTerms]]} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        miss chains "[$macro getName]/[[$iterm getMTerm] getName] is not driven"
+        break
+      }
+      set inst [$driver getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(BUF|INV|HB)} $master]} {
+        set net [[$inst findITerm A] getNet]
+      } elseif {[string match SDFH* $master] && ![dict exists $on_chain [$inst getName]]} {
+        dict set on_chain [$inst getName] [[$iterm getMTerm] getName]
+        set net [[$inst findITerm SI] getNet]
+      } else {
+        miss chains "[$macro getName]/[[$iterm getMTerm] getName] does not come from a scan input"
+        break
+      }
+    }
+  }
+}
 set off_chain 0
 foreach cell $cells {
   set master [[$cell getMaster] getName]
@@ -411,6 +439,38 @@ foreach cell $cells {
 }
 if {$off_chain} {
   miss chains "$off_chain scan flops are on no chain"
+}
+
+# threshold voltage mix
+# SLVT may take at most 28% of the standard cells, and the A0 database keeps it at 24% so that the
+# B0 ECO can swap more.
+set slvt 0
+set logic_cells 0
+foreach cell $cells {
+  set master [[$cell getMaster] getName]
+  if {[regexp {^(TAPCELL|FILLER|DECAP)} $master]} {
+    continue
+  }
+  incr logic_cells
+  if {[string match *_ASAP7_75t_SL $master]} {
+    incr slvt
+  }
+}
+set slvt_share [expr {$logic_cells ? 100.0 * $slvt / $logic_cells : 0.0}]
+puts [format "SLVT: %d of %d cells, %.1f%%" $slvt $logic_cells $slvt_share]
+if {$slvt_share > [dict get $target slvt]} {
+  miss slvt [format "SLVT takes %.1f%% of the cells, over %s%%" $slvt_share [dict get $target slvt]]
+}
+
+# outline
+if {[dict exists $target aspect]} {
+  set die [$block getDieArea]
+  set aspect [expr {double([$die dy]) / [$die dx]}]
+  puts [format "outline %.3f x %.3f um, %.3f to 1" [um [$die dx]] [um [$die dy]] $aspect]
+  lassign [dict get $target aspect] low high
+  if {$aspect < $low || $aspect > $high} {
+    miss aspect [format "the outline is %.3f to 1, outside %s to %s" $aspect $low $high]
+  }
 }
 
 if {[llength $misses]} {

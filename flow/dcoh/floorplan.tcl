@@ -85,9 +85,11 @@ foreach bterm [$block getBTerms] {
 puts "placed $link_pins link pins at the host channel unit's heights"
 
 # accelerator pins
-# The east strip merges the four slices at mid-height, where the accelerator pins are.
+# The east strip merges the four slices at mid-height, where the accelerator pins are. They span
+# the height of slices 1 and 2, so that the merge's last stage spreads over 220 um of the strip
+# and the two middle slices reach their pins straight across.
 set middle [expr {$die_height / 2}]
-place_pin_group east [expr {$middle - 70}] [expr {$middle + 70}] {M4 M6} {
+place_pin_group east [expr {$middle - 110}] [expr {$middle + 110}] {M4 M6} {
   acc_wdata_data* acc_wdata_* acc_rsp_data* acc_rsp_* acc_req_* acc_snp_* acc_snprsp_*
 }
 

@@ -1,27 +1,23 @@
-# Chains stitched by place and ended beside their pins, then the first placed timing
+# Chains stitched by place and their ends moved beside their pins, then the first placed timing
 source $::env(LEVEL_DIR)/setup.tcl
 source $::env(FLOW_ROOT)/lib/scan.tcl
 source $::env(FLOW_ROOT)/lib/report.tcl
 scan_stitch
 
-# chain ends
-# Every scan output, a partition's or our own, is driven by the free top flop nearest its pin on
-# the north edge. A chain from slice 3 otherwise crosses 370 um of the outline inside the 500 ps
-# port budget in functional mode; this way that stretch ends on an SI pin, which scan_en holds off
-# in functional mode and scan_clk times at 10 ns.
 set block [ord::get_db_block]
-set taken {}
-set moved 0
-for {set port 0} {[set bterm [$block findBTerm "scan_out\[$port\]"]] ne "NULL"} {incr port} {
+set ::taken {}
+
+# The free top flop nearest a pin, taken out of its own chain. A flop is free when no other chain
+# end uses it and it drives no port.
+proc take_flop_near {bterm} {
+  set block [ord::get_db_block]
   set pin_box [$bterm getBBox]
   set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
   set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-
-  # nearest flop that is neither the end of a chain nor already taken
   set best ""
   set best_distance 0
   foreach inst [$block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]] || [dict exists $taken [$inst getName]]} {
+    if {![string match SDFH* [[$inst getMaster] getName]] || [dict exists $::taken [$inst getName]]} {
       continue
     }
     set output [[$inst findITerm QN] getNet]
@@ -36,11 +32,10 @@ for {set port 0} {[set bterm [$block findBTerm "scan_out\[$port\]"]] ne "NULL"} 
     }
   }
   if {$best eq ""} {
-    error "no free scan flop for scan_out\[$port\]"
+    error "no free scan flop near [$bterm getName]"
   }
-  dict set taken [$best getName] 1
+  dict set ::taken [$best getName] 1
 
-  # out of its own chain
   set before [[$best findITerm SI] getNet]
   set after [[$best findITerm QN] getNet]
   foreach iterm [$after getITerms] {
@@ -49,11 +44,49 @@ for {set port 0} {[set bterm [$block findBTerm "scan_out\[$port\]"]] ne "NULL"} 
       $iterm connect $before
     }
   }
+  return $best
+}
 
-  # onto the end of this one
+# chain starts
+# A partition's chain starts on the free top flop nearest its scan_in pin on the north edge. The
+# long stretch to a south slice then runs from that flop, with a full cycle in functional mode, and
+# not from the port inside its 500 ps budget.
+set started 0
+for {set port 0} {[set bterm [$block findBTerm "scan_in\[$port\]"]] ne "NULL"} {incr port} {
+  set start [$bterm getNet]
+  set partition_pins {}
+  foreach iterm [$start getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      lappend partition_pins $iterm
+    }
+  }
+  if {![llength $partition_pins]} {
+    continue
+  }
+  set flop [take_flop_near $bterm]
+  set after [[$flop findITerm QN] getNet]
+  [$flop findITerm SI] disconnect
+  [$flop findITerm SI] connect $start
+  foreach iterm $partition_pins {
+    $iterm disconnect
+    $iterm connect $after
+  }
+  incr started
+}
+puts "scan chain starts: $started partition chains start on a flop beside their pin"
+
+# chain ends
+# Every scan output, a partition's or our own, is driven by the free top flop nearest its pin on
+# the north edge. A chain from slice 3 otherwise crosses 370 um of the outline inside the 500 ps
+# port budget in functional mode; this way that stretch ends on an SI pin, which scan_en holds off
+# in functional mode and scan_clk times at 10 ns.
+set moved 0
+for {set port 0} {[set bterm [$block findBTerm "scan_out\[$port\]"]] ne "NULL"} {incr port} {
+  set flop [take_flop_near $bterm]
+  set after [[$flop findITerm QN] getNet]
   set end [$bterm getNet]
-  [$best findITerm SI] disconnect
-  [$best findITerm SI] connect $end
+  [$flop findITerm SI] disconnect
+  [$flop findITerm SI] connect $end
   $bterm disconnect
   $bterm connect $after
   incr moved

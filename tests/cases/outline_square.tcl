@@ -1,0 +1,4 @@
+# Spoilt outline: the die made square, keeping its width
+set block [ord::get_db_block]
+set die [$block getDieArea]
+$block setDieArea [odb::new_Rect [$die xMin] [$die yMin] [$die xMax] [expr {[$die yMin] + [$die dx]}]]
