@@ -72,6 +72,7 @@ module dcoh_acc_model
   int snp_ready_percent = 100;
   int snoop_delay_max = 0;
   int snoop_delay_min = 0;
+  int wdata_delay_min = 0;
   int wdata_delay_max = 0;
 
   // random traffic
@@ -390,7 +391,7 @@ module dcoh_acc_model
           acc_request_accepted(current.op, current.line);
         if (current.op == REQ_DIRTYEVICT)
           wdata_queue.push_back('{tag: {1'b0, acc_req_tag}, data: current_data,
-                                  due: cycle + $urandom_range(0, wdata_delay_max)});
+                                  due: cycle + $urandom_range(wdata_delay_min, wdata_delay_max)});
         presenting = 0;
       end else if (acc_req_valid) begin
         accept_stall_cycles++;
@@ -426,7 +427,7 @@ module dcoh_acc_model
         snoop_done_cycle_of[done.line] = cycle;
         if (done.answer == ASNPRSP_I_FWDM || done.answer == ASNPRSP_S_FWDM)
           wdata_queue.push_back('{tag: {1'b1, done.tag}, data: done.data,
-                                  due: cycle + $urandom_range(0, wdata_delay_max)});
+                                  due: cycle + $urandom_range(wdata_delay_min, wdata_delay_max)});
       end
       if (answers.size() > 0 && answers[0].due <= cycle) begin
         acc_snprsp_valid <= 1;

@@ -118,6 +118,7 @@ module dcoh_host_model
   int dirty_evicts_seen [line_t];
   int go_cycle [logic [7:0]];
   int snoop_cycle [logic [11:0]];
+  int response_returns [$];
 
   initial begin
     pool_size[0] = POOL_SNP;
@@ -407,6 +408,8 @@ module dcoh_host_model
         holds = 1;
       send_credits[channel] += credits;
       credits_total[channel] += credits;
+      if (channel == 1 && credits != 0)
+        response_returns.push_back(credits);
       if (send_credits[channel] > pool_size[channel])
         fail($sformatf("agent returned more credits of channel %0d than its pool holds (%0d)", channel,
                        send_credits[channel]));

@@ -453,9 +453,14 @@ module dcoh_tb;
     foreach (u_host.requests[tag])
       u_host.answer(tag);
     u_acc.rsp_hold = 0;
+    u_host.tx_ready_percent = 100;
     wait_idle(20000, "end of run");
     cycles(50);
     final_check();
+    for (int channel = 0; channel < 3; channel++)
+      if (u_host.send_credits[channel] != u_host.pool_size[channel])
+        fail($sformatf("host holds %0d credits of channel %0d with the agent idle, its pool has %0d",
+                       u_host.send_credits[channel], channel, u_host.pool_size[channel]));
     if (u_host.empty_flits != 0)
       $display("note: %0d flits from the agent held no slot, line or credit", u_host.empty_flits);
     $display("run %s: %0d cycles, %0d requests, %0d host snoops (%0d hit, %0d miss), %0d accelerator snoops, %0d victims",
@@ -635,6 +640,32 @@ module dcoh_tb;
       fail("victim snoops in the workload");
   endtask
 
+  // Every counter is put on an event that the bench counts exactly (19 within the write latency) and runs past
+  // 4,096, so each carry out of a low segment is taken.
+  int workload_events [16] = '{1, 4, 8, 12, 15, 16, 17, 19, 1, 4, 8, 12, 15, 16, 17, 19};
+  int workload_counts [32];
+
+  task automatic start_workload_counters();
+    for (int index = 0; index < 16; index++)
+      expect_write(16'h040 + 4 * index, workload_events[index], 0, "EVENT_SEL");
+    expect_write(16'h010, 32'h2, 0, "COUNT_CTRL clear");
+    take_snapshot(workload_counts);
+    expect_write(16'h010, 32'h1, 0, "COUNT_CTRL enable");
+  endtask
+
+  task automatic check_workload_counters();
+    int counts_after [32];
+    wait_idle(20000, "workload counters");
+    cycles(50);
+    expect_write(16'h010, 32'h0, 0, "COUNT_CTRL disable");
+    take_snapshot(counts_after);
+    for (int index = 0; index < 16; index++)
+      if (counts_after[workload_events[index]] - workload_counts[workload_events[index]] < 4096)
+        fail($sformatf("bench: event %0d happened only %0d times in the workload", workload_events[index],
+                       counts_after[workload_events[index]] - workload_counts[workload_events[index]]));
+    check_counters(workload_events, workload_counts, counts_after, 60);
+  endtask
+
   // data phase after the window, so the data ports carry activity too
   task automatic run_data_phase(int length);
     for (int count = 0; count < length; count++) begin
@@ -780,7 +811,46 @@ module dcoh_tb;
         fail("filling a set that was full before rst_n took a victim");
     end
     u_host.early_credits = 0;
+    for (int offset = 0; offset < 4; offset++)
+      case_reset_behind_gos(4 + 4 * offset, 32'hB00 + 32'h40 * offset);
     run_random(1000, 12, 10, 1);
+  endtask
+
+  // rst_n while a snoop of slice 3 waits behind its GOs, then a snoop miss on every slice right after the clear
+  task automatic case_reset_behind_gos(int offset, int unsigned base);
+    line_t lines [$];
+    int waited = 0;
+    u_host.auto_answer = 0;
+    for (int k = 0; k < POOL_RSP - 1; k++) begin
+      lines.push_back(make_line(base + k, {8'(16 + k), 2'd3}));
+      u_acc.push_request(REQ_RDOWNNODATA, lines[k]);
+    end
+    wait_requests_at_host(POOL_RSP - 1, 1000, "reset behind GOs");
+    cycles(5);
+    foreach (lines[k])
+      u_host.send_go(tag_of(lines[k]), GO_E);
+    void'(u_host.send_snoop(SNP_INV, lines[$]));
+    while (u_host.snoops_queued > 0) begin
+      @(posedge clk);
+      if (++waited > 200) begin
+        fail("reset behind GOs: the snoop never left the host");
+        break;
+      end
+    end
+    cycles(offset);
+    main_reset_hold = 4;
+    while (rst_n)
+      @(posedge clk);
+    while (!rst_n)
+      @(posedge clk);
+    wait_clear("reset behind GOs");
+    u_host.auto_answer = 1;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      u_host.snoop_latency_max = 0;
+      expect_response(SNP_DATA, make_line(base + 32 + slice, {8'd16, 2'(slice)}), RSP_IHITI, "first snoop after rst_n");
+      if (u_host.snoop_latency_max > 14)
+        fail($sformatf("first snoop miss of slice %0d after rst_n took %0d cycles", slice, u_host.snoop_latency_max));
+    end
   endtask
 
   // reset of axi_rst_n alone while the main traffic runs on
@@ -1768,6 +1838,33 @@ module dcoh_tb;
     end
   endtask
 
+  // a snoop behind a full response pool for its own slice, the last GO in the pool being for the snoop's line
+  task automatic case_go_pool_full(int slice, int unsigned base);
+    for (int arrangement = 0; arrangement < 2; arrangement++) begin
+      line_t others [$];
+      line_t target = make_line(base + 16 * arrangement, {8'(228 + arrangement), 2'(slice)});
+      logic [7:0] target_tag;
+      for (int k = 0; k < POOL_RSP - 1 - arrangement; k++)
+        others.push_back(make_line(base + 16 * arrangement + 1 + k, {8'(230 + k), 2'(slice)}));
+      u_host.auto_answer = 0;
+      foreach (others[k])
+        u_acc.push_request(REQ_RDOWNNODATA, others[k]);
+      u_acc.push_request(REQ_RDOWNNODATA, target);
+      wait_requests_at_host(others.size() + 1, 1000, "full response pool");
+      cycles(5);
+      target_tag = tag_of(target);
+      foreach (others[k])
+        u_host.send_go(tag_of(others[k]), k % 2 ? GO_M : GO_E);
+      u_host.send_go(target_tag, GO_E);
+      void'(u_host.send_snoop(SNP_INV, target));
+      u_host.auto_answer = 1;
+      wait_idle(2000, "full response pool");
+      if (u_acc.snoop_answer_of.exists(target) == 0 || u_acc.snoop_cycle_of[target] <= u_acc.response_cycle_of[target])
+        fail($sformatf("SnpInv of line %s passed its GO, the last of %0d for slice %0d", hex(target),
+                       others.size() + 1, slice));
+    end
+  endtask
+
   task automatic test_races();
     case_go_then_snoop(3, 2, 32'h1000);
     case_go_then_snoop(2, 3, 32'h1010);
@@ -1790,6 +1887,8 @@ module dcoh_tb;
     case_go_backlog_snoop(2, 2, 32'h17A0);
     case_go_backlog_snoop(1, 1, 32'h17C0);
     case_go_backlog_snoop(0, 1, 32'h17E0);
+    for (int slice = 0; slice < SLICES; slice++)
+      case_go_pool_full(slice, 32'h1D00 + 32'h20 * slice);
     case_snoop_entries(2, 32'h1800);
     case_request_entries(1, 32'h1840);
     case_victim_entries(3, 32'h1880);
@@ -2146,6 +2245,101 @@ module dcoh_tb;
       fail("XlateDrop never answered");
   endtask
 
+  // sixteen response credits due while the link holds the agent's flit: 15 return in the next flit, then 1
+  task automatic case_credit_cap();
+    line_t lines [$];
+    int waited = 0;
+    u_host.auto_answer = 0;
+    for (int k = 0; k < POOL_RSP; k++) begin
+      lines.push_back(make_line(32'h3A00 + k, {8'(32 + k / 4), 2'(k % 4)}));
+      u_acc.push_request(REQ_RDOWNNODATA, lines[k]);
+    end
+    wait_requests_at_host(POOL_RSP, 1000, "credit cap");
+    cycles(20);
+    u_host.tx_ready_percent = 0;
+    void'(u_host.send_snoop(SNP_CUR, make_line(32'h3A40, {8'd36, 2'd1})));
+    while (!u_host.last_stalled) begin
+      @(posedge clk);
+      if (++waited > 200) begin
+        fail("credit cap: the agent sent no flit to hold");
+        break;
+      end
+    end
+    foreach (lines[k])
+      u_host.send_go(tag_of(lines[k]), k % 2 ? GO_M : GO_E);
+    wait_lines(lines, 1000, "credit cap");
+    cycles(20);
+    u_host.response_returns.delete();
+    u_host.tx_ready_percent = 100;
+    cycles(20);
+    if (u_host.response_returns.size() != 2 || u_host.response_returns[0] != 15 ||
+        u_host.response_returns[1] != 1) begin
+      string returns = "";
+      foreach (u_host.response_returns[k])
+        returns = {returns, $sformatf(" %0d", u_host.response_returns[k])};
+      fail($sformatf("sixteen response credits came back as%s, expected 15 then 1", returns));
+    end
+    u_host.auto_answer = 1;
+    wait_idle(2000, "credit cap");
+  endtask
+
+  // accelerator answers to a host snoop and two victims of one slice, arriving after the slice's responses to the
+  // host have backed up behind withheld response credits
+  task automatic case_snoop_answers_held(int slice, int unsigned base);
+    line_t sets [2][$];
+    line_t hit;
+    int waited = 0;
+    for (int set = 0; set < 2; set++)
+      fill_set({8'(236 + set), 2'(slice)}, base + 16 * set, REQ_RDOWN, 0, sets[set]);
+    hit = make_line(base + 40, {8'd238, 2'(slice)});
+    acquire_one(hit, REQ_RDOWN, 0);
+    u_acc.snoop_delay_min = 300;
+    u_acc.snoop_delay_max = 300;
+    void'(u_host.send_snoop(SNP_DATA, hit));
+    wait_snoop_at_acc(hit, 200, "snoop answers held");
+    for (int set = 0; set < 2; set++)
+      u_acc.push_request(REQ_RDSHARED, make_line(base + 16 * set + 8, {8'(236 + set), 2'(slice)}));
+    while (u_acc.snoop_line.size() < 3) begin
+      @(posedge clk);
+      if (++waited > 500) begin
+        fail("snoop answers held: the victim snoops never reached the accelerator");
+        break;
+      end
+    end
+    u_host.hold_returns[1] = 1;
+    for (int k = 0; k < 120; k++)
+      void'(u_host.send_snoop(k % 3, make_line(base + 64 + k, {8'(k), 2'(slice)})));
+    cycles(400);
+    u_host.hold_returns[1] = 0;
+    wait_idle(4000, "snoop answers held");
+    u_acc.snoop_delay_min = 0;
+    u_acc.snoop_delay_max = 0;
+  endtask
+
+  // four accelerator answers of one slice back to back, each a FwdM whose line comes 40 cycles after it
+  task automatic case_late_snoop_lines(int slice, int unsigned base);
+    line_t sets [2][$];
+    line_t hits [$];
+    for (int set = 0; set < 2; set++)
+      fill_set({8'(244 + set), 2'(slice)}, base + 16 * set, REQ_RDOWN, 0, sets[set]);
+    for (int k = 0; k < 2; k++)
+      hits.push_back(make_line(base + 40 + k, {8'(246 + k), 2'(slice)}));
+    acquire(hits, REQ_RDOWN, 0);
+    u_acc.snoop_delay_min = 60;
+    u_acc.snoop_delay_max = 60;
+    u_acc.wdata_delay_min = 40;
+    u_acc.wdata_delay_max = 40;
+    for (int set = 0; set < 2; set++)
+      u_acc.push_request(REQ_RDSHARED, make_line(base + 16 * set + 8, {8'(244 + set), 2'(slice)}));
+    foreach (hits[k])
+      void'(u_host.send_snoop(k ? SNP_INV : SNP_DATA, hits[k]));
+    wait_idle(4000, "late snoop lines");
+    u_acc.snoop_delay_min = 0;
+    u_acc.snoop_delay_max = 0;
+    u_acc.wdata_delay_min = 0;
+    u_acc.wdata_delay_max = 0;
+  endtask
+
   task automatic test_limits();
     case_fill_burst();
     case_full_table();
@@ -2155,6 +2349,10 @@ module dcoh_tb;
     case_victim_writeback();
     case_entries_full();
     case_xlate();
+    case_credit_cap();
+    case_snoop_answers_held(2, 32'h3C00);
+    case_late_snoop_lines(2, 32'h3D00);
+    case_late_snoop_lines(3, 32'h3D80);
   endtask
 
   // main
@@ -2175,8 +2373,10 @@ module dcoh_tb;
     start_run();
     case (test)
       "workload": begin
+        start_workload_counters();
         run_workload(8000, 50, "");
         run_data_phase(1500);
+        check_workload_counters();
       end
       "all_hit": run_workload(4000, 100, "all_hit_");
       "snoop_miss": test_snoop_miss();
