@@ -51,7 +51,6 @@ export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_ROOT)/lib/post_repair.tcl
 # clock tree; the SDC is read again after the tree, since port budgets follow it
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(LEVEL_DIR)/clock.tcl
-export HOLD_SLACK_MARGIN = 10
 export LEVEL_SDC := $(SDC_FILE)
 
 include $(FLOW_ROOT)/lib/backend.mk

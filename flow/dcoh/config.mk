@@ -12,8 +12,8 @@ export SDC_FILE = $(PROJECT_ROOT)/constraints/dcoh.func.sdc
 # project's Makefile passes as BLOCK_VIEWS. Synthesis then leaves them as black boxes.
 # The partitions' RTL names the macros, and slang wants every module it reads defined.
 export MACRO_MASTERS = fakeram7_256x34 fakeram7_64x256 fakeregfile_32x46 fakeregfile_64x64
-# A partition's slow view goes with the slow corner and its fast view with the fast one; an interim
-# view of one corner serves both.
+# A partition's slow view goes with the slow corner and its fast view with the fast one. An interim
+# view has only a slow corner, which then serves both.
 export ADDITIONAL_LEFS += $(filter %.lef,$(BLOCK_VIEWS))
 export ADDITIONAL_LIBS += $(filter-out %_fast.lib,$(filter %.lib,$(BLOCK_VIEWS)))
 
@@ -30,7 +30,13 @@ include $(FLOW_ROOT)/common.mk
 # The top's grid adds its own via stacks from M6 to M8 before the shared grid check.
 export POST_PDN_TCL = $(FLOW_ROOT)/dcoh/via_stacks.tcl
 
-export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(filter-out %_slow.lib,$(ADDITIONAL_LIBS)) $(filter %_fast.lib,$(BLOCK_VIEWS))
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(filter-out %_slow.lib,$(ADDITIONAL_LIBS)) \
+  $(or $(filter %_fast.lib,$(BLOCK_VIEWS)),$(filter %_slow.lib,$(BLOCK_VIEWS)))
+
+# Routability-driven placement inflated the east strip's merge cells until the placer diverged
+# (GPL-0305 after 19 minutes); the strip's congestion is a matter of the floorplan, so the top is
+# placed for timing alone.
+export GPL_ROUTABILITY_DRIVEN = 0
 
 # The top's chains start and end beside their pins.
 export POST_GLOBAL_PLACE_TCL = $(FLOW_ROOT)/dcoh/post_global_place.tcl

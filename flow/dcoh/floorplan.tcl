@@ -25,11 +25,11 @@ foreach slice $slices {
   incr index
 }
 
-# Slice 1 faces the host channel unit's s1_ group at the unit's bottom, and slice 0 its s0_ group
-# one slice pitch higher.
+# Slice 1 faces the host channel unit's s1_ group, which starts 76.8 um above the unit's bottom,
+# and slice 0 its s0_ group one slice pitch higher.
 set host_channel [lindex [macros_of host_channel] 0]
 set slice1_y [lindex [[lindex $slices 1] getLocation] 1]
-place_macro_at $host_channel $west_strip [expr {$slice1_y / double($scale)}] R0
+place_macro_at $host_channel $west_strip [expr {$slice1_y / double($scale) - 76.8}] R0
 
 # channels
 # The channels carry crossing wires, clock taps and repeaters only, and the first placement packed

@@ -47,39 +47,51 @@ proc take_flop_near {bterm} {
   return $best
 }
 
+proc inputs_of {net} {
+  set inputs {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      lappend inputs $iterm
+    }
+  }
+  return $inputs
+}
+
 # chain starts
-# A partition's chain starts on the free top flop nearest its scan_in pin on the north edge. The
-# long stretch to a south slice then runs from that flop, with a full cycle in functional mode, and
-# not from the port inside its 500 ps budget.
+# Every chain, a partition's or our own, starts on the free top flop nearest its scan_in pin on the
+# north edge. The long stretch to a south slice, or to the first flop of one of our own chains,
+# then runs from that flop with a full cycle in functional mode, and not from the port inside its
+# 500 ps budget. The port's input buffers are stepped over.
 set started 0
 for {set port 0} {[set bterm [$block findBTerm "scan_in\[$port\]"]] ne "NULL"} {incr port} {
   set start [$bterm getNet]
-  set partition_pins {}
-  foreach iterm [$start getITerms] {
-    if {[[[$iterm getInst] getMaster] isBlock]} {
-      lappend partition_pins $iterm
+  while {1} {
+    set sinks [inputs_of $start]
+    if {[llength $sinks] != 1 || ![string match BUF* [[[[lindex $sinks 0] getInst] getMaster] getName]]} {
+      break
     }
+    set start [[[[lindex $sinks 0] getInst] findITerm Y] getNet]
   }
-  if {![llength $partition_pins]} {
+  if {![llength [inputs_of $start]]} {
     continue
   }
   set flop [take_flop_near $bterm]
   set after [[$flop findITerm QN] getNet]
   [$flop findITerm SI] disconnect
-  [$flop findITerm SI] connect $start
-  foreach iterm $partition_pins {
+  foreach iterm [inputs_of $start] {
     $iterm disconnect
     $iterm connect $after
   }
+  [$flop findITerm SI] connect $start
   incr started
 }
-puts "scan chain starts: $started partition chains start on a flop beside their pin"
+puts "scan chain starts: $started chains start on a flop beside their pin"
 
 # chain ends
 # Every scan output, a partition's or our own, is driven by the free top flop nearest its pin on
 # the north edge. A chain from slice 3 otherwise crosses 370 um of the outline inside the 500 ps
-# port budget in functional mode; this way that stretch ends on an SI pin, which scan_en holds off
-# in functional mode and scan_clk times at 10 ns.
+# port budget in functional mode, where the kit's scan flop still times SI; this way that stretch
+# ends on the SI pin of a flop beside the port, with a full cycle.
 set moved 0
 for {set port 0} {[set bterm [$block findBTerm "scan_out\[$port\]"]] ne "NULL"} {incr port} {
   set flop [take_flop_near $bterm]

@@ -4,8 +4,9 @@ set ::clock_tree_built 1
 read_sdc $::env(LEVEL_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-# A path that no move improves would keep repair here for an hour, so the passes are bounded.
-repair_timing_helper -max_passes 300
+# A path that no move improves would keep repair here for an hour, so the passes are bounded. Hold
+# repair after the tree needs more buffers than the stock 20% of the cells allow.
+repair_timing_helper -max_passes 300 -max_buffer_percent 30
 detailed_placement
 
 source $::env(FLOW_ROOT)/lib/report.tcl

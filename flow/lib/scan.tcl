@@ -158,12 +158,28 @@ proc scan_stitch {} {
         lappend members $flop
       }
     }
-    if {$band % 2 == 0} {
-      set members [lsort -integer -index 1 $members]
-    } else {
-      set members [lsort -integer -decreasing -index 1 $members]
+    # Along the band the flops go in steps of 20 um, and within a step those of one clock net go
+    # together. Neighbours on one gated clock share a subtree and see little skew, and each step
+    # between two trees' flops needs a hold buffer after the tree.
+    set step [expr {20 * [$block getDbUnitsPerMicron]}]
+    set keyed {}
+    foreach flop $members {
+      set x [lindex $flop 1]
+      set bin [expr {$x / $step}]
+      if {$band % 2} {
+        set bin [expr {-$bin}]
+        set x [expr {-$x}]
+      }
+      set clock [[[lindex $flop 0] findITerm CLK] getNet]
+      set clock_name [expr {$clock eq "NULL" ? "" : [$clock getName]}]
+      lappend keyed [list $bin $clock_name $x $flop]
     }
-    lappend ordered {*}$members
+    set keyed [lsort -integer -index 2 $keyed]
+    set keyed [lsort -dictionary -index 1 $keyed]
+    set keyed [lsort -integer -index 0 $keyed]
+    foreach entry $keyed {
+      lappend ordered [lindex $entry 3]
+    }
   }
 
   set scan_enable [port_net scan_en]

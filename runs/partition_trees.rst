@@ -1,0 +1,89 @@
+Partition clock trees, first attempts
+=====================================
+
+These runs took the slice and the host channel unit from placement into the clock tree with
+``make final-LEVEL NUM_CORES=6`` (commits 35be743 to e1a516b, with the working tree of each step).
+The flow repairs setup at the slow corner and hold at the slow and fast corners, reads the SDC again
+after the tree, and builds the tree with the stock builder on M5 wire values. Times are at SS unless
+stated, with propagated clocks and placement parasitics.
+
+Clock gate enables
+------------------
+
+The first slice tree left the enable of the 512-bit accelerator line register's gate 120 ps short
+after 20 minutes of repair, which had not ended:
+
+.. code-block:: text
+
+   Iter | ... |    WNS   |   StTNS   |  EnTNS   | Viol | Worst
+   1920*| ... | -119.705 | -2886.2   | -10368.8 |  235 | u_data.u_aw_gate.u_icg/ENA
+
+A gate's enable must settle before the gate's own clock edge, which comes earlier than its
+registers' edge by the gate and the subtree behind it. A gate of 512 registers has three buffer
+levels behind it. ``flow/lib/gate_clones.tcl`` now splits every gate with more than 64 registers
+before the tree, by halving its registers across their wider spread, into clones that share its
+clock, enable and test enable (slice: 38 gates into 128; unit: 34 gates into 255). After the tree
+and repair the slice's worst endpoint was -0.3 ps, still at a gate enable.
+
+Hold after the tree
+-------------------
+
+The tree builder treats the gates and the SRAMs as one set of sinks with an insertion delay, and
+the plain registers as another. Measured on the slice's tree (``4_cts.odb``), the gates' clock pins
+saw their edge between 219 and 317 ps and their registers between 345 and 437 ps, against 387 to
+435 ps for the ungated registers. Neighbouring registers on two gates can then differ by 90 ps,
+and the scan chains, stitched by place, joined such neighbours at almost every step. ASAP7's scan
+flop keeps an unconditional SI check beside the ones that need SE, so the chains are timed in
+functional mode too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - hold endpoints
+     - hold buffers
+     - cells after repair
+     - result
+   * - slice, stock tree, chains by place, 10 ps margin
+     - 6,168
+     - 5,655
+     - 49,483
+     - routed globally: GRT-0229
+   * - slice, levels balanced, chains by clock within 20 um steps, 5 ps margin
+     - 2,365
+     - 2,472
+     - 45,320
+     - routed globally: GRT-0229
+   * - unit, stock tree, chains by place, 10 ps margin
+     - 12,276
+     - 13,919
+     -
+     - RSZ-0060, buffer limit
+   * - unit, levels balanced, chains by clock, 5 ps margin
+     - 5,183
+     - 8,082
+     - 
+     - DPL-0036, no room
+
+``-balance_levels`` alone narrowed the slice's gated registers to 354 to 429 ps. On that tree at
+FF, 2,385 SI pins and 1,746 other endpoints missed hold before repair. Stitching within a step of
+20 um by clock net (``flow/lib/scan.tcl``) keeps most neighbours on one gate, and it took the
+slice's hold endpoints from 6,168 to 2,365 together with the other two changes.
+
+The unit's core, sized for 15% growth over its synthesized cells, was 64% full after placement,
+and its 8,082 hold buffers could not be legalized. It is now 76.8 um taller (81.792 x 309.504 um),
+reaching below slice 1 into the top's west column, whose logic used 11% of that column.
+
+Global route
+------------
+
+The slice's global route failed twice at one place, in the first of the router's extra passes:
+
+.. code-block:: text
+
+   [ERROR GRT-0229] Vertical edge usage exceeds the maximum allowed. (54, 119) usage=65535 limit=2600
+
+The edge lies at (30.8, 67.8) um, just below the first snoop-filter way macro. The usage is the
+counter's limit, so this is an overflow inside the router rather than real demand.
+
+Not run yet: detailed routing, GDS and sign-off of either partition.
