@@ -197,3 +197,32 @@ ci-coherence_slice:
 ci-host_channel ci-dcoh: ci-%:
 	$(MAKE) synth-$*
 	$(MAKE) early-$*
+
+# Own simulation checks: a scan shift through every chain of a level's final database (else its
+# placed one, or ODB=...), and the four-state reset check of the RTL. check-own-cases passes only
+# when each script fails on its spoilt inputs, for the reason that the case sets up.
+scan_database = $(or $(ODB),$(firstword $(wildcard $(call results,$(1))/6_final.odb) $(call results,$(1))/3_place.odb))
+SCAN_CASE_LEVEL ?= host_channel
+
+.PHONY: reset-xcheck check-own-cases $(foreach level,$(LEVELS),scan-shift-$(level))
+$(foreach level,$(LEVELS),scan-shift-$(level)): scan-shift-%:
+	scripts/scan_shift.sh $* $(call scan_database,$*)
+
+reset-xcheck:
+	scripts/reset_xcheck.sh
+
+check-own-cases:
+	@mkdir -p build/sim
+	@for case in tests/cases/scan_shift_*.tcl; do \
+	  name=$$(basename $$case .tcl); \
+	  if DAMAGE=$$case WORK=build/sim/$$name scripts/scan_shift.sh $(SCAN_CASE_LEVEL) $(call scan_database,$(SCAN_CASE_LEVEL)) > build/sim/$$name.log 2>&1; then \
+	    echo "FAIL $$case: scan_shift passed"; exit 1; \
+	  elif ! grep -q '^[0-9].* FAIL' build/sim/$$name.log; then \
+	    echo "FAIL $$case: scan_shift stopped before judging a chain"; tail -3 build/sim/$$name.log; exit 1; \
+	  else echo "caught $$case: chain $$(grep -m1 '^[0-9].* FAIL' build/sim/$$name.log | tr -s ' ')"; fi; \
+	done
+	@if scripts/reset_xcheck.sh tests/cases/reset_xcheck_open_ready.sv > build/sim/reset_xcheck_open_ready.log 2>&1; then \
+	  echo "FAIL tests/cases/reset_xcheck_open_ready.sv: reset_xcheck passed"; exit 1; \
+	elif ! grep -q '^x at acc_snprsp_ready' build/sim/reset_xcheck_open_ready.log; then \
+	  echo "FAIL tests/cases/reset_xcheck_open_ready.sv: no x seen at acc_snprsp_ready"; tail -3 build/sim/reset_xcheck_open_ready.log; exit 1; \
+	else echo "caught tests/cases/reset_xcheck_open_ready.sv: $$(grep -m1 '^x at' build/sim/reset_xcheck_open_ready.log)"; fi

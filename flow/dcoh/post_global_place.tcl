@@ -101,6 +101,7 @@ for {set port 0} {[set bterm [$block findBTerm "scan_out\[$port\]"]] ne "NULL"} 
   [$flop findITerm SI] connect $end
   $bterm disconnect
   $bterm connect $after
+  $end rename "scan_chain_end_$port"
   incr moved
 }
 puts "scan chain ends: $moved scan outputs driven by a flop beside their pin"

@@ -1,3 +1,14 @@
+# Nets that carry an instance's name, as the scan enable tree's do, make the written netlist
+# unreadable to Verilog tools.
+set renamed 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[[ord::get_db_block] findInst [$net getName]] ne "NULL"} {
+    $net rename "[$net getName]_net"
+    incr renamed
+  }
+}
+puts "renamed $renamed nets that carried an instance's name"
+
 # Port budgets follow the built tree, so the SDC is read again before timing repair
 source $::env(LEVEL_DIR)/setup.tcl
 set ::clock_tree_built 1
