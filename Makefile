@@ -41,6 +41,7 @@ orfs = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 # Files of the floorplan and placement steps; those of the tree and routing are keyed from the tree on.
 BACKEND_LIB := flow/lib/post_cts.tcl flow/lib/tree_hook.tcl flow/lib/gate_clones.tcl
+ROUTE_LIB := flow/lib/tree_hook.tcl
 FLOW_LIB := $(filter-out $(BACKEND_LIB),$(wildcard flow/lib/*.tcl)) flow/common.mk
 
 .PHONY: all model bench place ci early check-floorplan check-cases pictures FORCE
@@ -65,7 +66,7 @@ build/$(1)/synth.done: build/$(1)/synth.key
 	cp $$< $$@
 
 build/$(1)/floorplan.key: build/$(1)/synth.done $(if $(filter dcoh,$(1)),$(foreach block,$(PARTITIONS),$(call views_made,$(block)))) FORCE
-	@scripts/stamp $$@ $$(filter-out FORCE,$$^) constraints/$(1).func.sdc $(FLOW_LIB) $(filter-out flow/$(1)/clock.tcl flow/$(1)/eco.tcl,$(wildcard flow/$(1)/*.tcl))
+	@scripts/stamp $$@ $$(filter-out FORCE,$$^) constraints/$(1).func.sdc $(FLOW_LIB) $(filter-out flow/$(1)/clock.tcl flow/$(1)/route.tcl flow/$(1)/eco.tcl,$(wildcard flow/$(1)/*.tcl))
 
 build/$(1)/floorplan.done: build/$(1)/floorplan.key
 	$$(call orfs,$(1),views) clean_floorplan
@@ -84,14 +85,17 @@ build/$(1)/place.done: build/$(1)/global_place.done
 	cp $$< $$@
 
 build/$(1)/cts.key: build/$(1)/place.done FORCE
-	@scripts/stamp $$@ $$(filter-out FORCE,$$^) flow/lib/backend.mk $(BACKEND_LIB) flow/$(1)/clock.tcl
+	@scripts/stamp $$@ $$(filter-out FORCE,$$^) flow/lib/backend.mk $(filter-out $(ROUTE_LIB),$(BACKEND_LIB)) flow/$(1)/clock.tcl
 
 build/$(1)/cts.done: build/$(1)/cts.key
 	$$(call orfs,$(1),views) clean_cts
 	$$(call orfs,$(1),views) do-cts
 	cp $$< $$@
 
-build/$(1)/global_route.done: build/$(1)/cts.done
+build/$(1)/global_route.key: build/$(1)/cts.done FORCE
+	@scripts/stamp $$@ $$(filter-out FORCE,$$^) $(ROUTE_LIB) $(wildcard flow/$(1)/route.tcl)
+
+build/$(1)/global_route.done: build/$(1)/global_route.key
 	$$(call orfs,$(1),views) clean_route
 	$$(call orfs,$(1),views) do-5_1_grt
 	cp $$< $$@

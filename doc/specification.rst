@@ -100,7 +100,7 @@ at or below 24% of cells, so B0 can swap up to four points more within the 28% l
 Floorplan
 ---------
 
-The outline is a rectangle about 316 um wide and 445 um tall (1.41 to 1), with the link ports on the west edge, the
+The outline is a rectangle 345.024 um wide and 491.136 um tall (1.42 to 1), with the link ports on the west edge, the
 accelerator ports on the east edge, and the AXI4-Lite port, clocks, resets and scan on the north edge. The four slices
 stand in one column, ``u_slice0`` in the north, with 10 um channels between them. Each slice's buses cross straight
 over at their own height to what lies beside them, so no bus turns in a channel.
@@ -112,27 +112,28 @@ over at their own height to what lies beside them, so no bus turns in a channel.
      - size (um)
      - contents
    * - slices
-     - 205 x 99 each
+     - 207.36 x 111.36 each
      - snoop-filter ways along the north edge, fill and writeback macros along the south edge, pipeline and table
        between; host-side pins west, accelerator-side pins east, clock pin at the middle of the north edge
    * - host channel unit
-     - 56 x 208, west column beside slices 0 and 1
-     - link pins on its west edge, the slice 0 and slice 1 groups on its east edge, the south-pair group on its south
-       edge
+     - 81.792 x 309.504, west column beside slices 0 and 1 and 76.8 um below slice 1
+     - link pins on its west edge, the slice 0 and slice 1 groups on its east edge facing their slices, the
+       south-pair group on its south edge
    * - top, west column below the host channel unit
-     - 56 x 222
+     - 81.792 x 166
      - crossing registers and the merge of slices 2 and 3 onto the south-pair group
    * - top, west strip
-     - 5 wide
+     - 5.184 wide
      - buffers for the link ports
    * - top, north strip
      - 15 tall
-     - AXI4-Lite slave, registers, counters, clock muxes and clock entry
+     - AXI4-Lite slave, registers, counters, clock muxes and clock entry; the scan pins share the west part with the
+       AXI4-Lite pins, since every chain starts and ends on a flop there
    * - top, east strip
-     - 40 wide
-     - accelerator-side steering, merge and broadcast; accelerator pins at mid-height
+     - 40.32 wide
+     - accelerator-side steering, merge and broadcast; accelerator pins over the height of slices 1 and 2
    * - channels
-     - 10 wide
+     - 10.368 wide beside the slices, 9.984 between them
      - crossing wires, clock taps, repeaters
 
 A 10 um channel has about 467 usable horizontal tracks, so no 512-bit bus can turn in one. The east strip carries
@@ -142,8 +143,10 @@ to M6 and the top on M1 to M7. The host channel unit sits beside slices 0 and 1 
 carry slices 0 and 3 past it; the top merges slices 2 and 3 below it.
 
 Utilization counts standard cells and macros over the core, on the routed partition. The targets are 52% for a slice
-and 54% for the host channel unit, and the core sizes allow 15% growth from scan, clock tree and repair over the
-synthesized area. The outline is fixed from the first full pass's routed areas at RTL freeze.
+and 54% for the host channel unit. The cores were first sized for 15% growth from scan, clock tree and repair over the
+synthesized area. The hold buffers after the clock tree came to 2,500 in a slice and 8,000 in the host channel unit,
+and the unit's core was made 76.8 um taller for them.
+The outline is fixed from the first full pass's routed areas at RTL freeze.
 
 Clocks, resets and scan
 -----------------------

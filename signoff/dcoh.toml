@@ -1,8 +1,7 @@
 include = "signoff/dcoh.limits.toml"
 design = "designs/dcoh.json"
 
-# The partitions' views, which -D can point at interim ones until a partition is placed. The views
-# are written at the slow corner only, so the typical corner reads the same pessimistic view.
+# The partitions' views, one corner each, written from their final databases
 [vars]
 slice_views = "build/coherence_slice/views"
 host_channel_views = "build/host_channel/views"
@@ -24,13 +23,13 @@ sdc = ["constraints/dcoh.shift.sdc"]
 name = "coherence_slice"
 lef = "$slice_views/coherence_slice.lef"
 gds = "build/coherence_slice/results/asap7/coherence_slice/base/6_final.gds"
-lib = { slow = "$slice_views/coherence_slice_typ.lib", typical = "$slice_views/coherence_slice_typ.lib" }
+lib = { slow = "$slice_views/coherence_slice_slow.lib", fast = "$slice_views/coherence_slice_fast.lib", typical = "$slice_views/coherence_slice_typical.lib" }
 
 [[macro]]
 name = "host_channel"
 lef = "$host_channel_views/host_channel.lef"
 gds = "build/host_channel/results/asap7/host_channel/base/6_final.gds"
-lib = { slow = "$host_channel_views/host_channel_typ.lib", typical = "$host_channel_views/host_channel_typ.lib" }
+lib = { slow = "$host_channel_views/host_channel_slow.lib", fast = "$host_channel_views/host_channel_fast.lib", typical = "$host_channel_views/host_channel_typical.lib" }
 
 [[macro]]
 name = "fakeram7_256x34"

@@ -97,8 +97,10 @@ place_pin_group east [expr {$middle - 110}] [expr {$middle + 110}] {M4 M6} {
 # The clock enters at the middle of the slice column, where the top's trunk starts.
 set clock_x [expr {$slice_x + [macro_width [lindex $slices 0]] / 2}]
 place_pin_group north [expr {$clock_x - 0.1}] [expr {$clock_x + 0.1}] {M5} {clk}
-place_pin_group north 20.0 [expr {$clock_x - 2}] {M5} {axi_*}
-place_pin_group north [expr {$clock_x + 2}] [expr {$die_width - 20}] {M5} {rst_n scan_*}
+# The scan pins share the west part with the AXI4-Lite pins, beside the register and counter flops
+# on which every chain starts and ends; the north strip east of the clock holds few flops.
+place_pin_group north 20.0 [expr {$clock_x - 2}] {M5} {axi_* scan_*}
+place_pin_group north [expr {$clock_x + 2}] [expr {$die_width - 20}] {M5} {rst_n}
 
 # placed partitions legal
 check_macros 2.0

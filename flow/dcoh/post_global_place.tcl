@@ -7,8 +7,8 @@ scan_stitch
 set block [ord::get_db_block]
 set ::taken {}
 
-# The free top flop nearest a pin, taken out of its own chain. A flop is free when no other chain
-# end uses it and it drives no port.
+# The free top flop nearest a pin, taken out of its own chain and moved beside the pin. A flop is
+# free when no other chain end uses it and it drives no port.
 proc take_flop_near {bterm} {
   set block [ord::get_db_block]
   set pin_box [$bterm getBBox]
@@ -36,6 +36,15 @@ proc take_flop_near {bterm} {
   }
   dict set ::taken [$best getName] 1
 
+  # The north strip holds few flops, so the nearest may still be 80 um off. It is moved beside the
+  # pin, where the legalizer finds it a row, and its functional paths take the longer wire.
+  set core [$block getCoreArea]
+  set width [[$best getMaster] getWidth]
+  set height [[$best getMaster] getHeight]
+  set x [expr {max([$core xMin], min($pin_x, [$core xMax] - $width))}]
+  set y [expr {max([$core yMin], min($pin_y, [$core yMax] - $height))}]
+  $best setLocation $x $y
+
   set before [[$best findITerm SI] getNet]
   set after [[$best findITerm QN] getNet]
   foreach iterm [$after getITerms] {
@@ -61,20 +70,33 @@ proc inputs_of {net} {
 # Every chain, a partition's or our own, starts on the free top flop nearest its scan_in pin on the
 # north edge. The long stretch to a south slice, or to the first flop of one of our own chains,
 # then runs from that flop with a full cycle in functional mode, and not from the port inside its
-# 500 ps budget. The port's input buffers are stepped over.
+# 500 ps budget. The flop takes the port's input buffer, and the repeaters that placement put on
+# the old stretch are removed.
 set started 0
 for {set port 0} {[set bterm [$block findBTerm "scan_in\[$port\]"]] ne "NULL"} {incr port} {
   set start [$bterm getNet]
+  set repeaters {}
   while {1} {
     set sinks [inputs_of $start]
     if {[llength $sinks] != 1 || ![string match BUF* [[[[lindex $sinks 0] getInst] getMaster] getName]]} {
       break
     }
-    set start [[[[lindex $sinks 0] getInst] findITerm Y] getNet]
+    lappend repeaters [[lindex $sinks 0] getInst]
+    set start [[[lindex $repeaters end] findITerm Y] getNet]
   }
   if {![llength [inputs_of $start]]} {
     continue
   }
+  set near [$bterm getNet]
+  if {[llength $repeaters]} {
+    set port_buffer [lindex $repeaters 0]
+    set near [[$port_buffer findITerm Y] getNet]
+    set pin_box [$bterm getBBox]
+    set core [$block getCoreArea]
+    $port_buffer setLocation [expr {max([$core xMin], min([$pin_box xMin], [$core xMax] - [[$port_buffer getMaster] getWidth]))}] \
+      [expr {[$core yMax] - [[$port_buffer getMaster] getHeight]}]
+  }
+
   set flop [take_flop_near $bterm]
   set after [[$flop findITerm QN] getNet]
   [$flop findITerm SI] disconnect
@@ -82,7 +104,14 @@ for {set port 0} {[set bterm [$block findBTerm "scan_in\[$port\]"]] ne "NULL"} {
     $iterm disconnect
     $iterm connect $after
   }
-  [$flop findITerm SI] connect $start
+  foreach repeater [lreverse [lrange $repeaters 1 end]] {
+    set output [[$repeater findITerm Y] getNet]
+    odb::dbInst_destroy $repeater
+    if {![llength [$output getITerms]] && ![llength [$output getBTerms]]} {
+      odb::dbNet_destroy $output
+    }
+  }
+  [$flop findITerm SI] connect $near
   incr started
 }
 puts "scan chain starts: $started chains start on a flop beside their pin"

@@ -1,0 +1,8 @@
+# Routing settings from global routing on
+
+# The router's overflow passes stopped three times with a usage counter at its limit on one edge
+# (GRT-0229), each time in the thin gaps that the way macros' halos leave, after one to nine passes.
+# The slice is routed globally with 15% of every layer held back instead of 25%, five passes, and
+# the overflow that remains left to the detailed router. Placement keeps the 25%.
+set_global_routing_layer_adjustment M2-M6 0.15
+set ::env(GLOBAL_ROUTE_ARGS) "-congestion_iterations 5 -congestion_report_iter_step 5 -allow_congestion -verbose"
