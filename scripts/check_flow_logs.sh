@@ -4,7 +4,9 @@
 set -uo pipefail
 [[ $# -gt 0 ]] || { echo "no flow logs given"; exit 1; }
 status=0
-if grep -H -E '\[WARNING STA-[0-9]+\] .* not found' "$@"; then
+# STA-1111 says that a cell's arc of one corner's library is missing from another's, which the kit's
+# fast and slow libraries of different releases give for a few cells; it is no constraint.
+if grep -H -E '\[WARNING STA-[0-9]+\] .* not found' "$@" | grep -v 'STA-1111'; then
   echo "a constraint matches nothing"
   status=1
 fi
