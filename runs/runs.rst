@@ -179,3 +179,63 @@ the runs were made over, with the RTL and flow files of the working tree.
      - 526, 1,346
      - 1752b96 and working tree
      - :doc:`top_second_placement`
+   * - ``coherence_slice`` (24 entries, slice reset register)
+     - placement, after repair
+     - +65.9
+     - 0
+     - not timed
+     - not run
+     - not run
+     - 53.6%
+     - 39,166
+     - 0, 0
+     - b3c74eb
+     - placed report ``placed_repair.txt``
+   * - ``coherence_slice``
+     - clock tree, after repair
+     - -0.3
+     - -0.3
+     - 2,472 hold buffers, not all repaired
+     - GRT-0229 at 25% adjustment
+     - not run
+     - 58.4%
+     - 45,320
+     - 150, 593
+     - 051833f
+     - :doc:`partition_trees`
+   * - ``host_channel`` (82 x 233 um)
+     - clock tree, repair
+     - not reached
+     - 
+     - 13,919 hold buffers, RSZ-0060
+     - not run
+     - not run
+     - 64.0% placed
+     - 61,457 placed
+     - 8, 53 placed
+     - 35be743
+     - :doc:`partition_trees`
+   * - ``host_channel`` (82 x 310 um)
+     - clock tree, after repair
+     - -15.4
+     - -69.3
+     - 7,828 hold buffers
+     - not run
+     - not run
+     - 56.6%
+     - 75,063
+     - 575, 2,583
+     - 051833f
+     - :doc:`partition_trees`
+   * - ``dcoh`` (interim partition views, reset copies, chains started at their pins)
+     - placement, after repair
+     - +6.0
+     - 0
+     - not timed
+     - see record
+     - not run
+     - not judged
+     - 35,412
+     - 31, 116
+     - 051833f
+     - :doc:`top_third_placement`

@@ -7,7 +7,7 @@ if {![file exists $database]} {
 }
 read_db $database
 set ::picture [file normalize runs/$level.png]
-set ::resolution [expr {[ord::dbu_to_microns [[[ord::get_db_block] getBBox] getDY]] / 500.0}]
+set ::resolution [expr {[ord::dbu_to_microns [expr {max([[[ord::get_db_block] getBBox] getDX], [[[ord::get_db_block] getBBox] getDY])}]] / 400.0}]
 gui::show {
   gui::fit
   gui::set_display_controls "*" visible false

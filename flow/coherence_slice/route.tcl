@@ -6,3 +6,15 @@
 # the overflow that remains left to the detailed router. Placement keeps the 25%.
 set_global_routing_layer_adjustment M2-M6 0.15
 set ::env(GLOBAL_ROUTE_ARGS) "-congestion_iterations 5 -congestion_report_iter_step 5 -allow_congestion -verbose"
+
+# The tree's nets carry double spacing, and with overflow left the router kept taking it off a few
+# nets at a time and routing again (23 rounds in 40 minutes). The slice's clock nets are short, so
+# they route at the normal rule.
+set cleared 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr cleared
+  }
+}
+puts "non-default rule taken off $cleared clock nets"
