@@ -84,6 +84,16 @@ The slice's global route failed twice at one place, in the first of the router's
    [ERROR GRT-0229] Vertical edge usage exceeds the maximum allowed. (54, 119) usage=65535 limit=2600
 
 The edge lies at (30.8, 67.8) um, just below the first snoop-filter way macro. The usage is the
-counter's limit, so this is an overflow inside the router rather than real demand.
+counter's limit, so this is an overflow inside the router rather than real demand. A third run, with
+15% of each layer held back instead of 25% and five overflow passes (``flow/coherence_slice/route.tcl``),
+stopped at (104.3, 108.9) um after nine passes, in the 4 um gap between ways 3 and 4. With overflow
+left, the router also kept taking the tree's double spacing off a few clock nets at a time and
+routing again, 23 rounds in about 50 minutes, so the slice's clock nets now route at the normal
+rule. The fourth run, with that change, stopped at (30.8, 67.8) um again in its first passes. Every
+place lies in a macro halo beside a way's edge. The next attempt changes the ways' arrangement
+(pairs abutted, or gaps wide enough for rows) rather than the router's settings.
+
+The host channel unit, 76.8 um taller, passed its first global route with 25% held back and was in
+its repair passes at the end of this session.
 
 Not run yet: detailed routing, GDS and sign-off of either partition.

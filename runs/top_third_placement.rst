@@ -72,6 +72,28 @@ The last run has 35,412 cells, 10.1% of them SLVT, and a B0 gap of 31 endpoints 
 top is within 5% of the period (53.2 ps) after repair, with ideal clocks and placement parasitics.
 ``runs/dcoh.png`` shows its placement density.
 
+Congestion
+----------
+
+``make congestion-dcoh NUM_CORES=3`` routed the last run's placed database globally with ten overflow
+passes, and ``scripts/congestion_map.py`` drew ``runs/dcoh_congestion.png`` (the script's own picture
+step stopped again at ``gui::load_drc``). The overflow grew from 194,854 to 349,370:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M3             2014638        854753           42.43%             1 / 30 / 100390
+   M5             1482749        710298           47.90%             1 / 125 / 120535
+   M7              667975        290847           43.54%             0 / 91 / 108279
+   Total          8221922       2735075           33.27%            36 / 249 / 349370
+
+Two new places account for much of it: over the host channel unit's interim block and in the west
+channel beside it, since that view is of the shorter core and its slice groups no longer face their
+slices, and the vertical overflow in the east strip and over slices 1 and 2 is as before. Placement
+for timing alone also packs the strip's merge more tightly than the routability-driven runs did.
+The figure says little until the top is placed with the unit's own views; the east strip's
+vertical demand still needs the merge spread by slice pair or a wider strip.
+
 Not run
 -------
 
