@@ -73,7 +73,8 @@ the reason for none, and the test or run that covers it. Bench runs are named by
      - serious
      - Bit-repeated paths close at A0 with 45 ps of slack by structure; SLVT at or below 24% at A0; every A0 run
        reports the endpoints and cells that would fail at 1.0204 ns.
-     - the B0 gap report of each placed run (``runs/``)
+     - the B0 gap report of each placed run (``runs/runs.rst``); the slices' reset paths, most of their gap, closed
+       with a reset register at the slice's pin (``runs/partition_trees.rst`` gives the gap after the tree)
    * - 9
      - A gated register group gets no edge during the synchronous reset unless its enable is high, so table valid
        bits keep their power-up values.
@@ -85,12 +86,15 @@ the reason for none, and the test or run that covers it. Bench runs are named by
      - No 512-bit bus can turn in a 10 um channel, and the 24 um east strip had too few tracks.
      - serious
      - No bus turns in a channel; each slice's buses cross at their own height; the east strip is 40 um.
-     - the top's global-route congestion map and overflow; the floorplan check of channel widths and pin sides
+     - the top's global-route congestion map and overflow (``runs/top_second_placement.rst``,
+       ``runs/top_third_placement.rst``: the east strip's vertical overflow is still open); the floorplan check of
+       channel widths and pin sides
    * - 11
      - Beside the host channel unit only the 10 um west channel was left for about 1,200 wires of slices 0 and 3.
      - serious
      - The host channel unit sits beside slices 0 and 1; the top merges slices 2 and 3 onto a south-pair group.
-     - the top's congestion map; ``FIGURE snoop_miss_cycles`` from ``+test=snoop_miss``
+     - the top's congestion map (``runs/dcoh_congestion.png``); ``FIGURE snoop_miss_cycles`` from
+       ``+test=snoop_miss``
    * - 12
      - One feed point per bump gave 2.7% drop, and the host channel unit's macros alone break a 2.0% share.
      - serious
@@ -100,12 +104,14 @@ the reason for none, and the test or run that covers it. Bench runs are named by
      - The top's flops exceed four chains of 1,200, and its cells exceed the estimate.
      - minor
      - 32 chains of at most 1,500 flops, split by flop count at the first synthesis.
-     - the scan-shift simulation; the cell counts in ``runs/``
+     - the scan-shift simulation (``make scan-shift-LEVEL``; the host channel unit's six chains pass on its placed
+       database); the cell counts in ``runs/``; chains are still longer than 1,500 flops (``signoff/pending``)
    * - 14
      - The first core sizes left no room for growth from scan netlist to routing.
      - minor
      - The estimates include 15% growth; the outline is fixed at RTL freeze from routed areas.
-     - the utilization check of each routed partition
+     - the utilization check of each routed partition; after the clock tree the hold buffers took both partitions
+       past their targets, and the unit's core was made 76.8 um taller (``runs/partition_trees.rst``)
    * - 15
      - No room for the link ports' buffers with the host channel unit on the west edge.
      - minor
