@@ -42,7 +42,9 @@ the run and commit that gave it.
 
 Closed: the function group (`signoff run --only lock,design,bench,coverage,mutants` passes on the top), the two
 Murphi models, the own scan shift simulation (the host channel unit's six chains, on its placed database) and the
-four-state reset check, and placement of both partitions within the goal.
+four-state reset check, and placement of every level within the goal (the top's with interim partition views). The
+reset check runs Icarus on a Yosys translation of the RTL, because Icarus rejects a variable index into the outer
+dimension of some packed arrays followed by a further select; `READER=icarus` makes it read the RTL itself and fail.
 
 Open: everything in `signoff/pending`; routing, GDS and every sign-off check past the function group at every level;
 the clock trees' hold buffers, which put both partitions over their utilization targets; the top's congestion in the
@@ -92,4 +94,4 @@ Icarus Verilog, KLayout, Python 3 and Debian's `rumur` for `make model`. `build/
 | `designs/` | design descriptions for the sign-off command |
 | `doc/` | specification, interface, partitions, design review, protocol models, integration notes |
 | `runs/` | runs table, run records, layout pictures |
-| `scripts/`, `tests/cases/` | own checks and the bad inputs that they are seen to fail on |
+| `scripts/`, `tests/` | own checks and their small benches; `tests/cases/` holds the bad inputs that each check is seen to fail on |
