@@ -93,7 +93,9 @@ rule. The fourth run, with that change, stopped at (30.8, 67.8) um again in its 
 place lies in a macro halo beside a way's edge. The next attempt changes the ways' arrangement
 (pairs abutted, or gaps wide enough for rows) rather than the router's settings.
 
-The host channel unit, 76.8 um taller, passed its first global route with 25% held back and was in
-its repair passes at the end of this session.
+The host channel unit, 76.8 um taller, did not stop with GRT-0229, but its first global route, with
+25% held back, was still taking the tree's double spacing off clock nets round by round at the end
+of this session (three rounds of 30 overflow passes in about 90 minutes); its clock nets need the
+slice's change too.
 
 Not run yet: detailed routing, GDS and sign-off of either partition.
