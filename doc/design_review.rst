@@ -104,8 +104,8 @@ the reason for none, and the test or run that covers it. Bench runs are named by
      - The top's flops exceed four chains of 1,200, and its cells exceed the estimate.
      - minor
      - 32 chains of at most 1,500 flops, split by flop count at the first synthesis.
-     - the scan-shift simulation (``make scan-shift-LEVEL``; the host channel unit's six chains pass on its placed
-       database); the cell counts in ``runs/``; chains are still longer than 1,500 flops (``signoff/pending``)
+     - the scan-shift simulation (``make scan-shift-LEVEL``; the slice's five chains and the host channel unit's six pass
+       on their placed databases); the cell counts in ``runs/``; chains are still longer than 1,500 flops (``signoff/pending``)
    * - 14
      - The first core sizes left no room for growth from scan netlist to routing.
      - minor

@@ -41,7 +41,7 @@ the run and commit that gave it.
 ## Closed and open
 
 Closed: the function group (`signoff run --only lock,design,bench,coverage,mutants` passes on the top), the two
-Murphi models, the own scan shift simulation (the host channel unit's six chains, on its placed database) and the
+Murphi models, the own scan shift simulation (`make scan-shift-LEVEL`: the slice's five chains and the host channel unit's six pass on their placed databases of 051833f) and the
 four-state reset check, and placement of every level within the goal (the top's with interim partition views). The
 reset check runs Icarus on a Yosys translation of the RTL, because Icarus rejects a variable index into the outer
 dimension of some packed arrays followed by a further select; `READER=icarus` makes it read the RTL itself and fail.
