@@ -90,8 +90,21 @@ stopped at (104.3, 108.9) um after nine passes, in the 4 um gap between ways 3 a
 left, the router also kept taking the tree's double spacing off a few clock nets at a time and
 routing again, 23 rounds in about 50 minutes, so the slice's clock nets now route at the normal
 rule. The fourth run, with that change, stopped at (30.8, 67.8) um again in its first passes. Every
-place lies in a macro halo beside a way's edge. The next attempt changes the ways' arrangement
-(pairs abutted, or gaps wide enough for rows) rather than the router's settings.
+place lies in a macro halo beside a way's edge. A usage of 65,535 reads as a 16-bit count taken below
+zero, so the router seems to remove a route that it never counted there; we have not found which.
+A global route with no overflow passes (``-allow_congestion``, 25% held back) ran to its end in a
+session of its own and left 55,735 overflow, most of it on M4, M2 and M3:
+
+.. code-block:: text
+
+   M2              420211        223272           53.13%             6 /  0 / 10625
+   M3              578478        224365           38.79%             0 / 177 / 10791
+   M4              446700        257852           57.72%             8 /  1 / 27625
+   Total          2315247       1069787           46.21%            21 / 247 / 55735
+
+So the slice is also too full to route as it stands, at 58.4% with 10 macros, whatever the router
+does at those edges. The next attempt lowers the slice's density (fewer hold buffers from a better
+balanced tree, or a larger outline, which moves the top's floorplan) before the router's settings.
 
 The host channel unit, 76.8 um taller, did not stop with GRT-0229, but its first global route, with
 25% held back, was still taking the tree's double spacing off clock nets round by round at the end
