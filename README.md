@@ -10,9 +10,9 @@ channel unit `host_channel`, and the hardened `coherence_slice`, placed four tim
 ![dcoh, placement density](runs/dcoh.png)
 
 
-**Status: not signed off.** Every level is placed, and both partitions have a clock
-tree and are in routing; no level has a routed database, a GDS or a full sign-off run yet. Each figure below names
-the run and commit that gave it.
+**Status: not signed off.** Every level is placed and both partitions have a clock tree, but global routing has not
+finished at either partition, so no level has a routed database, a GDS or a full sign-off run yet. Each figure below
+names the run and commit that gave it.
 
 ## Targets
 
@@ -41,12 +41,14 @@ the run and commit that gave it.
 ## Closed and open
 
 Closed: the function group (`signoff run --only lock,design,bench,coverage,mutants` passes on the top), the two
-Murphi models, the own scan shift simulation (`make scan-shift-LEVEL`: the slice's five chains and the host channel unit's six pass on their placed databases of 051833f) and the
-four-state reset check, and placement of every level within the goal (the top's with interim partition views). The
-reset check runs Icarus on a Yosys translation of the RTL, because Icarus rejects a variable index into the outer
+Murphi models, the own scan shift simulation (`make scan-shift-LEVEL`: the slice's five chains and the host channel
+unit's six pass on their placed databases of 051833f) and the four-state reset check, and placement of every level
+within the goal (the top's with interim partition views). The reset check runs Icarus on a Yosys translation of the RTL, because Icarus rejects a variable index into the outer
 dimension of some packed arrays followed by a further select; `READER=icarus` makes it read the RTL itself and fail.
 
-Open: everything in `signoff/pending`; routing, GDS and every sign-off check past the function group at every level;
+Open: everything in `signoff/pending`; the slice's global route, which stops with GRT-0229 beside its way macros and
+overflows without it (`runs/partition_trees.rst`); routing, GDS and every sign-off check past the function group at
+every level;
 the clock trees' hold buffers, which put both partitions over their utilization targets; the top's congestion in the
 east strip; flop counts above the scan plan; the B0 gap.
 
