@@ -133,9 +133,29 @@ append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
 append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
 append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-detailed_route {*}$route_args
-if {[repair_antennas]} {
-  detailed_route {*}$route_args
+# A detailed route after an ECO can stop on a pin without an access point (DRT-1231) on a net that
+# was not touched. The wires of every signal net are then taken off and the nets routed again on
+# the global route's guides.
+proc eco_detailed_route {args} {
+  if {[catch {detailed_route {*}$args} message]} {
+    puts "route_eco: detailed route stopped ($message); every signal wire is routed again"
+    set removed 0
+    foreach net [$::block getNets] {
+      if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr removed
+      }
+    }
+    puts "route_eco: $removed wires removed"
+    detailed_route {*}$args
+  }
+}
+eco_detailed_route {*}$route_args
+# Rerouted long nets can break the antenna rule again, so repair and routing repeat up to three
+# times.
+for {set round 1} {$round <= 3 && [repair_antennas]} {incr round} {
+  puts "route_eco: antenna round $round"
+  eco_detailed_route {*}$route_args
 }
 check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
 if {![design_is_routed]} {
