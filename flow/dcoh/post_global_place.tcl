@@ -135,5 +135,9 @@ for {set port 0} {[set bterm [$block findBTerm "scan_out\[$port\]"]] ne "NULL"} 
 }
 puts "scan chain ends: $moved scan outputs driven by a flop beside their pin"
 
+# nets across the slice column, led through a side channel (flow/dcoh/column_feeds.tcl)
+source $::env(LEVEL_DIR)/column_feeds.tcl
+column_feeds
+
 report_placed_timing global_place
 check_setup -unconstrained_endpoints

@@ -1,0 +1,38 @@
+Fourth pass: routed partitions, nets across the slice column
+============================================================
+
+These runs start from the partitions' clock-tree databases of :doc:`third_pass` (commit 513918a
+placements) and the top placed on interim partition views. They were made with ``make`` (slice 6
+threads, unit 8) over commits 66374e7 and later. Times are at SS, hold at FF.
+
+The unit's global route at 10%
+------------------------------
+
+With 25% of each layer held back, the unit's new placement had routed with 337 overflow after 46
+minutes, and setup at global-route parasitics read -386.5 ps. ``flow/host_channel/route.tcl`` now
+holds back 10%, as the slice's does, repairs only setup there and writes the raw route with its
+worst paths ahead of repair. The route ended with no overflow after 4 minutes 18 seconds; the raw
+route read setup WNS -106.6 ps, TNS -1,497 ps (clock gate enables in the response and data pools,
+launched behind the flit gate's clones), repair for slew added 37 buffers and setup repair ended at
++1.0 ps (the flow's FLW-0009), the whole step in 20 minutes.
+
+Nets across the slice column
+----------------------------
+
+The top's global route with interim views left 13,686 overflow after ten passes. Reading the
+placed database's nets at the slices' north pins showed why: every scan chain, the scan mode and
+enable, the per-slice reset stages and the clock run from one row of the slice column (the north
+strip or a channel between two slices) to another, and each of their straight routes crosses a
+slice, where M1 to M6 are blocked. Placement's repeaters on those nets stand in the channels,
+straight above one another. The router left them on M3 over the slices.
+
+A buffer in the west channel at each row of such a net takes the crossing there. With one such
+buffer for each north pin of slices 1 to 3 (39 pins) the overflow after ten passes fell to 3,219,
+of which the clock crossed 613 gcells over the slices and nine repeater and reset nets the rest.
+``flow/dcoh/column_feeds.tcl`` does it for every net with cells in two or more rows, after the
+chains are stitched: applied to the same placed database it split 52 nets with 108 buffers, and ten
+passes left 1,361 overflow, the clock and the east strip's merge. The clock is rebuilt by the tree.
+
+The same route with the 2,142 fabric obstructions on M7 taken off read 36,966 M7 overflow in its
+first pass against 24,373 with them: the router puts little over the slices on M7 in either case,
+so the top's clock tree cannot rely on crossing the slices there either.
