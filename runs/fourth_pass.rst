@@ -36,3 +36,36 @@ passes left 1,361 overflow, the clock and the east strip's merge. The clock is r
 The same route with the 2,142 fabric obstructions on M7 taken off read 36,966 M7 overflow in its
 first pass against 24,373 with them: the router puts little over the slices on M7 in either case,
 so the top's clock tree cannot rely on crossing the slices there either.
+
+Hold buffers after the tree
+---------------------------
+
+The slice's tree was read again on its placed database with placement parasitics (FF). The clock
+gates' clock pins arrive between 133.5 and 204.8 ps, and each gate's own subtree adds 51.9 to 118.2
+ps (most gates 50 to 60 ps), so the spread of the gated flops comes from the macro tree that the
+builder makes for the gates, four to a cluster up to 93.6 um across. Two trees were tried on the
+slice from the same placement, each followed by the flow's own repair:
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree
+     - hold buffers
+     - setup WNS after repair (ps)
+   * - stock (513918a)
+     - 2,588
+     - +2.3
+   * - macro clusters of at most 10 gates and 20 um
+     - 5,788
+     - not read
+   * - stock, then each leaf net more than 20 ps (SS) before the 90th percentile of leaf means
+       delayed by buffers at its driver's input (1,288 buffers in three rounds)
+     - 4,746
+     - +0.1
+
+Both were worse and neither is in the flow. A census of the endpoints below the 5 ps hold margin
+before repair explains why the skew is not the main cost: of 2,344 such endpoints, 919 are data
+inputs and 852 scan inputs, but their slacks add up to only -68.5 and -53.7 ps, so most of them lie
+between 0 and the margin. Of the other 573, the largest sums are on the SRAMs' write data inputs
+(-26.7 to -38.1 ps for each bit, over 6 or 7 macros). Most hold buffers therefore buy the 5 ps margin, which the flat timing of a
+partition inside the top needs (hold inside a block reads worse by a few picoseconds there).
