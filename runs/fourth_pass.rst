@@ -33,9 +33,97 @@ of which the clock crossed 613 gcells over the slices and nine repeater and rese
 chains are stitched: applied to the same placed database it split 52 nets with 108 buffers, and ten
 passes left 1,361 overflow, the clock and the east strip's merge. The clock is rebuilt by the tree.
 
+In the flow (``make place-dcoh`` with interim views, then ``make congestion-dcoh``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - split
+     - nets, buffers
+     - placed WNS after repair (ps)
+     - overflow after ten passes
+     - left over the slices
+   * - none (third pass)
+     - none
+     - not read here
+     - 13,686
+     - the chains, their repeaters, reset stages, clock
+   * - nets with cells in two rows, after the chains
+     - 37, 78
+     - +41.8
+     - 2,411
+     - the clock (408 gcells with no track) and six nets of repeaters that the resizer put
+       after the split, straight above one another in two rows
+   * - also nets with cells in one row and other pins beside the column outside its height
+     - 194, 243
+     - -196.9
+     - 1,815
+     - the clock and two repeater nets
+
+The second rule puts every event from the slices through two or three side-channel buffers on its
+way to the north strip (slice 3's snoop hit event: -196.9 ps, with 383.6 and 310.7 ps on two single
+wires) and still leaves the resizer's repeaters across. A third variant kept the first rule, counted
+a cell that global placement had left over a slice in the nearer row, and split again after the
+resizer's repair: it split 44 and then 15 nets, and placed timing after the resizer read -662.2 ps
+on the same event path, which now ran from slice 3's east pin through the west channel to the
+event gate, placed in the channel between slices 0 and 1, and back. It was stopped there. The flow
+keeps the first rule alone. What is left over the slices is the clock and the nets of repeaters
+that the resizer puts after the split, which stand in the channel rows because global placement
+puts gates such as the event gate there; keeping the top's logic out of the column's rows is open.
+
 The same route with the 2,142 fabric obstructions on M7 taken off read 36,966 M7 overflow in its
-first pass against 24,373 with them: the router puts little over the slices on M7 in either case,
-so the top's clock tree cannot rely on crossing the slices there either.
+first pass against 24,373 with them. Why the router keeps these nets on M3 over the slices rather
+than on M7 was not found; the top's clock tree has to keep out of the column's height as well.
+
+The slice's first detailed route
+--------------------------------
+
+The slice's detailed route from its saved global route (commit f5d694c settings, 6 threads) was
+stopped in its twelfth pass, after 4 hours 2 minutes, because it was no longer converging in useful
+time: each pass took 19 to 20 minutes at little more than one thread's load and took off about 15%
+of what was left.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+     - 9
+     - 10
+     - 11
+   * - violations
+     - 34,113
+     - 11,129
+     - 9,475
+     - 2,792
+     - 1,805
+     - 1,432
+     - 1,278
+     - 1,170
+     - 972
+     - 917
+     - 623
+     - 536
+
+Memory rose to 21.6 GB in the first pass. The 623 violations of pass 10 lay between x = 65.4 and
+66.7 um and y = 53.5 and 60.6 um (quartiles), mostly shorts and end-of-line keep-outs on M2 to M4,
+with the supply nets among the most named: on the pair of M5 straps at x = 65.58 and 65.77 um, whose
+via stacks reach the rails in every row, 2.3 um in front of the high half of the line buffer
+(``u_data.u_ram_high``, pin edge at 63.25 um, top at 47.4 um). The global route had left 18 of its
+last 37 overflow at that corner. The placement has little logic in front of the pin edge and a
+dense one above the macro, so the wires of its 523 pins leave the edge and turn north and west
+there. The line buffer halves now stand with their pin edges 0.3 um clear of a strap pair on the
+far side (66.204 and 162.432 um), which leaves a 4.7 um lane without via stacks along each pin edge,
+and soft placement blockages cover a 10 um strip above each half out to 6 um past its pin edge
+(``flow/coherence_slice/floorplan.tcl``).
 
 Hold buffers after the tree
 ---------------------------

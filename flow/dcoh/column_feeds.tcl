@@ -7,7 +7,8 @@
 # nearly all of it on the scan chains to the slices' north pins, their repeaters, the per-slice
 # reset stages and the clock. With this split applied to that placed database (52 nets, 108
 # buffers), ten passes left 1,361, of which the clock, which the tree rebuilds, crossed 613 gcells
-# over the slices and the rest lay in the east strip (runs/fourth_pass.rst).
+# over the slices and the rest lay in the east strip. In the flow, after global placement, it split
+# 37 nets with 78 buffers, and placed timing after repair stayed at +41.8 ps (runs/fourth_pass.rst).
 #
 # column_feeds splits each such net by row. The cells of a row (and a slice's pins facing it) keep
 # a net of their own, which a buffer at the row's height in the side channel drives or receives;
@@ -50,6 +51,9 @@ proc feed_buffer {name x y} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R]
   set inst [odb::dbInst_create $block $master $name]
+  if {$inst eq "NULL"} {
+    error "column_feeds: cannot make $name (the name is taken)"
+  }
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
   return $inst
