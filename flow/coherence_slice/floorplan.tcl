@@ -38,10 +38,38 @@ foreach {left right} $ways {
 # Each macro holds one 256-bit half of every fill and writeback line. Their pin edges face each
 # other across the middle of the south half, where lines pass from the host side to the
 # accelerator side and back.
+#
+# The first detailed route of the slice (runs/fourth_pass.rst) left its last hundreds of violations
+# 6 to 13 um above the high half's top corner on the pin side, on the pair of M5 straps 2.3 um in
+# front of its pin edge, whose via stacks reach down to the rails in every row; global routing had
+# left most of its overflow at that corner too. The 523 pins' wires leave the edge and turn north
+# there to the logic above the macro. Each half now stands with its pin edge 0.3 um clear of a
+# strap pair on the far side, so that a 4.8 um lane of the M5 grid without stacks runs along the
+# pins, and soft blockages keep global placement off a 10 um strip above each half and 6 um past
+# its pin edge, where those wires turn.
 lassign [macros_of fakeram7_64x256] high_half low_half
 set half_width [macro_width $high_half]
-place_macro_at $high_half 30.0 $core_bottom MY
-place_macro_at $low_half [expr {$core_right - 30.0 - $half_width}] $core_bottom R0
+set strap_pitch 5.4
+set strap_start [expr {$core_left + 0.3 - 0.06}]
+set strap_end [expr {$core_left + 0.3 + 0.192 + 0.06}]
+set site 0.054
+# high half, pins east: its edge just east of the first strap pair at or past 63.25 um
+set pair [expr {int(ceil((63.25 - 0.3 - $strap_end) / $strap_pitch))}]
+set high_edge [expr {$site * ceil(($strap_end + $pair * $strap_pitch + 0.3) / $site)}]
+place_macro_at $high_half [expr {$high_edge - $half_width}] $core_bottom MY
+# low half, pins west: its edge just west of the first strap pair at or past 160.85 um
+set pair [expr {int(ceil((160.85 + 0.3 - $strap_start) / $strap_pitch))}]
+set low_edge [expr {$site * floor(($strap_start + $pair * $strap_pitch - 0.3) / $site)}]
+place_macro_at $low_half $low_edge $core_bottom R0
+set half_top [expr {[[$high_half getBBox] yMax] / double($scale)}]
+foreach box [list [list [expr {$high_edge - $half_width}] [expr {$high_edge + 6.0}]] \
+    [list [expr {$low_edge - 6.0}] [expr {$low_edge + $half_width}]]] {
+  lassign $box left right
+  set blockage [odb::dbBlockage_create $block [expr {round($left * $scale)}] [expr {round($half_top * $scale)}] \
+    [expr {round($right * $scale)}] [expr {round(($half_top + 10.0) * $scale)}]]
+  $blockage setSoft
+}
+puts [format "line buffer halves: pin edges at %.3f and %.3f um" $high_edge $low_edge]
 
 # pins
 lassign [host_side_span] low high
