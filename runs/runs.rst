@@ -347,3 +347,51 @@ the runs were made over, with the RTL and flow files of the working tree.
      - not measured
      - 5217b89
      - :doc:`third_pass`
+   * - ``host_channel`` (513918a placement)
+     - global route, 10% held back, setup repair
+     - +1.0 (FLW-0009)
+     - not read
+     - left to the ECO stage
+     - 0
+     - not run
+     - not measured
+     - not counted
+     - not measured
+     - 2804352
+     - :doc:`fourth_pass`
+   * - ``coherence_slice`` (513918a placement)
+     - detailed route, stopped in pass 12
+     - not read
+     - not read
+     - not timed
+     - 84 at global route
+     - 536 after pass 11
+     - not measured
+     - not counted
+     - not measured
+     - f5d694c
+     - :doc:`fourth_pass`
+   * - ``dcoh`` (411 x 556 um, interim partition views)
+     - global route (ten passes), nets across the slice column split by row
+     - +41.8 placed
+     - 0 placed
+     - not timed
+     - 2,411
+     - not run
+     - not measured
+     - not read
+     - not measured
+     - 2437dba
+     - :doc:`fourth_pass`
+   * - ``coherence_slice`` (line buffer clear of the straps)
+     - global route, setup repair
+     - +0.5 after the tree
+     - 0 after the tree
+     - met after the tree (+5.0)
+     - 0
+     - not run
+     - 51.5% after the tree
+     - 45,291 after the tree
+     - 129, 452 after the tree
+     - 0974b83
+     - :doc:`fourth_pass`

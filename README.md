@@ -11,27 +11,28 @@ channel unit `host_channel`, and the hardened `coherence_slice`, placed four tim
 
 
 **Status: not signed off.** Every level is placed and both partitions have been routed globally; no level has a
-detailed route, a GDS or a full sign-off run yet. In this pass hold repair after the clock tree was made to run to the
-end, the top's east strip was widened to 63.36 um, global routes were made to keep their routes when repair leaves
-overflow, and a timing ECO stage on the routed database was added (`make eco-LEVEL`). The host channel unit's first
-detailed route stopped at its macros' pins, which stood off the M4 tracks; every macro is now placed on track and both
-partitions were placed again. The slice then routed globally, and its detailed route was half through its first pass,
-with no DRT-0255, when this pass ended;
-the unit was still in setup repair after its global route. Each figure below names the run and commit that gave it.
+finished detailed route, a GDS or a full sign-off run yet. The slice's first detailed route was stopped after twelve
+passes (536 violations left, each pass taking 20 minutes): its violations lay at the top corner of one line buffer
+macro's pin edge, on a pair of M5 straps whose via stacks stood 2.3 um in front of the pins. The line buffer halves
+now stand clear of the straps with a soft blockage over the corner; the slice, placed and routed globally again, has
+no overflow. The host channel unit now holds back 10% of each layer in global routing and routes with no overflow and
+setup met; its detailed route was in its first passes when these figures were taken. On the top, nets across the
+slice column are led round the slices through a side channel, which took the overflow with interim views from 13,686
+to 2,411. Each figure below names the run and commit that gave it.
 
 ## Targets
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| placed timing, slice | WNS no worse than -53 ps at SS, 1.0638 ns, 5% OCV, 30 ps uncertainty | WNS +42.7 ps, TNS 0 after repair | `runs/third_pass.rst`, 513918a |
-| clock tree, slice | setup and hold met | WNS +2.3 ps, hold met (+5.0 ps); 46,189 cells (hold repair +2.7% of area) | `runs/third_pass.rst`, 513918a |
-| global route, slice | no overflow | 84 with 10% of each layer held back; after setup repair +0.5 ps (hold is left to the ECO stage on the extracted database) | `runs/third_pass.rst`, f5d694c |
+| placed timing, slice | WNS no worse than -53 ps at SS, 1.0638 ns, 5% OCV, 30 ps uncertainty | WNS +29.9 ps, TNS 0 after repair; 38,913 cells, 47.2% | `runs/fourth_pass.rst`, 0974b83 |
+| clock tree, slice | setup and hold met | WNS +0.5 ps, hold met (+5.0 ps); 45,291 cells, 3,907 hold buffers | `runs/fourth_pass.rst`, 0974b83 |
+| global route, slice | no overflow | none, 10% of each layer held back (84 on the earlier placement, f5d694c) | `runs/fourth_pass.rst`, 0974b83 |
 | placed timing, host channel unit | as above | WNS +17.2 ps, TNS 0 after repair | `runs/third_pass.rst`, 513918a |
 | clock tree, host channel unit | setup and hold met | WNS +0.1 ps, hold met (+5.0 ps); 77,822 cells (hold repair +6.8% of area) | `runs/third_pass.rst`, 513918a |
-| global route, host channel unit | no overflow | 337 after 30 passes on the new placement (none on the last one, whose detailed route stopped at macro pins off the M4 tracks, d131b68); setup repair from -386.5 ps unfinished | `runs/third_pass.rst`, 513918a |
+| global route, host channel unit | no overflow | none with 10% held back (4 minutes); raw route setup -106.6 ps, +1.0 ps after repair (setup only; hold is left to the ECO stage) | `runs/fourth_pass.rst`, 2804352 |
 | placed timing, top | as above | WNS +43.2 ps, TNS 0 after repair, with interim partition views (estimate) | `runs/second_outline.rst`, f53272a |
-| global route, top | no overflow | 13,686 after ten passes with a 63.36 um east strip (38,269 at 51.84 um), with interim partition views; most of it over the slices on the 35 nets to their north pins | `runs/third_pass.rst`, 5217b89 |
-| main clock, B0 | 1.0204 ns by ECO, at most 4% of cells disturbed | not run; B0 gap after the tree: slice 190 endpoints, unit 137 | `runs/third_pass.rst`, 513918a |
+| global route, top | no overflow | 2,411 after ten passes with interim views, nets across the slice column split by row (13,686 without); the clock and six repeater nets still cross the slices | `runs/fourth_pass.rst`, 2437dba |
+| main clock, B0 | 1.0204 ns by ECO, at most 4% of cells disturbed | not run; B0 gap after the tree: slice 129 endpoints (0974b83), unit 137 (513918a) | `runs/fourth_pass.rst`, `runs/third_pass.rst` |
 | device requests accepted | 1,000 per 1,000 cycles | 1,000 | bench `+test=workload`, e1a516b |
 | host snoops accepted | 1,000 per 1,000 cycles | 1,000 (800 with every snoop hitting) | bench `+test=workload`, `+test=all_hit` |
 | snoop-miss response | at most 14 cycles | 12 | bench `+test=snoop_miss` |
@@ -40,9 +41,9 @@ the unit was still in setup repair after its global route. Each figure below nam
 | cells, slice | estimate 23,000 (limit 46,000) | 35,787 synthesized at `TABLE_ENTRIES` = 24; 46,189 after the tree | `runs/cell_counts.rst`, `runs/third_pass.rst` |
 | cells, host channel unit | estimate 20,000 (limit 40,000) | 44,783 synthesized; 77,822 after the tree | `runs/floorplan_outline.rst`, `runs/third_pass.rst` |
 | cells, top's own | estimate 11,000 (limit 22,000) | 29,717 synthesized; 36,715 placed | `runs/cell_counts.rst`, `runs/second_outline.rst` |
-| utilization | slice 52%, host channel unit 54% (routed) | slice 51.8%, unit 54.4% after the tree | `runs/third_pass.rst`, 513918a |
+| utilization | slice 52%, host channel unit 54% (routed) | slice 51.5% (0974b83), unit 54.4% (513918a) after the tree | `runs/fourth_pass.rst`, `runs/third_pass.rst` |
 | outline | rectangle, about 1.4 to 1 | 411.3 x 555.6 um, 1.35 to 1 | `runs/third_pass.rst`, 5217b89 |
-| SLVT share | at most 24% at A0 | slice 6.8%, unit 6.9% after the tree (513918a); top 9.7% placed (interim views, f53272a) | `runs/third_pass.rst`, `runs/second_outline.rst` |
+| SLVT share | at most 24% at A0 | slice 7.0% (0974b83), unit 6.9% (513918a) after the tree; top 9.7% placed (interim views, f53272a) | `runs/fourth_pass.rst`, `runs/third_pass.rst`, `runs/second_outline.rst` |
 | scan | 32 chains of at most 1,500 flops | 32 chains, but 1,680 flops in a slice chain, 2,376 in the unit's and about 2,100 in the top's | `signoff/pending` |
 | static IR drop | 2.5% top, 0.5% per partition | not run; the top's sources are 88 VDD and 70 VSS bumps on a 50 um pitch (`signoff/dcoh_power.toml`) | |
 
@@ -56,14 +57,15 @@ RTL, because Icarus rejects a variable index into the outer dimension of some pa
 select; `READER=icarus` makes it read the RTL itself and fail.
 
 Open: everything in `signoff/pending`; detailed routing, GDS and every sign-off check past the function group at every
-level; whether the macros' pins on track let the partitions' detailed routes through (a first pass of the unit's
-earlier database got 30% through with them); the unit's 337 overflow and setup at global route on its new placement; hold at global-route parasitics
-on scan inputs, which repair cannot buffer there (the ECO stage's own buffering has run only on a placed database); the
-partitions' clock skew of about 100 ps between the earliest gated flops and the latest ungated ones, which costs 5,191
-and 6,985 hold buffers; the top's clock tree, which with interim views stopped in legalization after 3,185 delay
-buffers; the top's global-route overflow over the slices on the nets to their north pins, which the router leaves on M3 over the
-blocks while M7 overflows by only 39 (cause not found);
-cell counts above the estimates; flop counts above the scan plan; the B0 gap.
+level; whether the slice's new line buffer placement lets its detailed route converge; the host channel unit's
+detailed route (47,180 violations after its first pass, 29,442 late in its second when these figures were taken,
+and 25 to 27 GB of memory, so that it cannot run beside another level's detailed route on this machine); the ECO
+stage on a routed database; the top's clock tree, which with interim views stopped in legalization after 3,185 delay
+buffers, and which has to keep out of the slice column's height as the other nets now do; the top's logic that global
+placement puts in the column's rows, whose repeaters still cross the slices; the partitions' hold buffers (3,907 in
+the slice, 12,339 in the unit after the tree), most of which buy the 5 ps hold margin (two other trees
+tried on the slice needed more; `runs/fourth_pass.rst`); cell counts above the estimates; flop counts above the scan plan;
+the B0 gap.
 
 RTL freeze is not declared yet; it waits for the first routed pass of every level. The last RTL changes were the
 reset registers (two stages in the top, one more at each slice's pin, commits 5c2b5ee and b3c74eb), made because
