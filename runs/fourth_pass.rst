@@ -125,6 +125,20 @@ far side (66.204 and 162.432 um), which leaves a 4.7 um lane without via stacks 
 and soft placement blockages cover a 10 um strip above each half out to 6 um past its pin edge
 (``flow/coherence_slice/floorplan.tcl``).
 
+The slice placed again (commit 0974b83, 4 threads to the global route): placed WNS +29.9 ps, 38,913
+cells, 47.2%; after the tree +0.5 ps, hold met, 45,291 cells, 51.5%, 3,907 hold buffers, B0 gap 129
+endpoints. The strip above the high half is now empty of cells (densities of 0.00 to 0.05 in 4 by 5
+um windows, against 0.35 to 0.75 before). Its global route had no overflow after 9 minutes (84
+before), and the flow's last estimate after repair read -27.2 ps (FLW-0009); setup is left to the
+ECO stage from there.
+
+The unit's detailed route on its 10% global route (commit 2804352, 8 threads) took 39 minutes for
+its first pass (47,180 violations, 27.4 GB at its peak) and 48 for its second (15,555, 29.7 GB). It
+was stopped in its third so that the slice's could run: the machine's 47 GB do not hold both. The
+unit's data queue has the same shape as the slice's line buffer: its fakeregfiles face each other
+across a 20 um gap with M5 strap pairs 1.6 and 1.9 um in front of their pin edges. Where its
+violations lay was not read (the router writes its report every fifth pass).
+
 Hold buffers after the tree
 ---------------------------
 
