@@ -16,7 +16,8 @@ passes (536 violations left, each pass taking 20 minutes): its violations lay at
 macro's pin edge, on a pair of M5 straps whose via stacks stood 2.3 um in front of the pins. The line buffer halves
 now stand clear of the straps with a soft blockage over the corner; the slice, placed and routed globally again, has
 no overflow. The host channel unit now holds back 10% of each layer in global routing and routes with no overflow and
-setup met; its detailed route was in its first passes when these figures were taken. On the top, nets across the
+setup met; its detailed route took 47,180 violations to 15,555 in two passes and was stopped so that the slice's could
+run, since the machine cannot hold both. On the top, nets across the
 slice column are led round the slices through a side channel, which took the overflow with interim views from 13,686
 to 2,411. Each figure below names the run and commit that gave it.
 
@@ -58,8 +59,8 @@ select; `READER=icarus` makes it read the RTL itself and fail.
 
 Open: everything in `signoff/pending`; detailed routing, GDS and every sign-off check past the function group at every
 level; whether the slice's new line buffer placement lets its detailed route converge; the host channel unit's
-detailed route (47,180 violations after its first pass, 29,442 late in its second when these figures were taken,
-and 25 to 27 GB of memory, so that it cannot run beside another level's detailed route on this machine); the ECO
+detailed route (47,180 violations after its first pass and 15,555 after its second, with up to 29.7 GB of memory, so
+that it cannot run beside another level's detailed route on this machine); the ECO
 stage on a routed database; the top's clock tree, which with interim views stopped in legalization after 3,185 delay
 buffers, and which has to keep out of the slice column's height as the other nets now do; the top's logic that global
 placement puts in the column's rows, whose repeaters still cross the slices; the partitions' hold buffers (3,907 in
