@@ -378,9 +378,9 @@ the runs were made over, with the RTL and flow files of the working tree.
      - not timed
      - 2,411
      - not run
-     - not measured
-     - not read
-     - not measured
+     - 61.0% placed
+     - 36,905 placed
+     - 1 endpoint placed
      - 2437dba
      - :doc:`fourth_pass`
    * - ``coherence_slice`` (line buffer clear of the straps)
