@@ -67,7 +67,9 @@ a cell that global placement had left over a slice in the nearer row, and split 
 resizer's repair: it split 44 and then 15 nets, and placed timing after the resizer read -662.2 ps
 on the same event path, which now ran from slice 3's east pin through the west channel to the
 event gate, placed in the channel between slices 0 and 1, and back. It was stopped there. The flow
-keeps the first rule alone. What is left over the slices is the clock and the nets of repeaters
+keeps the first rule alone. Its map, drawn by ``make congestion-dcoh`` on commit 742cf60 with the
+same figures as on 2437dba, is ``runs/dcoh_congestion_feeds.png``: the lines over slices 0 to 2 are
+the clock and the repeater nets, the patch east of slice 1 is the merge. What is left over the slices is the clock and the nets of repeaters
 that the resizer puts after the split, which stand in the channel rows because global placement
 puts gates such as the event gate there; keeping the top's logic out of the column's rows is open.
 
