@@ -69,7 +69,15 @@ on the same event path, which now ran from slice 3's east pin through the west c
 event gate, placed in the channel between slices 0 and 1, and back. It was stopped there. The flow
 keeps the first rule alone. Its map, drawn by ``make congestion-dcoh`` on commit 742cf60 with the
 same figures as on 2437dba, is ``runs/dcoh_congestion_feeds.png``: the lines over slices 0 to 2 are
-the clock and the repeater nets, the patch east of slice 1 is the merge. What is left over the slices is the clock and the nets of repeaters
+the clock and the repeater nets, the patch east of slice 1 is the merge.
+
+Closing the channels between slices to cells altogether (hard placement blockages, the west channel
+left soft) was tried on 742cf60 to keep the event gate and the repeaters out of the rows: the split
+was the same (37 nets, 78 buffers) and placed timing after the resizer +41.3 ps, but legalization
+stopped (DPL-0036) on 11 cells that global placement and the resizer had left over the column, more
+than the legalizer's reach of 500 sites and 100 rows from a free row: the reset stages of slices 2
+and 3, two scan enable buffers and five repeaters. The channels stay soft; cells over the column
+need a place of their own before legalization (and the clock tree's buffers will meet the same). What is left over the slices is the clock and the nets of repeaters
 that the resizer puts after the split, which stand in the channel rows because global placement
 puts gates such as the event gate there; keeping the top's logic out of the column's rows is open.
 
