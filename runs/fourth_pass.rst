@@ -140,7 +140,9 @@ cells, 47.2%; after the tree +0.5 ps, hold met, 45,291 cells, 51.5%, 3,907 hold 
 endpoints. The strip above the high half is now empty of cells (densities of 0.00 to 0.05 in 4 by 5
 um windows, against 0.35 to 0.75 before). Its global route had no overflow after 9 minutes (84
 before), and the flow's last estimate after repair read -27.2 ps (FLW-0009); setup is left to the
-ECO stage from there.
+ECO stage from there. Its detailed route (6 threads) ended its first pass with 27,869 violations in
+35 minutes (19.5 GB at its peak) and its second with 7,873, against 34,113 and 11,129 on the earlier
+placement.
 
 The unit's detailed route on its 10% global route (commit 2804352, 8 threads) took 39 minutes for
 its first pass (47,180 violations, 27.4 GB at its peak) and 48 for its second (15,555, 29.7 GB). It
