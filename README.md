@@ -15,8 +15,8 @@ finished detailed route, a GDS or a full sign-off run yet. The slice's first det
 passes (536 violations left, each pass taking 20 minutes): its violations lay at the top corner of one line buffer
 macro's pin edge, on a pair of M5 straps whose via stacks stood 2.3 um in front of the pins. The line buffer halves
 now stand clear of the straps with a soft blockage over the corner; the slice, placed and routed globally again, has
-no overflow, and its new detailed route took 27,869 violations after its first pass to 7,873 after its second
-(34,113 and 11,129 before). The host channel unit now holds back 10% of each layer in global routing and routes with no overflow and
+no overflow, and its new detailed route went 27,869, 7,873, 6,657, 1,534 and 1,075 violations over its first five passes
+(34,113, 11,129, 9,475, 2,792 and 1,805 before). The host channel unit now holds back 10% of each layer in global routing and routes with no overflow and
 setup met; its detailed route took 47,180 violations to 15,555 in two passes and was stopped so that the slice's could
 run, since the machine cannot hold both. On the top, nets across the
 slice column are led round the slices through a side channel, which took the overflow with interim views from 13,686
