@@ -142,9 +142,13 @@ um windows, against 0.35 to 0.75 before). Its global route had no overflow after
 before), and the flow's last estimate after repair read -27.2 ps (FLW-0009); setup is left to the
 ECO stage from there. Its detailed route (6 threads) ended its first pass with 27,869 violations in
 35 minutes (19.5 GB at its peak), then 7,873, 6,657, 1,534 and 1,075 (passes 1 to 4, the last two in
-14 and 10 minutes), against 34,113, 11,129, 9,475, 2,792 and 1,805 on the earlier placement. It was
-still running when this record was written; a stop ends it, and it starts again from the saved
-global route.
+14 and 10 minutes), against 34,113, 11,129, 9,475, 2,792 and 1,805 on the earlier placement. Pass 5
+left 811; the router's report after it placed 686 of its 906 markers between x = 60 and 70 um and
+y = 60 and 70 um, just above the new blockage strip: the corner's crowding moved up with the logic
+and did not go. The wires of the high half's pins still turn there to the logic above the macro, so
+the next placement has to bring that logic in front of the pin edge or give the turn more room. The
+route was still running when this record was written; a stop ends it, and it starts again from the
+saved global route.
 
 The unit's detailed route on its 10% global route (commit 2804352, 8 threads) took 39 minutes for
 its first pass (47,180 violations, 27.4 GB at its peak) and 48 for its second (15,555, 29.7 GB). It

@@ -15,8 +15,9 @@ finished detailed route, a GDS or a full sign-off run yet. The slice's first det
 passes (536 violations left, each pass taking 20 minutes): its violations lay at the top corner of one line buffer
 macro's pin edge, on a pair of M5 straps whose via stacks stood 2.3 um in front of the pins. The line buffer halves
 now stand clear of the straps with a soft blockage over the corner; the slice, placed and routed globally again, has
-no overflow, and its new detailed route went 27,869, 7,873, 6,657, 1,534 and 1,075 violations over its first five passes
-(34,113, 11,129, 9,475, 2,792 and 1,805 before). The host channel unit now holds back 10% of each layer in global routing and routes with no overflow and
+no overflow, and its new detailed route went 27,869, 7,873, 6,657, 1,534, 1,075 and 811 violations over its first six passes
+(34,113, 11,129, 9,475, 2,792, 1,805 and 1,432 before); most of what is left lies just above the new blockage strip,
+so the corner's crowding moved rather than went. The host channel unit now holds back 10% of each layer in global routing and routes with no overflow and
 setup met; its detailed route took 47,180 violations to 15,555 in two passes and was stopped so that the slice's could
 run, since the machine cannot hold both. On the top, nets across the
 slice column are led round the slices through a side channel, which took the overflow with interim views from 13,686
@@ -59,7 +60,8 @@ RTL, because Icarus rejects a variable index into the outer dimension of some pa
 select; `READER=icarus` makes it read the RTL itself and fail.
 
 Open: everything in `signoff/pending`; detailed routing, GDS and every sign-off check past the function group at every
-level; whether the slice's new line buffer placement lets its detailed route converge; the host channel unit's
+level; the slice's line buffer corner, where its detailed route still gets stuck (the logic above the macro draws
+the pins' wires round its corner); the host channel unit's
 detailed route (47,180 violations after its first pass and 15,555 after its second, with up to 29.7 GB of memory, so
 that it cannot run beside another level's detailed route on this machine); the ECO
 stage on a routed database; the top's clock tree, which with interim views stopped in legalization after 3,185 delay
