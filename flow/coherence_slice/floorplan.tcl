@@ -46,20 +46,15 @@ foreach {left right} $ways {
 # there to the logic above the macro. Each half now stands with its pin edge 0.3 um clear of a
 # strap pair on the far side, so that a 4.8 um lane of the M5 grid without stacks runs along the
 # pins, and soft blockages keep global placement off a 10 um strip above each half and 6 um past
-# its pin edge, where those wires turn.
+# its pin edge, where those wires turn. The second route's crowding lay just above that strip
+# (686 of 906 violations after pass 5), where the high half's read data turned west to the
+# writeback pins; those pins now stand level with the high half (host_side_patterns).
 lassign [macros_of fakeram7_64x256] high_half low_half
 set half_width [macro_width $high_half]
-set strap_pitch 5.4
-set strap_start [expr {$core_left + 0.3 - 0.06}]
-set strap_end [expr {$core_left + 0.3 + 0.192 + 0.06}]
-set site 0.054
-# high half, pins east: its edge just east of the first strap pair at or past 63.25 um
-set pair [expr {int(ceil((63.25 - 0.3 - $strap_end) / $strap_pitch))}]
-set high_edge [expr {$site * ceil(($strap_end + $pair * $strap_pitch + 0.3) / $site)}]
+# high half, pins east, at or past 63.25 um; low half, pins west, at or past 160.85 um
+set high_edge [pin_edge_clear_of_straps 63.25 east]
 place_macro_at $high_half [expr {$high_edge - $half_width}] $core_bottom MY
-# low half, pins west: its edge just west of the first strap pair at or past 160.85 um
-set pair [expr {int(ceil((160.85 + 0.3 - $strap_start) / $strap_pitch))}]
-set low_edge [expr {$site * floor(($strap_start + $pair * $strap_pitch - 0.3) / $site)}]
+set low_edge [pin_edge_clear_of_straps 160.85 west]
 place_macro_at $low_half $low_edge $core_bottom R0
 set half_top [expr {[[$high_half getBBox] yMax] / double($scale)}]
 foreach box [list [list [expr {$high_edge - $half_width}] [expr {$high_edge + 6.0}]] \

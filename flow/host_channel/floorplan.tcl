@@ -26,8 +26,12 @@ set south_strip 26.0
 set data [macros_of fakeregfile_64x64]
 lassign [macros_of fakeregfile_32x46] request_low request_high response
 set data_width [macro_width [lindex $data 0]]
-set west_x [expr {$core_left + $west_strip + $halo}]
-set east_x [expr {$west_x + $data_width + $channel}]
+# Each column's pin edge stands 0.3 um past an M5 strap pair (pin_edge_clear_of_straps), so the
+# channel is 20 um or a little over and the west strip 15 um or a little over. The first unit
+# placement had pairs 1.6 and 1.9 um in front of the two pin edges.
+set west_x [expr {[pin_edge_clear_of_straps [expr {$core_left + $west_strip + $halo + $data_width}] east] - $data_width}]
+set east_x [pin_edge_clear_of_straps [expr {$west_x + $data_width + $channel}] west]
+puts [format "data queue columns: pin edges at %.3f and %.3f um" [expr {$west_x + $data_width}] $east_x]
 set west_y [expr {$core_bottom + $south_strip + $halo}]
 set east_y $west_y
 foreach {west east} $data {

@@ -123,3 +123,34 @@ proc check_macros {halo} {
   }
   puts "[llength $macros] macros legal"
 }
+
+# Pin edges clear of the partition grid's M5 strap pairs
+# The partition grid (grid_partition.tcl) lays M5 strap pairs every 5.4 um from 0.3 um past the
+# core's left edge, 0.12 um wide and 0.072 um apart, with via stacks down to the rails in every
+# row. A pair 2 um in front of a macro's pin edge leaves the pins' wires a lane of stacks to cross
+# where they turn, and the slice's first detailed route stopped there (runs/fourth_pass.rst). An
+# edge placed 0.3 um past a pair, with the pair over the macro where there are no rails, has the
+# full 4.8 um between pairs in front of it. The returned edge is the first such position at or
+# past nominal (um) in the direction the pins face, on the 0.054 um site grid.
+proc m5_strap_pair {} {
+  set block [ord::get_db_block]
+  set left [expr {[[$block getCoreArea] xMin] / double([$block getDbUnitsPerMicron])}]
+  # start of the first pair's VDD strap and end of its VSS strap, and the pitch
+  return [list [expr {$left + 0.3 - 0.06}] [expr {$left + 0.3 + 0.192 + 0.06}] 5.4]
+}
+
+proc pin_edge_clear_of_straps {nominal facing} {
+  lassign [m5_strap_pair] start end pitch
+  set site 0.054
+  switch $facing {
+    east {
+      set pair [expr {int(ceil(($nominal - 0.3 - $end) / $pitch))}]
+      return [expr {$site * ceil(($end + $pair * $pitch + 0.3) / $site - 1e-9)}]
+    }
+    west {
+      set pair [expr {int(ceil(($nominal + 0.3 - $start) / $pitch))}]
+      return [expr {$site * floor(($start + $pair * $pitch - 0.3) / $site + 1e-9)}]
+    }
+    default { error "pin edge facing $facing" }
+  }
+}

@@ -87,9 +87,16 @@ proc place_pin_group {edge from to layers patterns} {
 
 # The slice's host side, bottom to top. The host channel unit places its s0_ and s1_ groups in the
 # same order over the same span, so each bus lines up with its slice across the channel.
+# Writeback data (ddata_data) comes first, level with the line buffer's high half, whose read data
+# then runs west over the macro on M5 and M6 to its output registers and pins. With fill data
+# (hdata_data) there instead, the high half's 256 read wires left its pin edge, turned north round
+# its top corner and ran west between the line buffer and the snoop-filter ways, and the slice's
+# second detailed route kept 686 of its 906 violations after pass 5 at that corner
+# (runs/fourth_pass.rst). Fill data enters above and goes down to the write multiplexers in front
+# of the pin edges, which spread the turn over the logic between the halves.
 proc host_side_patterns {{prefix ""}} {
   set patterns {}
-  foreach pattern {hdata_data* hdata_* ddata_data* ddata_* hsnp_* hrsp_* dreq_* drsp_* dsent_*} {
+  foreach pattern {ddata_data* ddata_* hdata_data* hdata_* hsnp_* hrsp_* dreq_* drsp_* dsent_*} {
     lappend patterns $prefix$pattern
   }
   return $patterns
