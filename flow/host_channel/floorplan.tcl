@@ -53,16 +53,16 @@ place_macro_at $request_high $east_x $east_y R0
 # west edge beside them, transmit below and receive above.
 lassign [host_side_span] low high
 set pitch [slice_pitch]
-place_pin_group west $low [expr {$pitch + $high}] {M4 M6} {lnk_tx_* lnk_rx_*}
+#
+# The link group starts above the south strip and the south group east of the west strip, so that
+# the corner between them holds no pins. With both groups reaching the corner, the transmit wires
+# and the south group's writeback data (first in host_side_patterns) met there, and the unit's
+# global route ended with 313 overflow after 30 extra passes (0ff23ec); with fill data first in
+# the south group instead, its writeback data met the east group's at the south-east corner (618).
+place_pin_group west [expr {$core_bottom + $south_strip}] [expr {$pitch + $high}] {M4 M6} {lnk_tx_* lnk_rx_*}
 place_pin_group east $low $high {M4 M6} [host_side_patterns s1_]
 place_pin_group east [expr {$pitch + $low}] [expr {$pitch + $high}] {M4 M6} [host_side_patterns s0_]
-# The south group keeps fill data at its west end and writeback data beside it: with writeback data
-# at the west end, its 512 wires met the transmit pins' at the south-west corner, and the unit's
-# global route there ended with 313 overflow and -88.3 ps after 30 extra passes (0ff23ec). With
-# fill data first in every group it had routed with no overflow (2804352).
-lassign [host_side_patterns sp_] writeback_data writeback fill_data fill
-place_pin_group south $core_left $core_right {M3 M5} \
-  [list $fill_data $fill $writeback_data $writeback {*}[lrange [host_side_patterns sp_] 4 end]]
+place_pin_group south [expr {$core_left + $west_strip}] $core_right {M3 M5} [host_side_patterns sp_]
 place_pin_group north [expr {$centre - 0.1}] [expr {$centre + 0.1}] {M5} {clk}
 place_pin_group north $core_left [expr {$centre - 1}] {M5} {filter_busy ev_* scan_in* scan_mode rst_n port_rst_n}
 place_pin_group north [expr {$centre + 1}] $core_right {M5} {scan_en scan_out*}
