@@ -56,3 +56,92 @@ registers they feed (AO21x1, then SDFHx1 at x 60 to 110, y 60 to 80).
        endpoints, 808 cells
    * - global route
      - no overflow after 12 extra passes; the flow's last estimate (FLW-0009) -0.6 ps
+
+The unit's pin corners
+----------------------
+
+The unit's east groups follow the slice's host-side order, so the same change put each slice's
+writeback data at the bottom of its east group. Each data queue column now also stands with its
+pin edge 0.3 um past an M5 strap pair (``pin_edge_clear_of_straps``: 28.404 and 49.032 um; pairs had
+stood 1.6 and 1.9 um in front of them), which leaves the channel at 20.6 um and the west strip at
+17.5 um. Three floorplans were routed globally (8 threads), each from a new placement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - overflow at the end
+     - where
+     - setup, raw route / after repair (ps)
+     - commit
+   * - writeback data first in every group, all groups to the corners
+     - 313 after 30 extra passes
+     - south-west corner (x 8 to 12, y 0 to 6): the south group's writeback data and the
+       transmit wires
+     - not read / -88.3
+     - 0ff23ec
+   * - fill data first in the south group only
+     - 618 after 30 extra passes
+     - south edge, x 70 to 110, y 0 to 10: the south group's writeback data and slice 1's, which
+       now enters at the bottom of the east edge
+     - -240.6 / -91.4
+     - not committed
+   * - writeback data first in every group; link group from the top of the south strip (26.5
+       um), south group from the end of the west strip (15.5 um)
+     - none after 3 extra passes
+     - 
+     - -112.8 / +0.1
+     - 7d662d8
+
+The writeback data of all three groups meets at the bottom of the unit, where the data pool
+stands, so with slice 1's now entering there too the two south corners are the unit's tight spots;
+the last floorplan keeps both corners free of pins. On 2804352 (fill data first, pin groups to the
+corners, data queue columns 1.6 and 1.9 um behind strap pairs) the same route had no overflow
+after its first pass, raw setup -106.6 ps.
+
+The slice's third detailed route
+--------------------------------
+
+From the global route above (0ff23ec, 6 threads), ``make final-coherence_slice``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - violations
+     - minutes
+   * - 0 to 4
+     - 28,718; 8,394; 6,947; 1,429; 817
+     - 35.6, 40.4, 26.6, 14.8, 8.5
+   * - 5 to 9
+     - 686; 561; 471; 336; 204
+     - 7.3, 5.4, 6.6, 8.2, 7.7
+   * - 10 to 14
+     - 137; 82; 66; 53; 51
+     - 7.7, 7.2, 18.2, 8.5, 5.1
+   * - 15 to 17
+     - 46; 45; 45
+     - 2.8, 5.1, 19.7
+
+The second route on 0974b83 had gone 27,869, 7,873, 6,657, 1,534, 1,075 and 811 over passes 0 to 5,
+and the first on f5d694c stood at 536 after pass 11. The router's report after pass 5 placed 637 of
+686 violations at x 60 to 75, y 55 to 70 um, and after pass 10 all 137 there, most within x 64 to
+68, y 60 to 64 (EOL keep-out and shorts on M2 to M4). That is the column of the M5 strap pair at x
+65.58 to 65.89 um, the pair that stands over the macro's edge 0.3 um behind its pins: above the
+macro its via stacks reach the rails in every row, and the wires from the pin edge to the read
+gating above the macro cross that column just north of the blockage strip. Moving the writeback
+pins took 253 wires out of that corner but left the gating, so the crowding stayed where it was.
+The route was still running after pass 17, at about one thread's load.
+
+Read gating in front of the pin edge
+------------------------------------
+
+The read gating (AND2x2, then AO21x1) feeds the accelerator read response registers
+(``u_data.arsp_data``), which placement puts between the pin edge and the ``arsp_data`` pins (east
+edge, y 51 to 101 um with write data ``awdata_data`` first). A trial with the east group's read
+data first (``arsp_data`` level with the line buffer, write data above it), built in a separate
+work area from the same netlist and not committed, placed 222 of the 256 gates in front of the pin
+edge (x 66 to 80, y 20 to 47 um) and 26 above the macro, against 61 and 195 on 0ff23ec. Its tree
+ended at setup WNS -7.6 ps, TNS -8.1 ps (45,495 cells, 51.6%, B0 gap 153 endpoints, 562 cells) and
+its global route had no overflow after 16 extra passes, the flow's last estimate +0.2 ps. Its
+detailed route was started beside the committed one (6 threads; both together used 35 GB).

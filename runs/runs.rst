@@ -395,3 +395,27 @@ the runs were made over, with the RTL and flow files of the working tree.
      - 129, 452 after the tree
      - 0974b83
      - :doc:`fourth_pass`
+   * - ``coherence_slice`` (writeback pins level with the line buffer)
+     - detailed route, 45 violations after pass 17, still running
+     - -0.6 (FLW-0009)
+     - not read
+     - met after the tree
+     - 0
+     - 45 after pass 17
+     - 51.7% after the tree
+     - 45,800 after the tree
+     - 219, 808 after the tree
+     - 0ff23ec
+     - :doc:`fifth_pass`
+   * - ``host_channel`` (pin groups clear of the south corners)
+     - global route, setup repair
+     - +0.1 (FLW-0009)
+     - not read
+     - met after the tree
+     - 0
+     - not run
+     - 54.0% after the tree
+     - 76,405 after the tree
+     - 221, 712 after the tree
+     - 7d662d8
+     - :doc:`fifth_pass`

@@ -1,10 +1,13 @@
-# A small PNG of a level's placed layout for runs/: make picture-LEVEL
+# A small PNG of a level's layout for runs/: make picture-LEVEL. It draws the final database where
+# there is one, else the placed one.
 set level $::env(LEVEL)
 set results build/$level/results/asap7/$level/base
-set database $results/3_place.odb
-if {![file exists $database]} {
-  set database $results/3_3_place_gp.odb
+foreach database [list $results/6_final.odb $results/3_place.odb $results/3_3_place_gp.odb] {
+  if {[file exists $database]} {
+    break
+  }
 }
+puts "picture of $database"
 read_db $database
 set ::picture [file normalize runs/$level.png]
 set ::resolution [expr {[ord::dbu_to_microns [expr {max([[[ord::get_db_block] getBBox] getDX], [[[ord::get_db_block] getBBox] getDY])}]] / 400.0}]

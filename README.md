@@ -10,32 +10,32 @@ channel unit `host_channel`, and the hardened `coherence_slice`, placed four tim
 ![dcoh, placement density](runs/dcoh.png)
 
 
-**Status: not signed off.** Every level is placed and both partitions have been routed globally; no level has a
-finished detailed route, a GDS or a full sign-off run yet. The slice's first detailed route was stopped after twelve
-passes (536 violations left, each pass taking 20 minutes): its violations lay at the top corner of one line buffer
-macro's pin edge, on a pair of M5 straps whose via stacks stood 2.3 um in front of the pins. The line buffer halves
-now stand clear of the straps with a soft blockage over the corner; the slice, placed and routed globally again, has
-no overflow, and its new detailed route went 27,869, 7,873, 6,657, 1,534, 1,075 and 811 violations over its first six passes
-(34,113, 11,129, 9,475, 2,792, 1,805 and 1,432 before); most of what is left lies just above the new blockage strip,
-so the corner's crowding moved rather than went. The host channel unit now holds back 10% of each layer in global routing and routes with no overflow and
-setup met; its detailed route took 47,180 violations to 15,555 in two passes and was stopped so that the slice's could
-run, since the machine cannot hold both. On the top, nets across the
-slice column are led round the slices through a side channel, which took the overflow with interim views from 13,686
-to 2,411. Each figure below names the run and commit that gave it.
+**Status: not signed off.** Every level is placed and both partitions have been routed globally with no overflow; no
+level has a finished detailed route, a GDS or a full sign-off run yet. The slice's detailed route gets stuck at one
+spot: the top corner of its line buffer's high half on the pin side, where the read gating that placement puts above
+the macro draws the pins' wires across the via stacks of an M5 strap pair. Its third route (0ff23ec, writeback pins
+moved level with that macro) went from 28,718 violations to 45 in seventeen passes over four hours, all 137 left
+after pass 10 within a few microns of that column, and was still running when this was written. A trial with the
+slice's read data pins level with the line buffer put the gating in front of the pin edge instead (222 of 256 gates);
+it is not committed. The host channel unit's pin groups now keep out of its two south corners, and its global route
+has no overflow with setup met after repair (7d662d8); its detailed route needs the machine's memory to itself (up to
+29.7 GB). On the top, nets across the slice column are led round the slices through a side channel, which took the
+overflow with interim views from 13,686 to 2,411. Each figure below names the run and commit that gave it.
 
 ## Targets
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| placed timing, slice | WNS no worse than -53 ps at SS, 1.0638 ns, 5% OCV, 30 ps uncertainty | WNS +29.9 ps, TNS 0 after repair; 38,913 cells, 47.2% | `runs/fourth_pass.rst`, 0974b83 |
-| clock tree, slice | setup and hold met | WNS +0.5 ps, hold met (+5.0 ps); 45,291 cells, 3,907 hold buffers | `runs/fourth_pass.rst`, 0974b83 |
-| global route, slice | no overflow | none, 10% of each layer held back (84 on the earlier placement, f5d694c) | `runs/fourth_pass.rst`, 0974b83 |
-| placed timing, host channel unit | as above | WNS +17.2 ps, TNS 0 after repair | `runs/third_pass.rst`, 513918a |
-| clock tree, host channel unit | setup and hold met | WNS +0.1 ps, hold met (+5.0 ps); 77,822 cells (hold repair +6.8% of area) | `runs/third_pass.rst`, 513918a |
-| global route, host channel unit | no overflow | none with 10% held back (4 minutes); raw route setup -106.6 ps, +1.0 ps after repair (setup only; hold is left to the ECO stage) | `runs/fourth_pass.rst`, 2804352 |
+| placed timing, slice | WNS no worse than -53 ps at SS, 1.0638 ns, 5% OCV, 30 ps uncertainty | WNS +29.9 ps, TNS 0 after repair; 38,682 cells, 47.2% | `runs/fifth_pass.rst`, 0ff23ec |
+| clock tree, slice | setup and hold met | WNS -0.0 ps, hold met; 45,800 cells, 2,788 hold buffers | `runs/fifth_pass.rst`, 0ff23ec |
+| global route, slice | no overflow | none after 12 extra passes, 10% of each layer held back; flow's last estimate -0.6 ps | `runs/fifth_pass.rst`, 0ff23ec |
+| detailed route, slice | no violations | 45 after 17 passes (28,718 after the first), all at the line buffer's corner; still running | `runs/fifth_pass.rst`, 0ff23ec |
+| placed timing, host channel unit | as above | WNS +8.6 ps, TNS 0 after repair; 61,070 cells, 46.1% | `runs/fifth_pass.rst`, 7d662d8 |
+| clock tree, host channel unit | setup and hold met | WNS +0.1 ps, hold met; 76,405 cells, 11,621 hold buffers | `runs/fifth_pass.rst`, 7d662d8 |
+| global route, host channel unit | no overflow | none after 3 extra passes, 10% held back; raw route setup -112.8 ps, +0.1 ps after repair (setup only; hold is left to the ECO stage) | `runs/fifth_pass.rst`, 7d662d8 |
 | placed timing, top | as above | WNS +43.2 ps, TNS 0 after repair, with interim partition views (estimate) | `runs/second_outline.rst`, f53272a |
 | global route, top | no overflow | 2,411 after ten passes with interim views, nets across the slice column split by row (13,686 without); the clock and six repeater nets still cross the slices | `runs/fourth_pass.rst`, 2437dba |
-| main clock, B0 | 1.0204 ns by ECO, at most 4% of cells disturbed | not run; B0 gap after the tree: slice 129 endpoints (0974b83), unit 137 (513918a) | `runs/fourth_pass.rst`, `runs/third_pass.rst` |
+| main clock, B0 | 1.0204 ns by ECO, at most 4% of cells disturbed | not run; B0 gap after the tree: slice 219 endpoints, 808 cells (0ff23ec), unit 221, 712 (7d662d8) | `runs/fifth_pass.rst` |
 | device requests accepted | 1,000 per 1,000 cycles | 1,000 | bench `+test=workload`, e1a516b |
 | host snoops accepted | 1,000 per 1,000 cycles | 1,000 (800 with every snoop hitting) | bench `+test=workload`, `+test=all_hit` |
 | snoop-miss response | at most 14 cycles | 12 | bench `+test=snoop_miss` |
@@ -44,9 +44,9 @@ to 2,411. Each figure below names the run and commit that gave it.
 | cells, slice | estimate 23,000 (limit 46,000) | 35,787 synthesized at `TABLE_ENTRIES` = 24; 46,189 after the tree | `runs/cell_counts.rst`, `runs/third_pass.rst` |
 | cells, host channel unit | estimate 20,000 (limit 40,000) | 44,783 synthesized; 77,822 after the tree | `runs/floorplan_outline.rst`, `runs/third_pass.rst` |
 | cells, top's own | estimate 11,000 (limit 22,000) | 29,717 synthesized; 36,715 placed | `runs/cell_counts.rst`, `runs/second_outline.rst` |
-| utilization | slice 52%, host channel unit 54% (routed) | slice 51.5% (0974b83), unit 54.4% (513918a) after the tree | `runs/fourth_pass.rst`, `runs/third_pass.rst` |
+| utilization | slice 52%, host channel unit 54% (routed) | slice 51.7% (0ff23ec), unit 54.0% (7d662d8) after the tree | `runs/fifth_pass.rst` |
 | outline | rectangle, about 1.4 to 1 | 411.3 x 555.6 um, 1.35 to 1 | `runs/third_pass.rst`, 5217b89 |
-| SLVT share | at most 24% at A0 | slice 7.0% (0974b83), unit 6.9% (513918a) after the tree; top 9.7% placed (interim views, f53272a) | `runs/fourth_pass.rst`, `runs/third_pass.rst`, `runs/second_outline.rst` |
+| SLVT share | at most 24% at A0 | slice 6.9% (0ff23ec), unit 7.0% (7d662d8) after the tree; top 9.7% placed (interim views, f53272a) | `runs/fifth_pass.rst`, `runs/second_outline.rst` |
 | scan | 32 chains of at most 1,500 flops | 32 chains, but 1,680 flops in a slice chain, 2,376 in the unit's and about 2,100 in the top's | `signoff/pending` |
 | static IR drop | 2.5% top, 0.5% per partition | not run; the top's sources are 88 VDD and 70 VSS bumps on a 50 um pitch (`signoff/dcoh_power.toml`) | |
 
@@ -60,14 +60,14 @@ RTL, because Icarus rejects a variable index into the outer dimension of some pa
 select; `READER=icarus` makes it read the RTL itself and fail.
 
 Open: everything in `signoff/pending`; detailed routing, GDS and every sign-off check past the function group at every
-level; the slice's line buffer corner, where its detailed route still gets stuck (the logic above the macro draws
-the pins' wires round its corner); the host channel unit's
-detailed route (47,180 violations after its first pass and 15,555 after its second, with up to 29.7 GB of memory, so
-that it cannot run beside another level's detailed route on this machine); the ECO
+level; the slice's line buffer corner, where its detailed route still gets stuck (the read gating above the macro
+draws the pins' wires across a strap pair's via stacks; `runs/fifth_pass.rst`); the host channel unit's
+detailed route (on 2804352, 47,180 violations after its first pass and 15,555 after its second, with up to 29.7 GB of
+memory, so that it cannot run beside another level's detailed route on this machine; not run on 7d662d8); the ECO
 stage on a routed database; the top's clock tree, which with interim views stopped in legalization after 3,185 delay
 buffers, and which has to keep out of the slice column's height as the other nets now do; the top's logic that global
-placement puts in the column's rows, whose repeaters still cross the slices; the partitions' hold buffers (3,907 in
-the slice, 12,339 in the unit after the tree), most of which buy the 5 ps hold margin (two other trees
+placement puts in the column's rows, whose repeaters still cross the slices; the partitions' hold buffers (2,788 in
+the slice, 11,621 in the unit after the tree), most of which buy the 5 ps hold margin (two other trees
 tried on the slice needed more; `runs/fourth_pass.rst`); cell counts above the estimates; flop counts above the scan plan;
 the B0 gap.
 
