@@ -119,9 +119,12 @@ From the global route above (0ff23ec, 6 threads), ``make final-coherence_slice``
    * - 10 to 14
      - 137; 82; 66; 53; 51
      - 7.7, 7.2, 18.2, 8.5, 5.1
-   * - 15 to 17
-     - 46; 45; 45
-     - 2.8, 5.1, 19.7
+   * - 15 to 19
+     - 46; 45; 45; 36; 17
+     - 2.8, 5.1, 19.7, 4.5, 1.0
+   * - 20 to 27
+     - 8; 8; 4; 4; 4; 4; 4; 0
+     - 1.0, 0.2, 9.7, 1.2, 0.2, 6.2, 0.2, 5.9
 
 The second route on 0974b83 had gone 27,869, 7,873, 6,657, 1,534, 1,075 and 811 over passes 0 to 5,
 and the first on f5d694c stood at 536 after pass 11. The router's report after pass 5 placed 637 of
@@ -131,7 +134,10 @@ and the first on f5d694c stood at 536 after pass 11. The router's report after p
 macro its via stacks reach the rails in every row, and the wires from the pin edge to the read
 gating above the macro cross that column just north of the blockage strip. Moving the writeback
 pins took 253 wires out of that corner but left the gating, so the crowding stayed where it was.
-The route was still running after pass 17, at about one thread's load.
+From pass 12 on the passes ran at about one thread's load on that spot. The route ended with no
+violations after pass 27: 4 hours 26 minutes in the router, 4 hours 35 minutes for the step with
+its antenna check (no net or pin violations), 21.9 GB at its peak, 689,229 um of wire and 629,035
+vias, 13,417 um2 of cells at 52% utilization (the router's own report).
 
 Read gating in front of the pin edge
 ------------------------------------
@@ -145,3 +151,38 @@ edge (x 66 to 80, y 20 to 47 um) and 26 above the macro, against 61 and 195 on 0
 ended at setup WNS -7.6 ps, TNS -8.1 ps (45,495 cells, 51.6%, B0 gap 153 endpoints, 562 cells) and
 its global route had no overflow after 16 extra passes, the flow's last estimate +0.2 ps. Its
 detailed route was started beside the committed one (6 threads; both together used 35 GB).
+
+The ECO stage on the routed slice
+---------------------------------
+
+``scripts/route_eco.tcl`` ran for the first time on a routed database. Extracted (SS for setup, FF
+for hold), the routed slice read before any repair:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - WNS (ps)
+     - TNS (ps)
+     - worst endpoints
+   * - setup
+     - -108.8
+     - -6,433.4 (270 endpoints)
+     - ``s1_entry[3]`` D (-108.8), the writeback job gates' enables (-86.1, -84.5, -81.2), the
+       line buffer's ``addr_in[4]`` (-82.4)
+   * - hold
+     - -61.0
+     - -4,081.9 (700 endpoints)
+     - scan inputs of the coherence table's line registers (-61.0, -54.7, -48.8)
+
+Setup repair stopped after eleven sweeps (-51.6 ps by then) with RSZ-0074: "Failed to build tree
+from global routes" for a 36-pin net of a placement buffer, a route to 1 of its pins. It stopped the
+same way after a full global route in the step and with buffering left out (``-skip_buffering``).
+With that stop caught, hold repair ran (80 buffers, WNS -9.9 ps, TNS -24.7 ps left) and timing then
+crashed (signal 6, a vector index in the timing graph). With setup repair left out, hold repair
+inserted the same 80 buffers and timing crashed the same way at the step's next call, the first
+``find_timing_paths`` of its rounds of endpoint buffers. The stage now leaves setup to a later
+repair and the rounds out; why the net's global route is incomplete and what the crash reads were
+not found. Run that way, legalization moved 2,480 cells around the new buffers, which touched 4,153
+nets and took the wires off 1,929 of them; the incremental global route ended with congestion
+(GRT-0115) and the detailed route of those nets was running when this was written.

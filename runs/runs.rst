@@ -396,12 +396,12 @@ the runs were made over, with the RTL and flow files of the working tree.
      - 0974b83
      - :doc:`fourth_pass`
    * - ``coherence_slice`` (writeback pins level with the line buffer)
-     - detailed route, 45 violations after pass 17, still running
-     - -0.6 (FLW-0009)
-     - not read
-     - met after the tree
+     - detailed route (28 passes), before the ECO stage
+     - -108.8 extracted
+     - -6,433.4 extracted
+     - -61.0 extracted
      - 0
-     - 45 after pass 17
+     - 0 (router)
      - 51.7% after the tree
      - 45,800 after the tree
      - 219, 808 after the tree

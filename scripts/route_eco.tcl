@@ -57,37 +57,18 @@ remove_fillers
 set pins_before [net_pins]
 set places_before [cell_places]
 
+# Setup is not repaired here yet. On the slice's first routed database, setup repair stopped with
+# RSZ-0074 (a global route to 1 of a 36-pin net's pins) with and without buffering and with and
+# without a full global route before it; after that stop was caught, timing crashed after the hold
+# step (signal 6). Why the net's route is incomplete was not found. Setup misses after routing stand
+# in the reports below until this step repairs them.
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
-repair_timing -setup -setup_margin 0 -max_passes 300 -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_passes 100000 -max_buffer_percent 10 -verbose
 
-# hold misses that repair leaves
-# Repair stops when a sweep inserts nothing (RSZ-0064), and after global routing it left scan inputs
-# up to 78 ps short that way. Each endpoint still short gets a buffer at its pin, a round at a time,
-# where its setup slack has 30 ps to spare.
-set inserted 0
-for {set round 1} {$round <= 8} {incr round} {
-  set ends [find_timing_paths -path_delay min -slack_max $::env(HOLD_SLACK_MARGIN) -group_path_count 5000 -endpoint_path_count 1]
-  set pins {}
-  foreach end $ends {
-    set pin [get_full_name [$end pin]]
-    if {[string first / $pin] >= 0 && [get_property [get_pins $pin] slack_max] > 30} {
-      lappend pins $pin
-    }
-  }
-  if {![llength $pins]} {
-    break
-  }
-  # insert_buffer crashes in naming the cell (signal 11) unless it is given the names
-  foreach pin $pins {
-    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins $pin] \
-      -buffer_name eco_hold_$inserted -net_name eco_hold_net_$inserted
-    incr inserted
-  }
-  puts "route_eco: hold round $round, [llength $pins] endpoints buffered"
-}
-puts "route_eco: $inserted hold buffers inserted at endpoint pins"
+# The rounds of buffers at endpoint pins that the step used to add after hold repair are left out
+# on the routed database: on the slice's, timing crashed (signal 6, a vector index in the timing
+# graph) right after hold repair, where the rounds start with find_timing_paths.
 detailed_placement
 check_placement -verbose
 

@@ -10,14 +10,14 @@ channel unit `host_channel`, and the hardened `coherence_slice`, placed four tim
 ![dcoh, placement density](runs/dcoh.png)
 
 
-**Status: not signed off.** Every level is placed and both partitions have been routed globally with no overflow; no
-level has a finished detailed route, a GDS or a full sign-off run yet. The slice's detailed route gets stuck at one
-spot: the top corner of its line buffer's high half on the pin side, where the read gating that placement puts above
-the macro draws the pins' wires across the via stacks of an M5 strap pair. Its third route (0ff23ec, writeback pins
-moved level with that macro) went from 28,718 violations to 45 in seventeen passes over four hours, all 137 left
-after pass 10 within a few microns of that column, and was still running when this was written. A trial with the
-slice's read data pins level with the line buffer put the gating in front of the pin edge instead (222 of 256 gates);
-it is not committed. The host channel unit's pin groups now keep out of its two south corners, and its global route
+**Status: not signed off.** Every level is placed and both partitions have been routed globally with no overflow. The
+slice has a detailed route with no violations (0ff23ec: 28 passes, 4 hours 26 minutes, 21.9 GB), its first; no level
+has a GDS or a full sign-off run yet. Extracted, the routed slice reads setup WNS -108.8 ps and hold WNS -61.0 ps
+before the ECO stage, whose setup repair stops on this database (RSZ-0074), so that the stage repairs hold only for
+now. The route spent most of its time at one spot: the top corner of the line buffer's high half on the pin side,
+where the read gating that placement puts above the macro draws the pins' wires across the via stacks of an M5 strap
+pair (all 137 violations left after pass 10 lay there). A trial with the slice's read data pins level with the line
+buffer put the gating in front of the pin edge instead (222 of 256 gates); it is not committed. The host channel unit's pin groups now keep out of its two south corners, and its global route
 has no overflow with setup met after repair (7d662d8); its detailed route needs the machine's memory to itself (up to
 29.7 GB). On the top, nets across the slice column are led round the slices through a side channel, which took the
 overflow with interim views from 13,686 to 2,411. Each figure below names the run and commit that gave it.
@@ -29,7 +29,7 @@ overflow with interim views from 13,686 to 2,411. Each figure below names the ru
 | placed timing, slice | WNS no worse than -53 ps at SS, 1.0638 ns, 5% OCV, 30 ps uncertainty | WNS +29.9 ps, TNS 0 after repair; 38,682 cells, 47.2% | `runs/fifth_pass.rst`, 0ff23ec |
 | clock tree, slice | setup and hold met | WNS -0.0 ps, hold met; 45,800 cells, 2,788 hold buffers | `runs/fifth_pass.rst`, 0ff23ec |
 | global route, slice | no overflow | none after 12 extra passes, 10% of each layer held back; flow's last estimate -0.6 ps | `runs/fifth_pass.rst`, 0ff23ec |
-| detailed route, slice | no violations | 45 after 17 passes (28,718 after the first), all at the line buffer's corner; still running | `runs/fifth_pass.rst`, 0ff23ec |
+| detailed route, slice | no violations | none after 28 passes (28,718 after the first), 4 h 26 min; antennas clean; extracted setup WNS -108.8 ps, hold WNS -61.0 ps before ECO | `runs/fifth_pass.rst`, 0ff23ec |
 | placed timing, host channel unit | as above | WNS +8.6 ps, TNS 0 after repair; 61,070 cells, 46.1% | `runs/fifth_pass.rst`, 7d662d8 |
 | clock tree, host channel unit | setup and hold met | WNS +0.1 ps, hold met; 76,405 cells, 11,621 hold buffers | `runs/fifth_pass.rst`, 7d662d8 |
 | global route, host channel unit | no overflow | none after 3 extra passes, 10% held back; raw route setup -112.8 ps, +0.1 ps after repair (setup only; hold is left to the ECO stage) | `runs/fifth_pass.rst`, 7d662d8 |
@@ -64,7 +64,7 @@ level; the slice's line buffer corner, where its detailed route still gets stuck
 draws the pins' wires across a strap pair's via stacks; `runs/fifth_pass.rst`); the host channel unit's
 detailed route (on 2804352, 47,180 violations after its first pass and 15,555 after its second, with up to 29.7 GB of
 memory, so that it cannot run beside another level's detailed route on this machine; not run on 7d662d8); the ECO
-stage on a routed database; the top's clock tree, which with interim views stopped in legalization after 3,185 delay
+stage's setup repair on a routed database (RSZ-0074, `runs/fifth_pass.rst`); the top's clock tree, which with interim views stopped in legalization after 3,185 delay
 buffers, and which has to keep out of the slice column's height as the other nets now do; the top's logic that global
 placement puts in the column's rows, whose repeaters still cross the slices; the partitions' hold buffers (2,788 in
 the slice, 11,621 in the unit after the tree), most of which buy the 5 ps hold margin (two other trees
