@@ -186,3 +186,67 @@ repair and the rounds out; why the net's global route is incomplete and what the
 not found. Run that way, legalization moved 2,480 cells around the new buffers, which touched 4,153
 nets and took the wires off 1,929 of them; the incremental global route ended with congestion
 (GRT-0115) and the detailed route of those nets was running when this was written.
+
+That ECO run was stopped in its detailed route: its first pass stood at 1,156,894 violations at 30%
+of the die, since the legalizer had moved 2,480 cells under other nets' wires. Legalizing only the
+new buffers is the next change to the stage.
+
+GDS of the routed slice and its first sign-off checks
+-----------------------------------------------------
+
+To read the sign-off checks on a routed slice in this pass, the flow's finish and GDS steps
+(``do-finish do-gds``, the flow's own Makefile with the level's settings) were run by hand on the
+routed database ``5_route.odb``, without the ECO stage. That GDS is not what ``make final-LEVEL``
+makes from these files, which runs the ECO stage first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (the flow's finish report and the sign-off run)
+     - value
+   * - die, core
+     - 224.64 x 116.928 um (26,267 um2); core 25,895 um2
+   * - macros
+     - 10, 6,112.7 um2 (two fakeram7_64x256, eight fakeram7_256x34)
+   * - standard cells
+     - 45,967 without taps and fill (4,349 taps, 71,382 fill cells); 7,304.0 um2 with taps;
+       the sign-off run's cell area 7,177.2 um2
+   * - utilization
+     - 51.8% of the core, macros included (the router's 52%)
+   * - wire
+     - 689,229 um, 629,035 vias
+
+``signoff run signoff/coherence_slice.toml --only layout,decks`` and ``--only timing``, each with its
+own ``--out``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - placement, grid, macros, routing
+     - pass (4, 7, 11 and 6 items)
+   * - drc
+     - pass (3 items); the deck ran on 56 of the die's 276 windows, and 28,709 markers lie in 13 rules
+       that stock blocks break too, which the command does not judge
+   * - lvs
+     - pass (7 items); ASAP7 has no LVS deck, so the GDS's metal and vias were traced to the cells'
+       pins and no device was extracted; the SRAMs are black boxes taken as their LEF pins
+   * - antenna
+     - not applicable: the kit has no antenna rules
+   * - power, ir
+     - error: the workload's bench did not build, since the slice's configuration lacked the host
+       channel unit's register file models that the top's RTL needs; they were added and the two
+       checks were being run again when this was written
+   * - parasitics, corners
+     - pass (3 and 11 items)
+   * - slack
+     - fail, 28 of 36 items: setup -108.8 ps at SS (265 of 17,995 endpoints, -6.362 ns), outputs
+       -36.9 ps (4 of 1,181), hold -46.4 ps at SS, -56.0 ps at TT and -61.0 ps at FF (409 endpoints,
+       -4.284 ns) in both modes, all on the scan inputs of the table's line registers at worst;
+       paths through the SRAMs are estimates (typical-only timing views)
+   * - electrical
+     - fail, 3 of 13 items: 861 pins over the 320 ps slew limit at SS, worst 4.485 ns at the clock
+       gates' scan enable pins; ``scan_en`` carries 394 fF at its port (at most 184.3 fF), and
+       ``scan_en`` and ``scan_in[2]`` reach logic with no buffer: the scan enable has no buffer tree
+       to the clock gates yet

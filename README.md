@@ -11,10 +11,12 @@ channel unit `host_channel`, and the hardened `coherence_slice`, placed four tim
 
 
 **Status: not signed off.** Every level is placed and both partitions have been routed globally with no overflow. The
-slice has a detailed route with no violations (0ff23ec: 28 passes, 4 hours 26 minutes, 21.9 GB), its first; no level
-has a GDS or a full sign-off run yet. Extracted, the routed slice reads setup WNS -108.8 ps and hold WNS -61.0 ps
-before the ECO stage, whose setup repair stops on this database (RSZ-0074), so that the stage repairs hold only for
-now. The route spent most of its time at one spot: the top corner of the line buffer's high half on the pin side,
+slice has a detailed route with no violations (0ff23ec: 28 passes, 4 hours 26 minutes, 21.9 GB), its first. Its
+ECO stage does not finish yet (setup repair stops with RSZ-0074; after hold repair, legalization moves cells under
+other nets' wires), so `make final-coherence_slice` does not reach a GDS. A GDS made by hand from the routed database
+without the ECO passes the sign-off command's placement, grid, macros, routing, DRC and LVS checks, and fails slack
+(setup -108.8 ps, hold -61.0 ps) and electrical (the scan enable's slew and load); `runs/fifth_pass.rst`. No level
+has a GDS made by `make` or a full sign-off run yet. The route spent most of its time at one spot: the top corner of the line buffer's high half on the pin side,
 where the read gating that placement puts above the macro draws the pins' wires across the via stacks of an M5 strap
 pair (all 137 violations left after pass 10 lay there). A trial with the slice's read data pins level with the line
 buffer put the gating in front of the pin edge instead (222 of 256 gates); it is not committed. The host channel unit's pin groups now keep out of its two south corners, and its global route
@@ -29,6 +31,7 @@ overflow with interim views from 13,686 to 2,411. Each figure below names the ru
 | placed timing, slice | WNS no worse than -53 ps at SS, 1.0638 ns, 5% OCV, 30 ps uncertainty | WNS +29.9 ps, TNS 0 after repair; 38,682 cells, 47.2% | `runs/fifth_pass.rst`, 0ff23ec |
 | clock tree, slice | setup and hold met | WNS -0.0 ps, hold met; 45,800 cells, 2,788 hold buffers | `runs/fifth_pass.rst`, 0ff23ec |
 | global route, slice | no overflow | none after 12 extra passes, 10% of each layer held back; flow's last estimate -0.6 ps | `runs/fifth_pass.rst`, 0ff23ec |
+| sign-off checks, slice (GDS by hand, no ECO) | SIGNOFF PASS | pass: placement, grid, macros, routing, drc, lvs, parasitics, corners; fail: slack, electrical; power and ir were being run again when this was written | `runs/fifth_pass.rst`, 0ff23ec |
 | detailed route, slice | no violations | none after 28 passes (28,718 after the first), 4 h 26 min; antennas clean; extracted setup WNS -108.8 ps, hold WNS -61.0 ps before ECO | `runs/fifth_pass.rst`, 0ff23ec |
 | placed timing, host channel unit | as above | WNS +8.6 ps, TNS 0 after repair; 61,070 cells, 46.1% | `runs/fifth_pass.rst`, 7d662d8 |
 | clock tree, host channel unit | setup and hold met | WNS +0.1 ps, hold met; 76,405 cells, 11,621 hold buffers | `runs/fifth_pass.rst`, 7d662d8 |
