@@ -250,3 +250,9 @@ own ``--out``:
        gates' scan enable pins; ``scan_en`` carries 394 fF at its port (at most 184.3 fF), and
        ``scan_en`` and ``scan_in[2]`` reach logic with no buffer: the scan enable has no buffer tree
        to the clock gates yet
+   * - clocks
+     - fail, 5 of 10 items: 86 of 2,396 port registers' clock arrivals more than 53.2 ps from their
+       mean at SS (worst ``init_busy``, 70.9 ps); clock slew 154.1 ps at TT on 169 of 8,397 register
+       clock pins (at most 60 ps)
+   * - exceptions, constrained, sdc
+     - pass (3, 19 and 20 items)
