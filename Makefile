@@ -245,6 +245,11 @@ check-own-cases:
 	elif ! grep -q '^x at acc_snprsp_ready' build/sim/reset_xcheck_open_ready.log; then \
 	  echo "FAIL tests/cases/reset_xcheck_open_ready.sv: no x seen at acc_snprsp_ready"; tail -3 build/sim/reset_xcheck_open_ready.log; exit 1; \
 	else echo "caught tests/cases/reset_xcheck_open_ready.sv: $$(grep -m1 '^x at' build/sim/reset_xcheck_open_ready.log)"; fi
+	@if scripts/reset_xcheck.sh tests/cases/reset_xcheck_scan_out.sv > build/sim/reset_xcheck_scan_out.log 2>&1; then \
+	  echo "FAIL tests/cases/reset_xcheck_scan_out.sv: reset_xcheck passed"; exit 1; \
+	elif ! grep -q '^scan_out not 0' build/sim/reset_xcheck_scan_out.log; then \
+	  echo "FAIL tests/cases/reset_xcheck_scan_out.sv: scan_out not judged"; tail -3 build/sim/reset_xcheck_scan_out.log; exit 1; \
+	else echo "caught tests/cases/reset_xcheck_scan_out.sv: $$(grep -m1 '^scan_out not 0' build/sim/reset_xcheck_scan_out.log)"; fi
 
 # The top's power sources for signoff, from the grid of its floorplan: signoff/dcoh_power.toml is
 # generated and committed. Its case runs the script on the slice, whose grid ends on M6.

@@ -220,6 +220,9 @@ module dcoh_tb;
     end
 
   // cycle count, watchdog and port rules that need no model
+  // scan_out is not judged here: in functional mode it carries the chains' last flops on a
+  // stitched netlist and is not specified (Interface, scan ports). The four-state reset check
+  // holds the RTL's ties to 0.
   int unsigned max_cycles = 200000;
   int tb_cycle;
   int main_reset_edges;
@@ -238,8 +241,6 @@ module dcoh_tb;
       if (!u_acc.clear_done && !acc_wdata_ready && lnk_tx_valid)
         fail("lnk_tx_valid high during the filter clear");
     end
-    if (main_reset_edges != 1 && tb_cycle > 2 && scan_out !== '0)
-      fail("scan_out not 0 in functional mode");
     if (tb_cycle > max_cycles)
       fail($sformatf("watchdog: run still going after %0d cycles", max_cycles));
     if (errors > 0 && !finishing && !keep_going) begin

@@ -1,4 +1,5 @@
-// Four-state reset check of dcoh: no control output unknown once reset has acted
+// Four-state reset check of dcoh: no control output unknown once reset has acted, and the RTL's
+// scan outputs 0 in functional mode
 `timescale 1ps / 1ps
 `ifndef DUT
 `define DUT dcoh
@@ -126,6 +127,7 @@ module reset_xcheck_tb;
   int misses = 0;
   int first_high [CONTROLS];
   int cycles_high [CONTROLS];
+  bit scan_out_reported;
 
   function automatic bit unknown(input logic [FLIT_W-1:0] value);
     return ^value === 1'bx;
@@ -160,6 +162,14 @@ module reset_xcheck_tb;
           $display("x at %s, cycle %0d of reset", name_of(port), cycle);
         end
       end
+    end
+
+    // The RTL ties every scan output low: scan insertion finds a level's own chains by those
+    // ties, and stitched netlists drive them from the chains' last flops instead.
+    if (rst_n && scan_out !== '0 && !scan_out_reported) begin
+      scan_out_reported = 1'b1;
+      misses++;
+      $display("scan_out not 0 in functional mode, cycle %0d after release", cycle);
     end
 
     // Activity after release, to show what the window covered
@@ -200,9 +210,9 @@ module reset_xcheck_tb;
         end
         if (misses == 0) begin
           $display("RESET XCHECK PASS: no control output unknown from cycle %0d of reset",
-                   SETTLED_CYCLE, " to cycle %0d after it", RUN_CYCLES);
+                   SETTLED_CYCLE, " to cycle %0d after it, and scan_out 0", RUN_CYCLES);
         end else begin
-          $display("RESET XCHECK FAIL: %0d ports unknown", misses);
+          $display("RESET XCHECK FAIL: %0d ports unknown or scan_out not 0", misses);
         end
         $finish;
       end
