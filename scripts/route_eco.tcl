@@ -1,9 +1,11 @@
 # Timing ECO on the routed database, ahead of the final report: make eco-LEVEL
 #
-# Repair after global routing leaves a few setup and hold misses that only extracted wires show.
-# This stage extracts the routed, filled database, repairs setup and then hold on that extraction,
-# legalizes the new cells, reroutes every net whose pins changed or moved, fills again and writes
-# 5_route.odb over the copy that the router made. It reads 5_3_fillcell.odb, so it can be run again.
+# Repair after global routing leaves setup and hold misses that only extracted wires show, and
+# slew on nets that the flow's repairs pass over. This stage extracts the routed, filled database,
+# buffers bare input ports, repairs slew and capacitance, then setup and then hold on that
+# extraction, legalizes only the new and resized cells, reroutes every net whose pins changed or
+# whose cells moved, fills again and writes 5_route.odb over the copy that the router made. It
+# reads 5_3_fillcell.odb, so it can be run again.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_route.sdc
 source $::env(FLOW_ROOT)/lib/tree_hook.tcl
@@ -57,19 +59,86 @@ remove_fillers
 set pins_before [net_pins]
 set places_before [cell_places]
 
-# Setup is not repaired here yet. On the slice's first routed database, setup repair stopped with
-# RSZ-0074 (a global route to 1 of a 36-pin net's pins) with and without buffering and with and
-# without a full global route before it; after that stop was caught, timing crashed after the hold
-# step (signal 6). Why the net's route is incomplete was not found. Setup misses after routing stand
-# in the reports below until this step repairs them.
+# The project's route settings save the first full global route of a session as 5_0_grt_raw.odb;
+# this stage makes no full global route, and that copy stays the route step's.
+set ::raw_route_saved 1
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_passes 100000 -max_buffer_percent 10 -verbose
 
-# The rounds of buffers at endpoint pins that the step used to add after hold repair are left out
-# on the routed database: on the slice's, timing crashed (signal 6, a vector index in the timing
-# graph) right after hold repair, where the rounds start with find_timing_paths.
+# Nets that the repairs change are estimated from placement; the others keep their extracted
+# parasitics. With the global routes as the source, setup repair on the slice's first routed
+# database stopped with RSZ-0074: an incremental global route held no route for most of the pins
+# of a 36-pin net that it had not routed.
+est::set_parasitics_src placement
+
+# Input ports that meet logic with no buffer get one. The flow's buffer_ports passes over an input
+# under case analysis (scan_en in the functional SDC), and scan_in ports that the chains' stitching
+# joined after it.
+set port_buffers 0
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+foreach port [all_inputs] {
+  set name [get_full_name $port]
+  if {$name in $clock_ports} continue
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL" || [set net [$bterm getNet]] eq "NULL"} continue
+  if {[$net getSigType] in {POWER GROUND CLOCK}} continue
+  set bare 0
+  foreach iterm [$net getITerms] {
+    if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set bare 1
+    }
+  }
+  if {$bare} {
+    insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R -net [get_nets [$net getName]] \
+      -buffer_name eco_port_buffer_$port_buffers -net_name eco_port_net_$port_buffers
+    puts "route_eco: buffer after input port $name"
+    incr port_buffers
+  }
+}
+
+# Slew and capacitance. scan_en is held at 0 by case analysis in the functional SDC, and the
+# resizer then leaves its net alone: on the slice's first routed database the port drove 394 fF
+# and the clock gates' SE pins saw 4.5 ns of slew. The case analysis is lifted for this repair.
+set held [get_ports -quiet scan_en]
+if {[llength $held]} {
+  unset_case_analysis $held
+}
+repair_design -verbose
+if {[llength $held]} {
+  set_case_analysis 0 $held
+}
+
+repair_timing -setup -skip_gate_cloning -skip_buffer_removal -max_passes 100000 -verbose
+# Hold is repaired within a budget: 60 of the worst endpoints (hold repair counts a pass for each
+# endpoint that it visits). The router's reroute of an ECO does not converge at the size of a full
+# hold repair: on the slice's first routed database 1,202 hold buffers (1,345 cells new or moved in
+# all) left 3,021,296 violations after its first pass, with nets that the ECO did not touch left
+# open. Hold has to be met before the detailed route. A budget in buffers (-max_buffer_percent)
+# ends the repair with an error (RSZ-0060) that stops the stage.
+set hold_passes [expr {[info exists ::env(ECO_HOLD_PASSES)] ? $::env(ECO_HOLD_PASSES) : 60}]
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_passes $hold_passes -max_buffer_percent 10 -verbose
+
+# Only new and resized cells are legalized: every cell that stands where it stood, with the same
+# master, is locked for the placer. On the slice's first routed database a free legalization moved
+# 2,480 cells under other nets' wires, and the reroute stood at over a million violations.
+set locked {}
+dict for {name place} [cell_places] {
+  set inst [$block findInst $name]
+  if {[dict exists $places_before $name] && [dict get $places_before $name] eq $place
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 # nets whose pins changed or whose cells moved lose their wires and are routed again
@@ -103,6 +172,12 @@ foreach name [dict keys $touched] {
 }
 puts "route_eco: [llength $moved] cells new or moved, [dict size $touched] nets touched, $destroyed wires removed"
 global_route -end_incremental
+# the repaired, legalized database ahead of its reroute
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco_placed.odb
+if {[info exists ::env(ECO_STOP_BEFORE_ROUTE)]} {
+  puts "route_eco: stopped before the reroute (ECO_STOP_BEFORE_ROUTE)"
+  exit
+}
 
 # the router's arguments of the flow's own detailed route
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
@@ -115,22 +190,33 @@ append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
 append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
 append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 # A detailed route after an ECO can stop on a pin without an access point (DRT-1231) on a net that
-# was not touched. The wires of every signal net are then taken off and the nets routed again on
-# the global route's guides.
+# was not touched. The nets of the cells that the message names then lose their wires too, and the
+# route runs again, up to three times; a message that names no cell stops the stage.
 proc eco_detailed_route {args} {
-  if {[catch {detailed_route {*}$args} message]} {
-    puts "route_eco: detailed route stopped ($message); every signal wire is routed again"
+  for {set attempt 1} {[catch {detailed_route {*}$args} message]} {incr attempt} {
+    puts "route_eco: detailed route stopped: $message"
+    if {$attempt > 3} {
+      error "route_eco: detailed route stopped $attempt times"
+    }
     set removed 0
-    foreach net [$::block getNets] {
-      if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr removed
+    foreach word [regexp -all -inline {[^\s()]+/[^\s()/]+} $message] {
+      set inst [$::block findInst [file dirname $word]]
+      if {$inst eq "NULL"} continue
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+          incr removed
+        }
       }
     }
-    puts "route_eco: $removed wires removed"
-    detailed_route {*}$args
+    if {$removed == 0} {
+      error "route_eco: the router's message names no cell with routed nets"
+    }
+    puts "route_eco: $removed more wires removed"
   }
 }
+puts "route_eco: detailed_route $route_args"
 eco_detailed_route {*}$route_args
 # Rerouted long nets can break the antenna rule again, so repair and routing repeat up to three
 # times.
