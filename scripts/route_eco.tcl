@@ -2,8 +2,8 @@
 #
 # Repair after global routing leaves setup and hold misses that only extracted wires show, and
 # slew on nets that the flow's repairs pass over. This stage extracts the routed, filled database,
-# buffers bare input ports, repairs slew and capacitance, then setup and then hold on that
-# extraction, legalizes only the new and resized cells, reroutes every net whose pins changed or
+# buffers bare input ports, repairs slew and capacitance, then setup (and hold with ECO_HOLD=1) on
+# that extraction, legalizes only the new and resized cells, reroutes every net whose pins changed or
 # whose cells moved, fills again and writes 5_route.odb over the copy that the router made. It
 # reads 5_3_fillcell.odb, so it can be run again.
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -114,14 +114,15 @@ if {[llength $held]} {
 }
 
 repair_timing -setup -skip_gate_cloning -skip_buffer_removal -max_passes 100000 -verbose
-# Hold is repaired within a budget: 60 of the worst endpoints (hold repair counts a pass for each
-# endpoint that it visits). The router's reroute of an ECO does not converge at the size of a full
-# hold repair: on the slice's first routed database 1,202 hold buffers (1,345 cells new or moved in
-# all) left 3,021,296 violations after its first pass, with nets that the ECO did not touch left
-# open. Hold has to be met before the detailed route. A budget in buffers (-max_buffer_percent)
-# ends the repair with an error (RSZ-0060) that stops the stage.
-set hold_passes [expr {[info exists ::env(ECO_HOLD_PASSES)] ? $::env(ECO_HOLD_PASSES) : 60}]
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_passes $hold_passes -max_buffer_percent 10 -verbose
+# Hold is not repaired here unless ECO_HOLD=1. The router's reroute of an ECO does not converge at
+# the size of a hold repair on a routed database: on the slice's first one, 1,202 hold buffers
+# (1,345 cells new or moved in all) left 3,021,296 violations after its first pass, with nets that
+# the ECO did not touch left open. Bounds did not keep the repair small: -max_passes 60 still
+# inserted 1,061 buffers, and -max_buffer_percent ends it with an error (RSZ-0060). Hold has to be
+# met before the detailed route.
+if {[info exists ::env(ECO_HOLD)] && $::env(ECO_HOLD)} {
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_passes 100000 -max_buffer_percent 10 -verbose
+}
 
 # Only new and resized cells are legalized: every cell that stands where it stood, with the same
 # master, is locked for the placer. On the slice's first routed database a free legalization moved
