@@ -109,10 +109,13 @@ build/$(1)/route.done: build/$(1)/global_route.done
 	cp $$< $$@
 
 # Timing ECO on the routed database, which then stands as 5_route.odb
+# Extraction runs in sessions of its own, since RCX rewrites the wires that the ECO then routes again.
 build/$(1)/eco.key: build/$(1)/route.done FORCE
-	@scripts/stamp $$@ $$(filter-out FORCE,$$^) scripts/route_eco.tcl
+	@scripts/stamp $$@ $$(filter-out FORCE,$$^) scripts/route_eco.tcl scripts/route_eco_extract.tcl
 
 build/$(1)/eco.done: build/$(1)/eco.key
+	$$(call orfs,$(1),views) run RUN_SCRIPT=$(CURDIR)/scripts/route_eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract ECO_DB=5_3_fillcell.odb ECO_SPEF=5_4_eco_before.spef
+	grep -q '^route_eco_extract: written' $(call logs,$(1))/5_4_eco_extract.log
 	$$(call orfs,$(1),views) run RUN_SCRIPT=$(CURDIR)/scripts/route_eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	grep -q '^route_eco: written' $(call logs,$(1))/5_4_eco.log
 	cp $$< $$@

@@ -5,19 +5,21 @@
 # buffers bare input ports, repairs slew and capacitance, then setup (and hold with ECO_HOLD=1) on
 # that extraction, legalizes only the new and resized cells, reroutes every net whose pins changed or
 # whose cells moved, fills again and writes 5_route.odb over the copy that the router made. It
-# reads 5_3_fillcell.odb, so it can be run again.
+# reads 5_3_fillcell.odb, so it can be run again. Extraction runs in sessions of their own before
+# and after it (scripts/route_eco_extract.tcl).
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_route.sdc
 source $::env(FLOW_ROOT)/lib/tree_hook.tcl
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
-# parasitics from the routed wires, one read for each corner
-define_process_corner -ext_model_index 0 X
-proc extract_and_read {name} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
+# parasitics from the routed wires, extracted in a session of their own
+# (scripts/route_eco_extract.tcl), one read for each corner
+proc read_extracted {name} {
   set spef $::env(RESULTS_DIR)/$name.spef
-  write_spef $spef
+  if {![file exists $spef]} {
+    error "route_eco: no extraction $spef"
+  }
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef
   }
@@ -30,7 +32,7 @@ proc report_eco_timing {label} {
     TNS [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd min]]] ps"
 }
 
-extract_and_read 5_4_eco_before
+read_extracted 5_4_eco_before
 report_eco_timing before
 report_checks -path_delay min -group_path_count 5 -format end
 report_checks -path_delay max -group_path_count 5 -format end
@@ -233,11 +235,6 @@ if {![design_is_routed]} {
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
-
-extract_and_read 5_4_eco_after
-report_eco_timing after
-report_checks -path_delay min -group_path_count 5 -format end
-report_checks -path_delay max -group_path_count 5 -format end
 
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
