@@ -419,3 +419,63 @@ the runs were made over, with the RTL and flow files of the working tree.
      - 221, 712 after the tree
      - 7d662d8
      - :doc:`fifth_pass`
+   * - ``coherence_slice`` (ECO stage on 0ff23ec's routed database)
+     - ECO repairs and legalization; reroute stopped (3,021,296 violations after its first pass)
+     - +0.5 (changed nets from placement, the rest extracted)
+     - 0
+     - +5.0 after 1,202 buffers
+     - not read
+     - not converged
+     - not measured
+     - 47,256 (45,966 before), 1,345 new or moved
+     - not measured
+     - 4e9cf8c
+     - :doc:`sixth_pass`
+   * - ``coherence_slice`` (clock gate clones of at most 32, not committed)
+     - clock tree
+     - +0.6
+     - 0
+     - +5.4
+     - not run
+     - not run
+     - not measured
+     - 45,419
+     - 240 endpoints
+     - 0ff23ec and working tree
+     - :doc:`sixth_pass`
+   * - ``coherence_slice`` (clock gate clones of at most 16, not committed)
+     - clock tree
+     - +0.0
+     - 0
+     - -16.4 (RSZ-0064)
+     - not run
+     - not run
+     - not measured
+     - 48,024
+     - 261 endpoints
+     - 0ff23ec and working tree
+     - :doc:`sixth_pass`
+   * - ``host_channel`` (clock gate clones of at most 32, not committed)
+     - clock tree
+     - -4.9
+     - -6.3
+     - met (10,688 hold buffers)
+     - not run
+     - not run
+     - not measured
+     - 75,122
+     - 177 endpoints
+     - 7d662d8 and working tree
+     - :doc:`sixth_pass`
+   * - ``coherence_slice`` (ECO stage with its own extraction session, no hold repair)
+     - ECO, reroute (7 passes, 58 min) and GDS by make; full sign-off run
+     - -196.3 (sign-off, SS)
+     - -16,860 (sign-off, SS)
+     - -61.1 at FF (sign-off)
+     - not read
+     - 0 (router); sign-off drc passes on 56 of 276 windows
+     - 51.9% (cells and macros over the core)
+     - 46,054
+     - not measured
+     - 3529aa3
+     - :doc:`sixth_pass`

@@ -54,3 +54,17 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the chains are stitched by place after global placement; the RTL ties scan outputs low"
+
+# scan_mode is a scan port of every level (Architecture, clocks, resets and scan); the slice has no
+# clock mux, since the muxes sit at the top's roots, so it reads none.
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "scan port of every level; the scan clock muxes sit at the top's roots, not in the slice"
+
+# The entry field is ENTRY_W = 6 bits wide in the package; the slice's table holds TABLE_ENTRIES + 4
+# = 28 entries, so the field's top bit is 0 at TABLE_ENTRIES = 24.
+[[allow]]
+what = "constant_output"
+names = ["dreq_entry[5]"]
+reason = "ENTRY_W is 6 bits; with TABLE_ENTRIES = 24 the 28 entries need 5, so the top bit is 0"

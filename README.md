@@ -11,18 +11,21 @@ channel unit `host_channel`, and the hardened `coherence_slice`, placed four tim
 
 
 **Status: not signed off.** Every level is placed and both partitions have been routed globally with no overflow. The
-slice has a detailed route with no violations (0ff23ec: 28 passes, 4 hours 26 minutes, 21.9 GB), its first. Its
-ECO stage does not finish yet (setup repair stops with RSZ-0074; after hold repair, legalization moves cells under
-other nets' wires), so `make final-coherence_slice` does not reach a GDS. A GDS made by hand from the routed database
-without the ECO passes the sign-off command's placement, grid, macros, routing, DRC and LVS checks, and fails slack
-(setup -108.8 ps, hold -61.0 ps) and electrical (the scan enable's slew and load); `runs/fifth_pass.rst`. No level
-has a GDS made by `make` or a full sign-off run yet. The route spent most of its time at one spot: the top corner of the line buffer's high half on the pin side,
-where the read gating that placement puts above the macro draws the pins' wires across the via stacks of an M5 strap
-pair (all 137 violations left after pass 10 lay there). A trial with the slice's read data pins level with the line
-buffer put the gating in front of the pin edge instead (222 of 256 gates); it is not committed. The host channel unit's pin groups now keep out of its two south corners, and its global route
-has no overflow with setup met after repair (7d662d8); its detailed route needs the machine's memory to itself (up to
-29.7 GB). On the top, nets across the slice column are led round the slices through a side channel, which took the
-overflow with interim views from 13,686 to 2,411. Each figure below names the run and commit that gave it.
+slice is the first level with a GDS made by `make` (3529aa3 on 0ff23ec's detailed route): its ECO stage, now with the
+extraction in a session of its own, rerouted its 143 new or resized cells clean in 7 passes (58 minutes), and the full
+sign-off run on it passes lock, placement, size, grid, design, crossings, equiv, parasitics, corners, bench, macros,
+LVS, routing, power, DRC (sampled windows), exceptions, constrained, sdc and rtl; it fails slack (setup -196.3 ps,
+worse than the -108.8 ps before the ECO, whose repairs judged the changed nets by placement estimates; hold -61.1 ps,
+not repaired), electrical (the scan enable tree's chain buffers), clocks (port register skew, clock slew on the table
+entries' gate clones), IR drop (1.02% against 0.5%), coverage and mutants judged through the top's bench, gatesim (an
+assertion of the host channel unit fires before reset has acted) and record; structure passes with two listed
+exceptions (`runs/sixth_pass.rst`). An extraction inside the ECO's own session had rewritten the wires, and every
+reroute after it broke (over a million violations). The host channel unit's global route has no overflow with setup
+met after repair (7d662d8); its detailed route needs the machine's memory to itself (up to 29.7 GB) and was not run.
+15% of its cells are hold buffers, most of them on input ports, where the 5% derates on a clock insertion of about 280
+ps at FF ask for about 45 ps on each bit. On the top, nets across the slice column are led round the slices through a
+side channel, which took the overflow with interim views from 13,686 to 2,411. Each figure below names the run and
+commit that gave it.
 
 ## Targets
 
@@ -31,7 +34,9 @@ overflow with interim views from 13,686 to 2,411. Each figure below names the ru
 | placed timing, slice | WNS no worse than -53 ps at SS, 1.0638 ns, 5% OCV, 30 ps uncertainty | WNS +29.9 ps, TNS 0 after repair; 38,682 cells, 47.2% | `runs/fifth_pass.rst`, 0ff23ec |
 | clock tree, slice | setup and hold met | WNS -0.0 ps, hold met; 45,800 cells, 2,788 hold buffers | `runs/fifth_pass.rst`, 0ff23ec |
 | global route, slice | no overflow | none after 12 extra passes, 10% of each layer held back; flow's last estimate -0.6 ps | `runs/fifth_pass.rst`, 0ff23ec |
-| sign-off checks, slice (GDS by hand, no ECO) | SIGNOFF PASS | pass: placement, grid, macros, routing, drc, lvs, parasitics, corners; fail: slack, electrical; power and ir were being run again when this was written | `runs/fifth_pass.rst`, 0ff23ec |
+| sign-off, slice (GDS by make) | SIGNOFF PASS | FAIL: 19 checks pass; fail slack (setup -196.3 ps, hold -61.1 ps), electrical, clocks, ir (1.02%), coverage (87.9%, 83.6%), mutants (17 of 30), gatesim, record; structure passes since with two listed exceptions | `runs/sixth_pass.rst`, 3529aa3 |
+| ECO stage, slice | setup and hold met, routed clean | 143 cells rerouted clean in 7 passes; setup read +0.5 ps on estimates, -196.3 ps at sign-off; hold not repaired (`ECO_HOLD=1` repairs it with 1,202 buffers) | `runs/sixth_pass.rst`, 3529aa3 |
+| routed slice | die, core, utilization | die 224.64 x 116.928 um, core 25,895.0 um2, macros 6,112.7 um2, 46,054 cells (7,325.7 um2 with taps), 51.9% | `runs/sixth_pass.rst`, 3529aa3 |
 | detailed route, slice | no violations | none after 28 passes (28,718 after the first), 4 h 26 min; antennas clean; extracted setup WNS -108.8 ps, hold WNS -61.0 ps before ECO | `runs/fifth_pass.rst`, 0ff23ec |
 | placed timing, host channel unit | as above | WNS +8.6 ps, TNS 0 after repair; 61,070 cells, 46.1% | `runs/fifth_pass.rst`, 7d662d8 |
 | clock tree, host channel unit | setup and hold met | WNS +0.1 ps, hold met; 76,405 cells, 11,621 hold buffers | `runs/fifth_pass.rst`, 7d662d8 |
@@ -42,8 +47,8 @@ overflow with interim views from 13,686 to 2,411. Each figure below names the ru
 | device requests accepted | 1,000 per 1,000 cycles | 1,000 | bench `+test=workload`, e1a516b |
 | host snoops accepted | 1,000 per 1,000 cycles | 1,000 (800 with every snoop hitting) | bench `+test=workload`, `+test=all_hit` |
 | snoop-miss response | at most 14 cycles | 12 | bench `+test=snoop_miss` |
-| coverage | 90% of lines and branches | 99.6% of lines, 98.9% of branches | `signoff run --only coverage`, e1a516b |
-| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | `signoff run --only mutants`, e1a516b |
+| coverage | 90% of lines and branches | top 99.6% of lines, 98.9% of branches; slice judged through the top's bench 87.9%, 83.6% (3529aa3) | `signoff run --only coverage`, e1a516b and 4e9cf8c |
+| mutants | 26 of 30, 14 of 20 in control | top 27 of 30, 18 of 20; slice 17 of 30 (3529aa3) | `signoff run --only mutants`, e1a516b and 4e9cf8c |
 | cells, slice | estimate 23,000 (limit 46,000) | 35,787 synthesized at `TABLE_ENTRIES` = 24; 46,189 after the tree | `runs/cell_counts.rst`, `runs/third_pass.rst` |
 | cells, host channel unit | estimate 20,000 (limit 40,000) | 44,783 synthesized; 77,822 after the tree | `runs/floorplan_outline.rst`, `runs/third_pass.rst` |
 | cells, top's own | estimate 11,000 (limit 22,000) | 29,717 synthesized; 36,715 placed | `runs/cell_counts.rst`, `runs/second_outline.rst` |
@@ -51,28 +56,29 @@ overflow with interim views from 13,686 to 2,411. Each figure below names the ru
 | outline | rectangle, about 1.4 to 1 | 411.3 x 555.6 um, 1.35 to 1 | `runs/third_pass.rst`, 5217b89 |
 | SLVT share | at most 24% at A0 | slice 6.9% (0ff23ec), unit 7.0% (7d662d8) after the tree; top 9.7% placed (interim views, f53272a) | `runs/fifth_pass.rst`, `runs/second_outline.rst` |
 | scan | 32 chains of at most 1,500 flops | 32 chains, but 1,680 flops in a slice chain, 2,376 in the unit's and about 2,100 in the top's | `signoff/pending` |
-| static IR drop | 2.5% top, 0.5% per partition | not run; the top's sources are 88 VDD and 70 VSS bumps on a 50 um pitch (`signoff/dcoh_power.toml`) | |
+| static IR drop | 2.5% top, 0.5% per partition | slice 1.02% VDD, 0.98% VSS (GDS by make, 3529aa3); others not run; the top's sources are 88 VDD and 70 VSS bumps on a 50 um pitch (`signoff/dcoh_power.toml`) | |
 
 ## Closed and open
 
-Closed: the function group (`signoff run --only lock,design,bench,coverage,mutants` passes on the top), the two
+Closed: the function group (`signoff run --only lock,design,bench,coverage,mutants` passes on the top, 4e9cf8c), the two
 Murphi models, the own scan shift simulation (`make scan-shift-LEVEL`: the host channel unit's six chains and the slice's five pass on
 their placed databases of 513918a) and the four-state reset check, and placement of every level
 within the goal (the top's with interim partition views). The reset check runs Icarus on a Yosys translation of the
 RTL, because Icarus rejects a variable index into the outer dimension of some packed arrays followed by a further
 select; `READER=icarus` makes it read the RTL itself and fail.
 
-Open: everything in `signoff/pending`; detailed routing, GDS and every sign-off check past the function group at every
-level; the slice's line buffer corner, where its detailed route still gets stuck (the read gating above the macro
-draws the pins' wires across a strap pair's via stacks; `runs/fifth_pass.rst`); the host channel unit's
-detailed route (on 2804352, 47,180 violations after its first pass and 15,555 after its second, with up to 29.7 GB of
-memory, so that it cannot run beside another level's detailed route on this machine; not run on 7d662d8); the ECO
-stage's setup repair on a routed database (RSZ-0074, `runs/fifth_pass.rst`); the top's clock tree, which with interim views stopped in legalization after 3,185 delay
-buffers, and which has to keep out of the slice column's height as the other nets now do; the top's logic that global
-placement puts in the column's rows, whose repeaters still cross the slices; the partitions' hold buffers (2,788 in
-the slice, 11,621 in the unit after the tree), most of which buy the 5 ps hold margin (two other trees
-tried on the slice needed more; `runs/fourth_pass.rst`); cell counts above the estimates; flop counts above the scan plan;
-the B0 gap.
+Open: everything in `signoff/pending`; GDS and full sign-off at the host channel unit and the top; the host channel
+unit's detailed route (on 2804352, 47,180 violations after its first pass and 15,555 after its second, with up to 29.7
+GB of memory, so that it cannot run beside another level's detailed route on this machine; not run on 7d662d8); the
+ECO stage's judgement of the nets it changes (placement estimates; the slice's setup got worse through it) and its
+hold repair, which is off by default; the slice's clock gate clones (clones of at most 32 sinks, tried on the placed
+slice, not routed); the slice's supply straps (IR drop 1.02% against 0.5%); the slice's coverage and mutants judged
+through the top's bench; the gate-level runs, in which an assertion fires before reset has acted; the top's clock
+tree, which with interim views stopped in legalization after 3,185 delay buffers, and which has to keep out of the
+slice column's height as the other nets now do; the top's logic that global placement puts in the column's rows,
+whose repeaters still cross the slices; the partitions' hold buffers (2,788 in the slice, 11,621 in the unit after the
+tree), most of the unit's on input ports, which a shorter clock tree would save (`runs/sixth_pass.rst`); cell counts
+above the estimates; flop counts above the scan plan; the B0 gap.
 
 RTL freeze is not declared yet; it waits for the first routed pass of every level. The last RTL changes were the
 reset registers (two stages in the top, one more at each slice's pin, commits 5c2b5ee and b3c74eb), made because
@@ -97,8 +103,8 @@ Other targets, for LEVEL `coherence_slice`, `host_channel` or `dcoh`: `make plac
 Liberty, one corner a session), `make timing-LEVEL`, `make check-floorplan-LEVEL`, `make picture-LEVEL`,
 `make scan-shift-LEVEL`, `make reset-xcheck`, `make check-own-cases`, `make power-sources` (writes
 `signoff/dcoh_power.toml`, the top's bump feed points, from its floorplan), and `make model` (the two Murphi models,
-outside CI). `scripts/flat_timing.tcl` and `scripts/b0_gap.tcl` read the final databases, which do not exist yet, so they have
-not run.
+outside CI). `scripts/flat_timing.tcl` and `scripts/b0_gap.tcl` read the final databases, which exist only for the slice so far, so
+they have not run.
 
 ## Tools
 
