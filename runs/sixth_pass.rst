@@ -150,7 +150,7 @@ global routes.
 A second reroute in a separate work area, with ``ECO_HOLD=1`` (1,202 hold buffers, 1,345 cells new
 or moved) and the extraction in its own session, routed clean: 8,857 violations after its first
 pass (against 3,021,296 when the extraction had run in the ECO's own session), then 937, 601, 44,
-3, 3, 3 and none after the seventh. Hold repair on a routed database therefore fits the router;
+3, 3 and none after the seventh (75 minutes in the router, 21.3 GB). Hold repair on a routed database therefore fits the router;
 the stage's default (no hold repair) was set before this was known and was not changed in this
 pass, and that database was not signed off.
 
