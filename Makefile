@@ -56,6 +56,13 @@ model:
 
 bench:
 
+# One round of the timing ECO (scripts/route_eco.tcl) of level $(1) on database $(2).odb, with its
+# extraction in a session of its own; $(3) names the logs and $(4) the database written.
+eco_round = $(call orfs,$(1),views) run RUN_SCRIPT=$(CURDIR)/scripts/route_eco_extract.tcl RUN_LOG_NAME_STEM=$(3)_extract ECO_DB=$(2).odb ECO_SPEF=$(2).spef && \
+	grep -q '^route_eco_extract: written' $(call logs,$(1))/$(3)_extract.log && \
+	$(call orfs,$(1),views) run RUN_SCRIPT=$(CURDIR)/scripts/route_eco.tcl RUN_LOG_NAME_STEM=$(3) ECO_DB=$(2).odb ECO_SPEF=$(2).spef ECO_OUT=$(4) && \
+	grep -q '^route_eco: written $(4)' $(call logs,$(1))/$(3).log
+
 # Stages of a level. Each .key holds a hash of the stage's inputs and changes only with them, and
 # each .done holds the key that it was made from.
 define level_rules
@@ -108,16 +115,16 @@ build/$(1)/route.done: build/$(1)/global_route.done
 	$$(call orfs,$(1),views) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $$< $$@
 
-# Timing ECO on the routed database, which then stands as 5_route.odb
-# Extraction runs in sessions of its own, since RCX rewrites the wires that the ECO then routes again.
+# Timing ECO on the routed database, which then stands as 5_route.odb. Extraction runs in sessions
+# of its own, since RCX rewrites the wires that the ECO then routes again. The ECO runs twice: its
+# repairs judge the nets that they change by placement estimates, and the second round repairs on
+# the first round's extracted result what those estimates missed.
 build/$(1)/eco.key: build/$(1)/route.done FORCE
 	@scripts/stamp $$@ $$(filter-out FORCE,$$^) scripts/route_eco.tcl scripts/route_eco_extract.tcl
 
 build/$(1)/eco.done: build/$(1)/eco.key
-	$$(call orfs,$(1),views) run RUN_SCRIPT=$(CURDIR)/scripts/route_eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract ECO_DB=5_3_fillcell.odb ECO_SPEF=5_4_eco_before.spef
-	grep -q '^route_eco_extract: written' $(call logs,$(1))/5_4_eco_extract.log
-	$$(call orfs,$(1),views) run RUN_SCRIPT=$(CURDIR)/scripts/route_eco.tcl RUN_LOG_NAME_STEM=5_4_eco
-	grep -q '^route_eco: written' $(call logs,$(1))/5_4_eco.log
+	$(call eco_round,$(1),5_3_fillcell,5_4_eco,5_4_eco_1.odb)
+	$(call eco_round,$(1),5_4_eco_1,5_4_eco_2,5_route.odb)
 	cp $$< $$@
 
 build/$(1)/final.done: build/$(1)/eco.done

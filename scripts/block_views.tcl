@@ -22,12 +22,21 @@ foreach macro {fakeram7_256x34 fakeram7_64x256 fakeregfile_32x46 fakeregfile_64x
   read_liberty $platform/lib/NLDM/$macro.lib
 }
 
-# The grid's databases have the supply pins; a LEF from an earlier one has none.
-foreach stage {6_final 3_6_place_repair_timing 2_floorplan 2_4_floorplan_pdn 2_3_floorplan_tapcell 2_1_floorplan} {
-  if {[file exists $results/$stage.odb]} {
-    break
+# The grid's databases have the supply pins; a LEF from an earlier one has none. STAGE names a
+# database with a built tree (4_cts, 5_1_grt) for views that carry its latency before the final one.
+if {[info exists ::env(STAGE)]} {
+  set stage $::env(STAGE)
+  if {![file exists $results/$stage.odb]} {
+    error "block_views: no database $results/$stage.odb"
+  }
+} else {
+  foreach stage {6_final 3_6_place_repair_timing 2_floorplan 2_4_floorplan_pdn 2_3_floorplan_tapcell 2_1_floorplan} {
+    if {[file exists $results/$stage.odb]} {
+      break
+    }
   }
 }
+set tree [expr {$stage eq "6_final" || [string match 4_* $stage] || [string match 5_* $stage]}]
 puts "$corner views of $level from $stage.odb"
 read_db $results/$stage.odb
 
@@ -38,6 +47,10 @@ source $platform/setRC.tcl
 if {$stage eq "6_final"} {
   read_spef $results/6_final.spef
   set_propagated_clock [all_clocks]
+} elseif {$tree} {
+  # a tree built but not routed: its latency from placement estimates, an estimate of the final one
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
 } elseif {[string match 3_* $stage]} {
   estimate_parasitics -placement
 }
@@ -55,7 +68,7 @@ set text [read $file]
 close $file
 set count 0
 set arc {\n *cell_(rise|fall)\(scalar\) \{\n *values\("[^"]*"\);\n *\}}
-if {$stage ne "6_final"} {
+if {!$tree} {
   set count [regsub -all "\\n *timing\\(\\) \\{\\n *timing_sense : positive_unate;\\n *timing_type : (min|max)_clock_tree_path;$arc$arc\\n *\\}" $text {} text]
 }
 

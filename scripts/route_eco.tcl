@@ -1,14 +1,27 @@
 # Timing ECO on the routed database, ahead of the final report: make eco-LEVEL
 #
 # Repair after global routing leaves setup and hold misses that only extracted wires show, and
-# slew on nets that the flow's repairs pass over. This stage extracts the routed, filled database,
-# buffers bare input ports, repairs slew and capacitance, then setup (and hold with ECO_HOLD=1) on
-# that extraction, legalizes only the new and resized cells, reroutes every net whose pins changed or
-# whose cells moved, fills again and writes 5_route.odb over the copy that the router made. It
-# reads 5_3_fillcell.odb, so it can be run again. Extraction runs in sessions of their own before
-# and after it (scripts/route_eco_extract.tcl).
+# slew on nets that the flow's repairs pass over. This stage reads a routed, filled database and its
+# extraction, buffers bare input ports, repairs slew and capacitance, then setup and hold (unless
+# ECO_HOLD=0) on that extraction, legalizes only the new and resized cells, reroutes every net whose
+# pins changed or whose cells moved, and fills again. Extraction runs in sessions of its own
+# (scripts/route_eco_extract.tcl). The repairs judge the nets that they change by placement
+# estimates, so make runs the stage twice: the second round reads the first one's extracted
+# result and repairs what the estimates missed.
+#   ECO_DB    database read (default 5_3_fillcell.odb)
+#   ECO_SPEF  its extraction (default 5_3_fillcell.spef)
+#   ECO_OUT   database written (default 5_route.odb), with the SDC of the same name
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_3_fillcell.odb 5_route.sdc
+proc eco_setting {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+set eco_db [eco_setting ECO_DB 5_3_fillcell.odb]
+set eco_spef [eco_setting ECO_SPEF 5_3_fillcell.spef]
+set eco_out [eco_setting ECO_OUT 5_route.odb]
+load_design $eco_db 5_route.sdc
 source $::env(FLOW_ROOT)/lib/tree_hook.tcl
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
@@ -16,7 +29,7 @@ set block [ord::get_db_block]
 # parasitics from the routed wires, extracted in a session of their own
 # (scripts/route_eco_extract.tcl), one read for each corner
 proc read_extracted {name} {
-  set spef $::env(RESULTS_DIR)/$name.spef
+  set spef $::env(RESULTS_DIR)/[file rootname $name].spef
   if {![file exists $spef]} {
     error "route_eco: no extraction $spef"
   }
@@ -32,7 +45,7 @@ proc report_eco_timing {label} {
     TNS [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd min]]] ps"
 }
 
-read_extracted 5_4_eco_before
+read_extracted $eco_spef
 report_eco_timing before
 report_checks -path_delay min -group_path_count 5 -format end
 report_checks -path_delay max -group_path_count 5 -format end
@@ -115,14 +128,10 @@ if {[llength $held]} {
   set_case_analysis 0 $held
 }
 
+# Hold is repaired unless ECO_HOLD=0. A hold repair on the slice's routed database (1,202 buffers,
+# 1,345 cells new or moved) rerouted clean in seven passes once extraction ran in a session of its own.
 repair_timing -setup -skip_gate_cloning -skip_buffer_removal -max_passes 100000 -verbose
-# Hold is not repaired here unless ECO_HOLD=1. The router's reroute of an ECO does not converge at
-# the size of a hold repair on a routed database: on the slice's first one, 1,202 hold buffers
-# (1,345 cells new or moved in all) left 3,021,296 violations after its first pass, with nets that
-# the ECO did not touch left open. Bounds did not keep the repair small: -max_passes 60 still
-# inserted 1,061 buffers, and -max_buffer_percent ends it with an error (RSZ-0060). Hold has to be
-# met before the detailed route.
-if {[info exists ::env(ECO_HOLD)] && $::env(ECO_HOLD)} {
+if {[eco_setting ECO_HOLD 1]} {
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_passes 100000 -max_buffer_percent 10 -verbose
 }
 
@@ -143,6 +152,7 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+report_eco_timing "repaired, placement estimates on changed nets"
 
 # nets whose pins changed or whose cells moved lose their wires and are routed again
 set moved {}
@@ -175,8 +185,9 @@ foreach name [dict keys $touched] {
 }
 puts "route_eco: [llength $moved] cells new or moved, [dict size $touched] nets touched, $destroyed wires removed"
 global_route -end_incremental
+set reroute [expr {[llength $moved] > 0 || [dict size $touched] > 0}]
 # the repaired, legalized database ahead of its reroute
-orfs_write_db $::env(RESULTS_DIR)/5_4_eco_placed.odb
+orfs_write_db $::env(RESULTS_DIR)/[file rootname $eco_out]_placed.odb
 if {[info exists ::env(ECO_STOP_BEFORE_ROUTE)]} {
   puts "route_eco: stopped before the reroute (ECO_STOP_BEFORE_ROUTE)"
   exit
@@ -219,13 +230,17 @@ proc eco_detailed_route {args} {
     puts "route_eco: $removed more wires removed"
   }
 }
-puts "route_eco: detailed_route $route_args"
-eco_detailed_route {*}$route_args
-# Rerouted long nets can break the antenna rule again, so repair and routing repeat up to three
-# times.
-for {set round 1} {$round <= 3 && [repair_antennas]} {incr round} {
-  puts "route_eco: antenna round $round"
+if {$reroute} {
+  puts "route_eco: detailed_route $route_args"
   eco_detailed_route {*}$route_args
+  # Rerouted long nets can break the antenna rule again, so repair and routing repeat up to three
+  # times.
+  for {set round 1} {$round <= 3 && [repair_antennas]} {incr round} {
+    puts "route_eco: antenna round $round"
+    eco_detailed_route {*}$route_args
+  }
+} else {
+  puts "route_eco: nothing changed, no reroute"
 }
 check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
 if {![design_is_routed]} {
@@ -236,6 +251,6 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
-puts "route_eco: written"
+orfs_write_db $::env(RESULTS_DIR)/$eco_out
+write_sdc -no_timestamp $::env(RESULTS_DIR)/[file rootname $eco_out].sdc
+puts "route_eco: written $eco_out"
