@@ -74,7 +74,16 @@
     "seconds": 40,
     "instance": "dut.u_slice0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=snoop_miss",
+      "+test=all_hit",
+      "+test=reset_main",
+      "+test=reset_axi",
+      "+test=registers",
+      "+test=races",
+      "+test=limits",
+      "+test=random +seed=1",
+      "+test=random +seed=3"
     ]
   },
   "spec": "doc/specification.rst",

@@ -141,3 +141,11 @@ column_feeds
 
 report_placed_timing global_place
 check_setup -unconstrained_endpoints
+
+# The clock muxes are the roots of the two trees (Architecture, clocking), and the clock ports' nets
+# run straight to them. Left free, placement's repairs cloned clk's mux and put two wire buffers on
+# the clk port's net, and the tree builder then built a tree ahead of the mux and its clone: 240 ps
+# before the mux's output. They are marked after global placement, since the grid's global connection
+# passes over a cell marked before it.
+set_dont_touch [get_cells {u_clk_mux.u_mux u_axi_clk_mux.u_mux}]
+set_dont_touch [get_nets {clk axi_clk scan_clk}]
