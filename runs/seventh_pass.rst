@@ -82,6 +82,16 @@ runs in ``designs/coherence_slice.json`` and ``designs/host_channel.json``:
      - passes
      - 24 of 30 (bar 85%)
      - passes
+   * - unit, ten runs with the new cases
+     - 100%
+     - 100%
+     - 30 of 30
+     - 19 of 20
+   * - top, ten runs with the new cases
+     - 99.6%
+     - 98.9%
+     - 27 of 30
+     - 18 of 20
 
 (``signoff run signoff/LEVEL.toml --only coverage,mutants``, tree of 49f9c8f.) The slice's
 survivors are ``sr_arrive`` stuck at 0 in ``snoop_fwd``, bit 27 of ``fill_returned``, the way-select
@@ -89,8 +99,20 @@ compare of ``way_ce`` stuck at 1 and a tag-compare bit of entry 9; in control, `
 ``ddata_wait`` stuck at 1. The unit's six survivors are in ``hc_pool`` (a reset in the response
 pool's pair turn, the snoop pool's single-slot packing and one bit of its head data),
 ``hc_packer`` (one bit of ``response_after``), ``hc_snoop_pool`` (the barrier's slice select) and
-``hc_header_queue`` (a bit of the head count); each needs a better test. The unit's configuration
-also needed the slices' SRAM models, since its bench is the top's.
+``hc_header_queue`` (a bit of the head count). The unit's configuration also needed the slices'
+SRAM models, since its bench is the top's.
+
+Three new cases in the bench catch them. ``case_pair_turns`` (run ``races``) times a snoop miss of
+slice 3 behind its GO, alone and among a burst of slice 2's GOs, and allows the burst two cycles
+(13 and 14 cycles; with the pair turn stuck, 28). ``case_credits_held`` (run ``limits``) now grants
+8 response credits beyond the first 32 and checks that the agent spends every credit while
+responses wait, and that a backlog of requests leaves two to a flit once credits return.
+``case_snoop_pool_full`` (run ``limits``, each slice) keeps the snoop pool full with snoops to
+lines with the high address bits set, hits behind GOs and then misses arriving alone after GOs.
+The one survivor left, a lost reset of the request merge's ``first_q``, only changes which slice
+group the merge serves first after reset; the interface leaves the order between slices free, so
+no test pins it. The ten runs take 20.7 s of simulation together (``limits`` grew from 8,083 to
+11,175 cycles), and the workload's figures are unchanged.
 
 The assertions' reset guard
 ---------------------------
@@ -173,7 +195,18 @@ left); setup was -485.3 ps on clock gate enables of ``u_south_ddata`` before rep
 needs its registers off the root net (behind a gate or a local buffer) and less latency before it
 goes on to routing; it was left at the tree step. Clock gate clones of at most 32 sinks in place of
 64 (the 612 gated nets hold 2 to 64 sinks) made it no better: 164 delay buffers and a median of
-788.6 ps, so 64 stays.
+788.6 ps, so 64 stays. Building each net alone (``-clk_nets`` with the root, every gate's output and
+a three-stage chain ahead of the root's registers) took the builder's delay buffers away and the
+median to 669.9 ps before the root's delay, but the gated branches were then not balanced: clock
+arrival at the top's registers spread from 647.0 to 1,047.5 ps (p5 to p95, SS) and hold read -305
+ps at SS and -251 ps at FF before repair, worse than with the builder's balancing. It was not kept.
+
+What sets the latency is visible in the trunk's own figures: the repeater line down the column
+takes 60 to 79 ps a stage on placement estimates (127 um crossings estimated on M5's resistance),
+so slice 3's pin comes 297 ps after slice 0's, and every tap waits for it. Partitions' registers
+then come about 865 ps after the port, and the top's registers are delayed to meet them. A star
+from the north strip (one driver a channel, the short branches delayed) would take most of those
+297 ps off every clock in the top.
 
 The slice's supply drop
 -----------------------

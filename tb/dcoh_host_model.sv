@@ -114,6 +114,7 @@ module dcoh_host_model
   int data_flits_received;
   int empty_flits;
   int snoop_credit_stalls;
+  int request_slots [$];
   int writebacks_received;
   int dirty_evicts_seen [line_t];
   int go_cycle [logic [7:0]];
@@ -163,6 +164,12 @@ module dcoh_host_model
     message.tag = {4'b0, tag};
     message.line = requests[tag].line;
     out_queue.push_back(message);
+  endfunction
+
+  // The host may grant the agent more credits than its first grant at any time.
+  function automatic void add_credits(int channel, int count);
+    host_pool[channel] += count;
+    owe[channel] += count;
   endfunction
 
   function automatic void flit_break();
@@ -424,11 +431,16 @@ module dcoh_host_model
           fail("idle flit with a payload");
       end
       FLIT_HDR: begin
+        int requests = 0;
         for (int slot = 0; slot < 4; slot++) begin
           if (flit[16 + SLOT_W*slot +: 4] != SLOT_EMPTY)
             holds = 1;
+          if (flit[16 + SLOT_W*slot +: 4] == SLOT_REQ)
+            requests++;
           check_slot(flit[16 + SLOT_W*slot +: SLOT_W], slot, seen_empty);
         end
+        if (requests > 0)
+          request_slots.push_back(requests);
       end
       FLIT_DATA: begin
         holds = 1;

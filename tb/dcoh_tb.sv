@@ -1866,6 +1866,40 @@ module dcoh_tb;
     end
   endtask
 
+  // A snoop miss of slice 3 in the flit after a GO of slice 3, first alone and then among a burst of GOs of slice 2.
+  // Slices 2 and 3 take turns on their group, so the burst may delay the GO of slice 3, and the snoop, by a turn.
+  task automatic case_pair_turns(int unsigned base);
+    int latency [2];
+    for (int burst = 0; burst < 2; burst++) begin
+      line_t lines [$];
+      line_t target = make_line(base + 32 * burst, {8'(50 + burst), 2'd3});
+      logic [11:0] snoop_tag;
+      u_host.auto_answer = 0;
+      for (int k = 0; k < (burst ? POOL_RSP - 1 : 0); k++) begin
+        lines.push_back(make_line(base + 32 * burst + 1 + k, {8'(52 + k), 2'd2}));
+        u_acc.push_request(REQ_RDOWNNODATA, lines[k]);
+      end
+      u_acc.push_request(REQ_RDOWNNODATA, target);
+      wait_requests_at_host(lines.size() + 1, 1000, "slices 2 and 3 take turns");
+      cycles(5);
+      for (int k = 0; k < 3 && k < lines.size(); k++)
+        u_host.send_go(tag_of(lines[k]), GO_E);
+      u_host.send_go(tag_of(target), GO_E);
+      u_host.flit_break();
+      snoop_tag = u_host.send_snoop(SNP_CUR, make_line(base + 32 * burst + 31, {8'd52, 2'd3}));
+      for (int k = 3; k < lines.size(); k++)
+        u_host.send_go(tag_of(lines[k]), k % 2 ? GO_M : GO_E);
+      u_host.auto_answer = 1;
+      wait_response(snoop_tag, "slices 2 and 3 take turns");
+      latency[burst] = u_host.response_cycle[snoop_tag] - u_host.snoop_cycle[snoop_tag] - 1;
+      wait_idle(2000, "slices 2 and 3 take turns");
+    end
+    $display("snoop miss of slice 3 behind its GO: %0d cycles, %0d among GOs of slice 2", latency[0], latency[1]);
+    if (latency[1] > latency[0] + 2)
+      fail($sformatf("GOs of slice 2 held back a snoop miss of slice 3 from %0d to %0d cycles", latency[0],
+                     latency[1]));
+  endtask
+
   task automatic test_races();
     case_go_then_snoop(3, 2, 32'h1000);
     case_go_then_snoop(2, 3, 32'h1010);
@@ -1890,6 +1924,7 @@ module dcoh_tb;
     case_go_backlog_snoop(0, 1, 32'h17E0);
     for (int slice = 0; slice < SLICES; slice++)
       case_go_pool_full(slice, 32'h1D00 + 32'h20 * slice);
+    case_pair_turns(32'h1D80);
     case_snoop_entries(2, 32'h1800);
     case_request_entries(1, 32'h1840);
     case_victim_entries(3, 32'h1880);
@@ -2001,10 +2036,21 @@ module dcoh_tb;
   // host credit returns held until the agent's queues back up to the slices
   task automatic case_credits_held();
     line_t lines [$];
+
+    // The host grants 8 response credits beyond its first 32, and holds the link at first, so that responses
+    // leave two to a flit while the agent holds more than 32 credits.
+    u_host.add_credits(1, 8);
+    cycles(4);
     u_host.hold_returns[1] = 1;
+    u_host.tx_ready_percent = 0;
     for (int k = 0; k < 200; k++)
       void'(u_host.send_snoop(k % 3, make_line(32'h3000 + k, {8'(k), 2'(k < 120 ? k / 30 : k % 4)})));
-    cycles(300);
+    cycles(60);
+    u_host.tx_ready_percent = 100;
+    cycles(240);
+    if (u_host.agent_credits[1] != 0)
+      fail($sformatf("agent kept %0d of %0d response credits with snoop responses waiting", u_host.agent_credits[1],
+                     u_host.host_pool[1]));
     u_host.hold_returns[1] = 0;
     wait_idle(4000, "response credits held");
 
@@ -2015,7 +2061,16 @@ module dcoh_tb;
         u_acc.push_request(k % 2 ? REQ_RDOWN : REQ_RDSHARED, lines[$]);
       end
     cycles(400);
+    if (u_host.agent_credits[0] != 0)
+      fail($sformatf("agent kept %0d request credits with device requests waiting", u_host.agent_credits[0]));
+
+    // a backlog of requests leaves two to a flit once credits come back
+    u_host.request_slots.delete();
     u_host.hold_returns[0] = 0;
+    cycles(20);
+    if (u_host.request_slots.size() == 0 || u_host.request_slots[0] != 2)
+      fail($sformatf("first flit after the request credits came back holds %0d requests of a backlog, expected 2",
+                     u_host.request_slots.size() == 0 ? 0 : u_host.request_slots[0]));
     wait_idle(4000, "request credits held");
     foreach (lines[k])
       u_acc.push_request(REQ_CLEANEVICT, lines[k]);
@@ -2341,6 +2396,60 @@ module dcoh_tb;
     u_acc.wdata_delay_max = 0;
   endtask
 
+  // Snoops of one slice that keep the snoop pool full, to lines with the high address bits set: first hitting
+  // snoops, most behind a GO of the slice in their flit, then a backlog of misses with more misses arriving alone
+  // in the last slot of a flit of GOs.
+  task automatic case_snoop_pool_full(int slice, int unsigned base);
+    line_t held [$];
+    line_t waiting [$];
+    for (int k = 0; k < 24; k++)
+      held.push_back(make_line(32'hFFF0_0000 + base + k, {8'(k), 2'(slice)}));
+    acquire(held, REQ_RDOWN, 100);
+
+    // hits behind GOs
+    u_host.auto_answer = 0;
+    for (int k = 0; k < 8; k++) begin
+      waiting.push_back(make_line(base + 32 + k, {8'(32 + k), 2'(slice)}));
+      u_acc.push_request(REQ_RDOWNNODATA, waiting[k]);
+    end
+    wait_requests_at_host(waiting.size(), 1000, "snoop pool full");
+    u_acc.snoop_delay_min = 20;
+    u_acc.snoop_delay_max = 20;
+    foreach (held[k]) begin
+      if (k % 3 == 0)
+        u_host.send_go(tag_of(waiting[k / 3]), GO_E);
+      void'(u_host.send_snoop(SNP_DATA, held[k]));
+    end
+    u_host.auto_answer = 1;
+    wait_idle(4000, "snoop pool full");
+    u_acc.snoop_delay_min = 0;
+    u_acc.snoop_delay_max = 0;
+
+    // misses, the last five alone after three GOs
+    u_host.auto_answer = 0;
+    for (int k = 0; k < 15; k++) begin
+      waiting.push_back(make_line(base + 48 + k, {8'(48 + k), 2'(slice)}));
+      u_acc.push_request(REQ_RDOWNNODATA, waiting[$]);
+    end
+    wait_requests_at_host(15, 1000, "snoop pool full");
+    for (int k = 0; k < 10; k++)
+      void'(u_host.send_snoop(SNP_CUR, make_line(32'hFFF0_0000 + base + 64 + k, {8'(64 + k), 2'(slice)})));
+    for (int k = 0; k < 5; k++) begin
+      u_host.flit_break();
+      for (int go = 0; go < 3; go++)
+        u_host.send_go(tag_of(waiting[8 + 3 * k + go]), GO_E);
+      void'(u_host.send_snoop(SNP_CUR, make_line(32'hFFF0_0000 + base + 80 + k, {8'(80 + k), 2'(slice)})));
+    end
+    u_host.auto_answer = 1;
+    wait_idle(4000, "snoop pool full");
+
+    foreach (held[k])
+      u_acc.push_request(REQ_CLEANEVICT, held[k]);
+    foreach (waiting[k])
+      u_acc.push_request(REQ_CLEANEVICT, waiting[k]);
+    wait_idle(4000, "snoop pool full");
+  endtask
+
   task automatic test_limits();
     case_fill_burst();
     case_full_table();
@@ -2354,6 +2463,8 @@ module dcoh_tb;
     case_snoop_answers_held(2, 32'h3C00);
     case_late_snoop_lines(2, 32'h3D00);
     case_late_snoop_lines(3, 32'h3D80);
+    for (int slice = 0; slice < SLICES; slice++)
+      case_snoop_pool_full(slice, 32'h3E00 + 32'h40 * slice);
   endtask
 
   // main

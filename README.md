@@ -10,22 +10,19 @@ channel unit `host_channel`, and the hardened `coherence_slice`, placed four tim
 ![dcoh, placement density](runs/dcoh.png)
 
 
-**Status: not signed off.** Every level is placed and both partitions have been routed globally with no overflow. The
-slice is the first level with a GDS made by `make` (3529aa3 on 0ff23ec's detailed route): its ECO stage, now with the
-extraction in a session of its own, rerouted its 143 new or resized cells clean in 7 passes (58 minutes), and the full
-sign-off run on it passes lock, placement, size, grid, design, crossings, equiv, parasitics, corners, bench, macros,
-LVS, routing, power, DRC (sampled windows), exceptions, constrained, sdc and rtl; it fails slack (setup -196.3 ps,
-worse than the -108.8 ps before the ECO, whose repairs judged the changed nets by placement estimates; hold -61.1 ps,
-not repaired), electrical (the scan enable tree's chain buffers), clocks (port register skew, clock slew on the table
-entries' gate clones), IR drop (1.02% against 0.5%), coverage and mutants judged through the top's bench, gatesim (an
-assertion of the host channel unit fires before reset has acted) and record; structure passes with two listed
-exceptions (`runs/sixth_pass.rst`). An extraction inside the ECO's own session had rewritten the wires, and every
-reroute after it broke (over a million violations). The host channel unit's global route has no overflow with setup
-met after repair (7d662d8); its detailed route needs the machine's memory to itself (up to 29.7 GB) and was not run.
-15% of its cells are hold buffers, most of them on input ports, where the 5% derates on a clock insertion of about 280
-ps at FF ask for about 45 ps on each bit. On the top, nets across the slice column are led round the slices through a
-side channel, which took the overflow with interim views from 13,686 to 2,411. Each figure below names the run and
-commit that gave it.
+**Status: not signed off.** Every level is placed, both partitions are routed in detail, and the slice has a GDS made
+by `make` (3529aa3 on 0ff23ec's route). The slice's full sign-off run (`runs/sixth_pass.rst`) passes lock, placement,
+size, grid, design, crossings, equiv, parasitics, corners, bench, macros, LVS, routing, power, DRC (sampled windows),
+exceptions, constrained, sdc, rtl and structure (two listed exceptions), and fails slack (setup -196.3 ps, hold -61.1
+ps), electrical (the scan enable tree), clocks, IR drop (1.02% against 0.5%, at six spots of clock buffers), gatesim (an
+assertion of the host channel unit fires before reset has acted) and record. Coverage and mutants of both partitions
+are now judged by all ten of the top's bench runs: the slice passes (99.3% of lines, 98.1% of branches, 26 of 30
+mutants), and so does the unit with three new cases in the bench (100%, 30 of 30). The ECO stage runs two rounds, each after an extraction in a
+session of its own, and repairs hold by default, since one round judged by placement estimates read +0.5 ps where its
+reroute read -240.8 ps (`runs/seventh_pass.rst`); the two-round stage has not yet run on the committed slice.
+HC_ROUTE_SENTENCE On the top, the tree step hangs the partitions' clock pins on a trunk of its own, balanced against
+their views to within 30 ps of the top's median register, but the top's own tree is slow (median 957 ps at SS, hold
+-229 ps before repair), so the top stops at the tree step. Each figure below names the run and commit that gave it.
 
 ## Targets
 
@@ -34,21 +31,22 @@ commit that gave it.
 | placed timing, slice | WNS no worse than -53 ps at SS, 1.0638 ns, 5% OCV, 30 ps uncertainty | WNS +29.9 ps, TNS 0 after repair; 38,682 cells, 47.2% | `runs/fifth_pass.rst`, 0ff23ec |
 | clock tree, slice | setup and hold met | WNS -0.0 ps, hold met; 45,800 cells, 2,788 hold buffers | `runs/fifth_pass.rst`, 0ff23ec |
 | global route, slice | no overflow | none after 12 extra passes, 10% of each layer held back; flow's last estimate -0.6 ps | `runs/fifth_pass.rst`, 0ff23ec |
-| sign-off, slice (GDS by make) | SIGNOFF PASS | FAIL: 19 checks pass; fail slack (setup -196.3 ps, hold -61.1 ps), electrical, clocks, ir (1.02%), coverage (87.9%, 83.6%), mutants (17 of 30), gatesim, record; structure passes since with two listed exceptions | `runs/sixth_pass.rst`, 3529aa3 |
-| ECO stage, slice | setup and hold met, routed clean | 143 cells rerouted clean in 7 passes; setup read +0.5 ps on estimates, -196.3 ps at sign-off; hold not repaired (`ECO_HOLD=1` repairs it with 1,202 buffers) | `runs/sixth_pass.rst`, 3529aa3 |
+| sign-off, slice (GDS by make) | SIGNOFF PASS | FAIL: 19 checks pass; fail slack (setup -196.3 ps, hold -61.1 ps), electrical, clocks, ir (1.02%), gatesim, record; coverage and mutants failed with the workload run alone and pass with the bench's ten runs (b0c53d5); structure passes with two listed exceptions | `runs/sixth_pass.rst`, 3529aa3; `runs/seventh_pass.rst` |
+| ECO stage, slice | setup and hold met, routed clean | one round: 143 cells rerouted clean in 7 passes, setup +0.5 ps on estimates and -196.3 ps at sign-off; with hold repair (1,345 cells) routed clean, then -240.8 ps extracted; a second round on that extraction changes 114 cells (not yet rerouted) | `runs/sixth_pass.rst`, 3529aa3; `runs/seventh_pass.rst`, 49f9c8f |
 | routed slice | die, core, utilization | die 224.64 x 116.928 um, core 25,895.0 um2, macros 6,112.7 um2, 46,054 cells (7,325.7 um2 with taps), 51.9% | `runs/sixth_pass.rst`, 3529aa3 |
 | detailed route, slice | no violations | none after 28 passes (28,718 after the first), 4 h 26 min; antennas clean; extracted setup WNS -108.8 ps, hold WNS -61.0 ps before ECO | `runs/fifth_pass.rst`, 0ff23ec |
 | placed timing, host channel unit | as above | WNS +8.6 ps, TNS 0 after repair; 61,070 cells, 46.1% | `runs/fifth_pass.rst`, 7d662d8 |
 | clock tree, host channel unit | setup and hold met | WNS +0.1 ps, hold met; 76,405 cells, 11,621 hold buffers | `runs/fifth_pass.rst`, 7d662d8 |
 | global route, host channel unit | no overflow | none after 3 extra passes, 10% held back; raw route setup -112.8 ps, +0.1 ps after repair (setup only; hold is left to the ECO stage) | `runs/fifth_pass.rst`, 7d662d8 |
-| placed timing, top | as above | WNS +43.2 ps, TNS 0 after repair, with interim partition views (estimate) | `runs/second_outline.rst`, f53272a |
+| placed timing, top | as above | WNS +73.7 ps, TNS 0 after repair, with the slice's final views and the unit's views from its global route (estimate) | `runs/seventh_pass.rst`, b0c53d5 |
 | global route, top | no overflow | 2,411 after ten passes with interim views, nets across the slice column split by row (13,686 without); the clock and six repeater nets still cross the slices | `runs/fourth_pass.rst`, 2437dba |
+| clock tree, top | setup and hold met; partitions balanced against their views | partitions' registers -29.6 to +13.2 ps from the top's median register; top's median 957.1 ps at SS; setup -485.3 ps and hold -229 ps (7,680 endpoints) before repair, which was stopped | `runs/seventh_pass.rst`, b0c53d5 |
 | main clock, B0 | 1.0204 ns by ECO, at most 4% of cells disturbed | not run; B0 gap after the tree: slice 219 endpoints, 808 cells (0ff23ec), unit 221, 712 (7d662d8) | `runs/fifth_pass.rst` |
 | device requests accepted | 1,000 per 1,000 cycles | 1,000 | bench `+test=workload`, e1a516b |
 | host snoops accepted | 1,000 per 1,000 cycles | 1,000 (800 with every snoop hitting) | bench `+test=workload`, `+test=all_hit` |
 | snoop-miss response | at most 14 cycles | 12 | bench `+test=snoop_miss` |
-| coverage | 90% of lines and branches | top 99.6% of lines, 98.9% of branches; slice judged through the top's bench 87.9%, 83.6% (3529aa3) | `signoff run --only coverage`, e1a516b and 4e9cf8c |
-| mutants | 26 of 30, 14 of 20 in control | top 27 of 30, 18 of 20; slice 17 of 30 (3529aa3) | `signoff run --only mutants`, e1a516b and 4e9cf8c |
+| coverage | 90% of lines and branches | top 99.6% of lines, 98.9% of branches; slice 99.3%, 98.1%; unit 100%, 100% (each partition judged by the top's ten runs) | `signoff run --only coverage`, e1a516b, 4e9cf8c and b0c53d5 |
+| mutants | 26 of 30, 14 of 20 in control | top 27 of 30, 18 of 20; slice 26 of 30, 18 of 20; unit 30 of 30, 19 of 20 | `signoff run --only mutants`, e1a516b, 4e9cf8c and b0c53d5 |
 | cells, slice | estimate 23,000 (limit 46,000) | 35,787 synthesized at `TABLE_ENTRIES` = 24; 46,189 after the tree | `runs/cell_counts.rst`, `runs/third_pass.rst` |
 | cells, host channel unit | estimate 20,000 (limit 40,000) | 44,783 synthesized; 77,822 after the tree | `runs/floorplan_outline.rst`, `runs/third_pass.rst` |
 | cells, top's own | estimate 11,000 (limit 22,000) | 29,717 synthesized; 36,715 placed | `runs/cell_counts.rst`, `runs/second_outline.rst` |
@@ -56,7 +54,7 @@ commit that gave it.
 | outline | rectangle, about 1.4 to 1 | 411.3 x 555.6 um, 1.35 to 1 | `runs/third_pass.rst`, 5217b89 |
 | SLVT share | at most 24% at A0 | slice 6.9% (0ff23ec), unit 7.0% (7d662d8) after the tree; top 9.7% placed (interim views, f53272a) | `runs/fifth_pass.rst`, `runs/second_outline.rst` |
 | scan | 32 chains of at most 1,500 flops | 32 chains, but 1,680 flops in a slice chain, 2,376 in the unit's and about 2,100 in the top's | `signoff/pending` |
-| static IR drop | 2.5% top, 0.5% per partition | slice 1.02% VDD, 0.98% VSS (GDS by make, 3529aa3); others not run; the top's sources are 88 VDD and 70 VSS bumps on a 50 um pitch (`signoff/dcoh_power.toml`) | |
+| static IR drop | 2.5% top, 0.5% per partition | slice 1.02% VDD, 0.98% VSS (GDS by make, 3529aa3), at six spots of BUFx24 clock buffers (93 of 121,746 VDD nodes beyond 0.5%); others not run; the top's sources are 88 VDD and 70 VSS bumps on a 50 um pitch (`signoff/dcoh_power.toml`) | `runs/seventh_pass.rst` |
 
 ## Closed and open
 
@@ -67,27 +65,25 @@ within the goal (the top's with interim partition views). The reset check runs I
 RTL, because Icarus rejects a variable index into the outer dimension of some packed arrays followed by a further
 select; `READER=icarus` makes it read the RTL itself and fail.
 
-Open: everything in `signoff/pending`; GDS and full sign-off at the host channel unit and the top; the host channel
-unit's detailed route (on 2804352, 47,180 violations after its first pass and 15,555 after its second, with up to 29.7
-GB of memory, so that it cannot run beside another level's detailed route on this machine; not run on 7d662d8); the
-ECO stage's judgement of the nets it changes (placement estimates; the slice's setup got worse through it) and its
-hold repair, which is off by default; the slice's clock gate clones (clones of at most 32 sinks, tried on the placed
-slice, not routed); the slice's supply straps (IR drop 1.02% against 0.5%); the slice's coverage and mutants judged
-through the top's bench; the gate-level runs, in which an assertion fires before reset has acted; the top's clock
-tree, which with interim views stopped in legalization after 3,185 delay buffers, and which has to keep out of the
-slice column's height as the other nets now do; the top's logic that global placement puts in the column's rows,
-whose repeaters still cross the slices; the partitions' hold buffers (2,788 in the slice, 11,621 in the unit after the
-tree), most of the unit's on input ports, which a shorter clock tree would save (`runs/sixth_pass.rst`); cell counts
-above the estimates; flop counts above the scan plan; the B0 gap.
+Open: everything in `signoff/pending`; GDS and full sign-off at the host channel unit and the top; the two-round ECO
+stage on both partitions' routed databases (each reroute needs the machine's memory beside no other detailed route);
+the gate-level runs, in which an assertion fires before reset has acted
+(the fix changes the unit's netlist, so it waits for the RTL freeze); the slice's supply straps at its clock buffers
+(IR drop); the scan enable tree (electrical); the slice's clock gate clones; the top's own clock tree, which is slow and
+uneven (hold -229 ps before repair) and has to reach the partitions' latency with less delay, and its route with
+final views; flat timing and the B0 gap, which need every level's final database; the partitions' hold buffers (2,788
+in the slice, 11,621 in the unit after the tree), most of the unit's on input ports (`runs/sixth_pass.rst`); cell
+counts above the estimates; flop counts above the scan plan.
 
 RTL freeze is not declared yet; it waits for the first routed pass of every level. The last RTL changes were the
 reset registers (two stages in the top, one more at each slice's pin, commits 5c2b5ee and b3c74eb), made because
 placement showed the B0 gap made of reset paths.
 
-Known survivors of the mutant draw: the snoop-pool insert check of the host channel unit (no port shows it yet),
-counter 13's carry into its third segment (2^24 events, about 70 minutes of simulation), a bit of the packer's credit
-compare that cannot change its result (its input is five bits), a lost reset of slice 3's `snoop_ahead`, and slice
-3's `dreq_send` held at 1.
+Known survivors of the mutant draw (each within its bar, each still needing a better test): in the top's draw, lines
+55 of `hc_snoop_pool.sv`, 41 of `top_counter.sv` and 111 of `hc_packer.sv`; in the slice's, `sr_arrive` stuck at 0 in
+`snoop_fwd`, bit 27 of `fill_returned`, the way compare of `way_ce`, a tag bit of table entry 9, and `dreq_send` and
+`ddata_wait` stuck at 1; in the unit's, a lost reset of the request merge's `first_q`, which only changes which slice
+group is served first after reset, an order that the interface leaves free (`runs/seventh_pass.rst`).
 
 ## Using it
 
@@ -99,12 +95,21 @@ It runs `signoff run signoff/dcoh.toml --only lock,design,bench,coverage,mutants
 slice with its constraint and floorplan checks, `signoff run --early` on every level, and the own checks' bad cases.
 
 Other targets, for LEVEL `coherence_slice`, `host_channel` or `dcoh`: `make place-LEVEL`, `make cts-LEVEL`,
-`make global-route-LEVEL`, `make route-LEVEL`, `make eco-LEVEL` (timing ECO on the routed database), `make final-LEVEL` (GDS), `make views-LEVEL` (a partition's LEF and
+`make global-route-LEVEL`, `make route-LEVEL`, `make eco-LEVEL` (timing ECO on the routed database, two rounds), `make final-LEVEL` (GDS), `make views-LEVEL` (a partition's LEF and
 Liberty, one corner a session), `make timing-LEVEL`, `make check-floorplan-LEVEL`, `make picture-LEVEL`,
 `make scan-shift-LEVEL`, `make reset-xcheck`, `make check-own-cases`, `make power-sources` (writes
 `signoff/dcoh_power.toml`, the top's bump feed points, from its floorplan), and `make model` (the two Murphi models,
 outside CI). `scripts/flat_timing.tcl` and `scripts/b0_gap.tcl` read the final databases, which exist only for the slice so far, so
 they have not run.
+
+Until both partitions have final databases, the top runs on other views, named on make's command line. The runs of
+`runs/seventh_pass.rst` used the slice's final views and the unit's views from its global route:
+
+    make views-coherence_slice
+    for corner in slow fast; do STAGE=5_1_grt LEVEL=host_channel CORNER=$corner OUT=build/host_channel/views_grt \
+      openroad -exit -no_splash scripts/block_views.tcl; done
+    make cts-dcoh VIEWS_host_channel="build/host_channel/views_grt/host_channel.lef \
+      build/host_channel/views_grt/host_channel_slow.lib build/host_channel/views_grt/host_channel_fast.lib"
 
 ## Tools
 
