@@ -479,3 +479,27 @@ the runs were made over, with the RTL and flow files of the working tree.
      - not measured
      - 3529aa3
      - :doc:`sixth_pass`
+   * - ``coherence_slice`` (ECO with hold repair, rerouted and extracted; second round, not rerouted)
+     - ECO, second round before its reroute (separate work area)
+     - -240.8 extracted; +0.4 on estimates after the second round
+     - -32,536 extracted
+     - -0.7 extracted; +5.0 on estimates
+     - not read
+     - 0 after the first round's reroute
+     - not measured
+     - 114 cells changed by the second round
+     - not measured
+     - 49f9c8f
+     - :doc:`seventh_pass`
+   * - ``dcoh`` (slice's final views, unit's views from its global route, own partition trunk)
+     - clock tree, before repair (repair stopped)
+     - -485.3 (placement parasitics)
+     - -60,943
+     - -229 (7,680 endpoints)
+     - not run
+     - not run
+     - not measured
+     - not counted
+     - not measured
+     - b0c53d5
+     - :doc:`seventh_pass`
