@@ -503,3 +503,15 @@ the runs were made over, with the RTL and flow files of the working tree.
      - not measured
      - b0c53d5
      - :doc:`seventh_pass`
+   * - ``host_channel``
+     - detailed route (stopped in its 43rd pass; not saved)
+     - not extracted
+     - not extracted
+     - not extracted
+     - 0 (global route)
+     - 1 after pass 42 (42,258 after pass 0)
+     - not measured
+     - 76,405 after the tree
+     - not measured
+     - 7d662d8's global route, a7a11dd
+     - :doc:`seventh_pass`

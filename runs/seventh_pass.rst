@@ -226,3 +226,54 @@ and dummy loads:
 The rest of the slice stays well inside the budget (0.15 mV on average). The fix is local: more
 strap or via capacity where the clock buffers stand, or weaker clock buffers there. It changes the
 slice's grid and so waits for the slice's next run from its floorplan.
+
+The unit's detailed route
+-------------------------
+
+``make route-host_channel`` on 7d662d8's global route (8 threads, alone on the machine's memory
+with the top's smaller runs beside it; peak 29.3 GB). Violations after each pass:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 6
+     - 8
+     - 10
+     - 12
+     - 16
+     - 22
+     - 29
+     - 34
+     - 42
+   * - violations
+     - 42,258
+     - 10,239
+     - 8,628
+     - 1,126
+     - 500
+     - 390
+     - 209
+     - 128
+     - 100
+     - 72
+     - 25
+     - 9
+     - 8
+     - 1
+
+The first three passes took 39, 41 and 34 minutes on eight threads; from the fifth on, each took 3
+to 11 minutes at little more than one thread's load, since every violation left lies in one spot:
+x 20 to 40 um, y 0 to 10 um, where 387 of the unit's south-pair data inputs (``sp_ddata_data``)
+enter over 30 um of the bottom edge and 2,114 cells stand, 1,272 of them BUFx2 hold buffers on
+those inputs. The last one, after pass 42, is a short between VDD and ``data_in[522]`` on M3 at
+(27.99, 6.19). Spreading those pins along the edge, and fewer hold buffers on input ports (a
+shorter tree in the unit), would take the load off that corner.
+The 43rd pass, on that one violation, ran for over an hour at one thread without ending, and the
+route was stopped there, so no routed database of the unit was saved. The next run of the unit
+starts from its global route again.
