@@ -504,12 +504,12 @@ the runs were made over, with the RTL and flow files of the working tree.
      - b0c53d5
      - :doc:`seventh_pass`
    * - ``host_channel``
-     - detailed route (stopped in its 43rd pass; not saved)
-     - not extracted
-     - not extracted
-     - not extracted
+     - detailed route (43 passes, 4 h 34 min), before the ECO stage
+     - -55.0 extracted (SS)
+     - -4,215 extracted
+     - -13.5 at FF extracted
      - 0 (global route)
-     - 1 after pass 42 (42,258 after pass 0)
+     - 0 after pass 43 (42,258 after pass 0)
      - not measured
      - 76,405 after the tree
      - not measured

@@ -251,6 +251,7 @@ with the top's smaller runs beside it; peak 29.3 GB). Violations after each pass
      - 29
      - 34
      - 42
+     - 43
    * - violations
      - 42,258
      - 10,239
@@ -266,6 +267,7 @@ with the top's smaller runs beside it; peak 29.3 GB). Violations after each pass
      - 9
      - 8
      - 1
+     - 0
 
 The first three passes took 39, 41 and 34 minutes on eight threads; from the fifth on, each took 3
 to 11 minutes at little more than one thread's load, since every violation left lies in one spot:
@@ -274,6 +276,19 @@ enter over 30 um of the bottom edge and 2,114 cells stand, 1,272 of them BUFx2 h
 those inputs. The last one, after pass 42, is a short between VDD and ``data_in[522]`` on M3 at
 (27.99, 6.19). Spreading those pins along the edge, and fewer hold buffers on input ports (a
 shorter tree in the unit), would take the load off that corner.
-The 43rd pass, on that one violation, ran for over an hour at one thread without ending, and the
-route was stopped there, so no routed database of the unit was saved. The next run of the unit
-starts from its global route again.
+The 43rd pass cleared it after about 40 minutes: no violations, 4 h 34 min in the router (16,989
+s), 29.95 GB at its peak, no antenna violation after the flow's repair (``5_route.odb`` of
+7d662d8's global route, ``route.done``).
+
+Its first extraction, in a session of its own as the ECO stage makes it (``5_3_fillcell.spef``), read
+by an own STA session with the functional SDC, each corner alone:
+
+.. code-block:: text
+
+   HC SS: setup WNS -55.0 ps TNS -4215.0 ps; hold WNS -0.7 ps TNS -0.7 ps
+   HC FF: setup WNS 146.3 ps TNS 0.0 ps; hold WNS -13.5 ps TNS -268.8 ps
+   worst setup  u_tx.out_flit_q[29]$_DFF_P_/D   -55.02
+   worst hold   u_s0_ddata.fifo_q[312]$_DFF_P_/SI  -13.53 (FF)
+
+These are the figures that the unit's ECO stage starts from; it has not run yet, and the unit has no
+GDS or sign-off run.

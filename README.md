@@ -10,8 +10,8 @@ channel unit `host_channel`, and the hardened `coherence_slice`, placed four tim
 ![dcoh, placement density](runs/dcoh.png)
 
 
-**Status: not signed off.** Every level is placed, the slice is routed in detail and has a GDS made by `make` (3529aa3
-on 0ff23ec's route). The slice's full sign-off run (`runs/sixth_pass.rst`) passes lock, placement,
+**Status: not signed off.** Every level is placed, both partitions are routed in detail, and the slice has a GDS made
+by `make` (3529aa3 on 0ff23ec's route). The slice's full sign-off run (`runs/sixth_pass.rst`) passes lock, placement,
 size, grid, design, crossings, equiv, parasitics, corners, bench, macros, LVS, routing, power, DRC (sampled windows),
 exceptions, constrained, sdc, rtl and structure (two listed exceptions), and fails slack (setup -196.3 ps, hold -61.1
 ps), electrical (the scan enable tree), clocks, IR drop (1.02% against 0.5%, at six spots of clock buffers), gatesim (an
@@ -20,9 +20,9 @@ are now judged by all ten of the top's bench runs: the slice passes (99.3% of li
 mutants), and so does the unit with three new cases in the bench (100%, 30 of 30). The ECO stage runs two rounds, each after an extraction in a
 session of its own, and repairs hold by default, since one round judged by placement estimates read +0.5 ps where its
 reroute read -240.8 ps (`runs/seventh_pass.rst`); the two-round stage has not yet run on the committed slice.
-The host channel unit's first full detailed route (7d662d8's global route, 8 threads, 29.3 GB) came down from 42,258
-violations to 1 in 42 passes over about four hours, the last ones all in one corner where 387 south-pair data inputs
-enter beside 1,272 hold buffers; it was stopped in its 43rd pass, so no routed database of the unit was saved. On the top, the tree step hangs the partitions' clock pins on a trunk of its own, balanced against
+The host channel unit's first full detailed route (7d662d8's global route, 8 threads, 29.95 GB) came down from 42,258
+violations to none in 43 passes (4 h 34 min), the last ones all in one corner where 387 south-pair data inputs enter
+beside 1,272 hold buffers; extracted, it reads setup -55.0 ps at SS and hold -13.5 ps at FF before its ECO stage. On the top, the tree step hangs the partitions' clock pins on a trunk of its own, balanced against
 their views to within 30 ps of the top's median register, but the top's own tree is slow (median 957 ps at SS, hold
 -229 ps before repair), so the top stops at the tree step. Each figure below names the run and commit that gave it.
 
@@ -40,7 +40,7 @@ their views to within 30 ps of the top's median register, but the top's own tree
 | placed timing, host channel unit | as above | WNS +8.6 ps, TNS 0 after repair; 61,070 cells, 46.1% | `runs/fifth_pass.rst`, 7d662d8 |
 | clock tree, host channel unit | setup and hold met | WNS +0.1 ps, hold met; 76,405 cells, 11,621 hold buffers | `runs/fifth_pass.rst`, 7d662d8 |
 | global route, host channel unit | no overflow | none after 3 extra passes, 10% held back; raw route setup -112.8 ps, +0.1 ps after repair (setup only; hold is left to the ECO stage) | `runs/fifth_pass.rst`, 7d662d8 |
-| detailed route, host channel unit | no violations | 1 after 42 passes (42,258 after the first), about 4 h on 8 threads, 29.3 GB; stopped in the 43rd pass on a short in the corner of the south-pair data inputs; not saved | `runs/seventh_pass.rst`, 7d662d8's global route |
+| detailed route, host channel unit | no violations | none after 43 passes (42,258 after the first), 4 h 34 min on 8 threads, 29.95 GB; antennas clean; extracted setup WNS -55.0 ps (SS), hold WNS -13.5 ps (FF) before the ECO stage | `runs/seventh_pass.rst`, 7d662d8's global route |
 | placed timing, top | as above | WNS +73.7 ps, TNS 0 after repair, with the slice's final views and the unit's views from its global route (estimate) | `runs/seventh_pass.rst`, b0c53d5 |
 | global route, top | no overflow | 2,411 after ten passes with interim views, nets across the slice column split by row (13,686 without); the clock and six repeater nets still cross the slices | `runs/fourth_pass.rst`, 2437dba |
 | clock tree, top | setup and hold met; partitions balanced against their views | partitions' registers -29.6 to +13.2 ps from the top's median register; top's median 957.1 ps at SS; setup -485.3 ps and hold -229 ps (7,680 endpoints) before repair, which was stopped | `runs/seventh_pass.rst`, b0c53d5 |
@@ -68,9 +68,9 @@ within the goal (the top's with interim partition views). The reset check runs I
 RTL, because Icarus rejects a variable index into the outer dimension of some packed arrays followed by a further
 select; `READER=icarus` makes it read the RTL itself and fail.
 
-Open: everything in `signoff/pending`; the unit's detailed route, whose last violation in the corner of the south-pair
-data inputs (387 pins over 30 um of its bottom edge, 1,272 hold buffers beside them) did not clear; GDS and full
-sign-off at the host channel unit and the top; the two-round ECO
+Open: everything in `signoff/pending`; the unit's ECO stage, GDS and full sign-off, and its crowded corner of south-pair
+data inputs (387 pins over 30 um of its bottom edge, 1,272 hold buffers beside them), which held its detailed route
+for the last 38 passes; GDS and full sign-off at the top; the two-round ECO
 stage on both partitions' routed databases (each reroute needs the machine's memory beside no other detailed route);
 the gate-level runs, in which an assertion fires before reset has acted
 (the fix changes the unit's netlist, so it waits for the RTL freeze); the slice's supply straps at its clock buffers
