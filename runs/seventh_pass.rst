@@ -231,7 +231,7 @@ The unit's detailed route
 -------------------------
 
 ``make route-host_channel`` on 7d662d8's global route (8 threads, alone on the machine's memory
-with the top's smaller runs beside it; peak 29.3 GB). Violations after each pass:
+with the top's smaller runs beside it; the router counted a peak of 29.25 GB). Violations after each pass:
 
 .. list-table::
    :header-rows: 1
@@ -277,7 +277,7 @@ those inputs. The last one, after pass 42, is a short between VDD and ``data_in[
 (27.99, 6.19). Spreading those pins along the edge, and fewer hold buffers on input ports (a
 shorter tree in the unit), would take the load off that corner.
 The 43rd pass cleared it after about 40 minutes: no violations, 4 h 34 min in the router (16,989
-s), 29.95 GB at its peak, no antenna violation after the flow's repair (``5_route.odb`` of
+s), 29.95 GB at the step's peak, no antenna violation after the flow's repair (``5_route.odb`` of
 7d662d8's global route, ``route.done``).
 
 Its first extraction, in a session of its own as the ECO stage makes it (``5_3_fillcell.spef``), read
