@@ -122,8 +122,12 @@ build/$(1)/route.done: build/$(1)/global_route.done
 build/$(1)/eco.key: build/$(1)/route.done FORCE
 	@scripts/stamp $$@ $$(filter-out FORCE,$$^) scripts/route_eco.tcl scripts/route_eco_extract.tcl
 
-build/$(1)/eco.done: build/$(1)/eco.key
+# Each round is a stage of its own, since a reroute of the unit takes hours.
+build/$(1)/eco_1.done: build/$(1)/eco.key
 	$(call eco_round,$(1),5_3_fillcell,5_4_eco,5_4_eco_1.odb)
+	cp $$< $$@
+
+build/$(1)/eco.done: build/$(1)/eco_1.done
 	$(call eco_round,$(1),5_4_eco_1,5_4_eco_2,5_route.odb)
 	cp $$< $$@
 
