@@ -8,10 +8,10 @@ export PDK_ROOT ?= /opt/pdk
 export TMPDIR := /tmp
 
 # Threads of a flow run, fixed per level since results depend on them: the slice and the host
-# channel unit run side by side on 14 threads, and the top runs alone.
+# channel unit run side by side on 14 threads, and the top on 6 beside the unit's router.
 NUM_CORES_coherence_slice ?= 6
 NUM_CORES_host_channel ?= 8
-NUM_CORES_dcoh ?= 8
+NUM_CORES_dcoh ?= 6
 cores = $(or $(NUM_CORES),$(NUM_CORES_$(1)))
 
 # The platform's list plus DFFHQx4, which has no scan twin. It must go on make's command line,

@@ -11,8 +11,11 @@
 # slice 0) with a tap from each repeater to its slice's pin, and a line along the north strip to
 # the host channel unit's pin. Each partition's pin is then delayed so that its own registers,
 # which its view puts max_clock_tree_path after the pin, are clocked with the top's median
-# register; where a partition comes later than that, the top's tree gets the delay at its root
-# instead. axi_clk's tree is then delayed to clk's median, since the two are timed together.
+# register at SS; where a partition comes later than that, the top's tree gets the delay at its
+# root instead. The taps then move, stage by stage, to where the crossings into and out of the
+# partitions have the best worst hold slack over both corners. axi_clk's tree is delayed to clk's
+# median, and then moved alike for the crossings between the two clocks. Registers on the roots
+# are grouped behind local buffers ahead of the tree builder.
 
 # The platform estimates clock wires at 51 ohm/um. The tree runs on M5, which has 19.
 set_wire_rc -clock -layer M5
@@ -132,8 +135,50 @@ proc delay_root {name driver count x y} {
   foreach iterm $loads {
     $iterm disconnect
   }
-  trunk_chain $name $count $x $y $net $loads
+  set names [trunk_chain $name $count $x $y $net $loads]
   puts "clock: $count stages at the root of [$net getName] ahead of [llength $loads] loads"
+  return [list $names $loads $net]
+}
+
+# worst hold slack of the paths that args select, over both corners
+proc hold_slack {args} {
+  set worst 1e6
+  foreach path [find_timing_paths -path_delay min -group_path_count 1 -endpoint_path_count 1 {*}$args] {
+    set worst [expr {min($worst, [get_property $path slack])}]
+  }
+  return $worst
+}
+
+# The delta of stages, from 0 up or down within minimum and maximum, at which the worse of the
+# hold slacks of the paths out (selected by the arguments in out) and in is best; apply sets a
+# delta and times it.
+proc best_hold_delta {apply minimum maximum out in label} {
+  proc measure {apply delta out in label} {
+    uplevel 2 [list $apply $delta]
+    set out [hold_slack {*}$out]
+    set in [hold_slack {*}$in]
+    puts [format "clock: %s %+d stages: hold out %.1f ps, in %.1f ps" $label $delta $out $in]
+    return [expr {min($out, $in)}]
+  }
+  set best 0
+  set best_slack [measure $apply 0 $out $in $label]
+  foreach step {1 -1} {
+    set delta $step
+    while {$delta >= $minimum && $delta <= $maximum} {
+      set slack [measure $apply $delta $out $in $label]
+      if {$slack <= $best_slack} {
+        break
+      }
+      set best $delta
+      set best_slack $slack
+      incr delta $step
+    }
+    if {$best != 0} {
+      break
+    }
+  }
+  puts [format "clock: %s moved by %+d stages, worst crossing hold %.1f ps" $label $best $best_slack]
+  return $best
 }
 
 proc build_partition_trunk {} {
@@ -267,6 +312,49 @@ proc build_partition_trunk {} {
     set ::trunk_unit_chain [trunk_chain trunk_unit_tap $unit_stages [expr {$unit_x + 1.0}] [expr {$unit_y + 2.5}] $::trunk_unit_net [list $unit_pin]]
   }
   trunk_timing
+
+  # The medians balance the trees at SS. At FF the partitions' trees, which are mostly cells, are
+  # relatively faster than the top's, which has long wires: balanced at SS, the slices' registers
+  # came 54 to 84 ps before the top's at FF, and their crossings into the top failed hold by up to
+  # 86 ps (1,637 endpoints from slice 2 alone). So the taps are moved, all slices by the same number
+  # of stages, to where the worst hold slack of the crossings out of the partitions and into them,
+  # over both corners, is best; then the unit's tap alike.
+  # Paths from ports are left out: until the SDC is read again after the tree, input delays count
+  # from the ideal clock, and the unit's link inputs then read 730 ps of hold to miss.
+  set launchers [concat [all_registers -clock_pins] [get_pins [lmap entry $::partition_pins {string cat [lindex $entry 0] /clk}]]]
+  set slice_names [lmap tap $taps {lindex $tap 0}]
+  set slice_clocks [get_pins [lmap name $slice_names {string cat $name /clk}]]
+  set slice_inputs [get_pins -of_objects [get_cells $slice_names] -filter "direction==input && name!=clk"]
+  proc set_slice_delta {delta} {
+    upvar taps taps counts counts chains chains
+    set index 0
+    foreach tap $taps {
+      lassign $tap name pin net x y
+      trunk_unchain [lindex $chains $index] [list $pin]
+      lset chains $index [trunk_chain trunk_tap_$index [expr {[lindex $counts $index] + $delta}] $x $y $net [list $pin]]
+      incr index
+    }
+    trunk_timing
+  }
+  set minimum [expr {-[tcl::mathfunc::min {*}$counts]}]
+  set delta [best_hold_delta set_slice_delta $minimum 12 [list -from $slice_clocks] \
+    [list -from $launchers -to $slice_inputs] slices]
+  set_slice_delta $delta
+  set counts [lmap count $counts {expr {$count + $delta}}]
+
+  set unit_inputs [get_pins -of_objects [get_cells $unit] -filter "direction==input && name!=clk"]
+  proc set_unit_delta {delta} {
+    upvar unit_stages unit_stages unit_pin unit_pin unit_x unit_x unit_y unit_y
+    trunk_unchain $::trunk_unit_chain [list $unit_pin]
+    set ::trunk_unit_chain [trunk_chain trunk_unit_tap [expr {$unit_stages + $delta}] [expr {$unit_x + 1.0}] \
+      [expr {$unit_y + 2.5}] $::trunk_unit_net [list $unit_pin]]
+    trunk_timing
+  }
+  set delta [best_hold_delta set_unit_delta [expr {-$unit_stages}] 12 [list -from [get_pins $unit/clk]] \
+    [list -from $launchers -to $unit_inputs] unit]
+  set_unit_delta $delta
+  set unit_stages [expr {$unit_stages + $delta}]
+
   set top_median [trunk_median clk]
   foreach tap $taps {
     set name [lindex $tap 0]
@@ -280,12 +368,25 @@ proc build_partition_trunk {} {
   # axi_clk's registers with clk's median
   set axi_median [trunk_median axi_clk]
   set axi_early [expr {$top_median - $axi_median}]
-  if {$axi_early > 13.0} {
-    lassign [[$block findInst u_axi_clk_mux.u_mux] getLocation] axi_x axi_y
-    delay_root trunk_axi_delay u_axi_clk_mux.u_mux [expr {int(round($axi_early / 26.0))}] \
-      [expr {$axi_x / double($::trunk_dbu)}] [expr {$axi_y / double($::trunk_dbu) - 8.0}]
+  set axi_stages [expr {max(0, int(round($axi_early / 26.0)))}]
+  lassign [[$block findInst u_axi_clk_mux.u_mux] getLocation] axi_x axi_y
+  set ::axi_chain [delay_root trunk_axi_delay u_axi_clk_mux.u_mux $axi_stages \
+    [expr {$axi_x / double($::trunk_dbu)}] [expr {$axi_y / double($::trunk_dbu) - 8.0}]]
+  trunk_timing
+  # then, as for the partitions, to the best hold of the crossings between the two clocks
+  proc set_axi_delta {delta} {
+    upvar axi_stages axi_stages axi_x axi_x axi_y axi_y
+    lassign $::axi_chain names loads net
+    trunk_unchain $names $loads
+    set names [trunk_chain trunk_axi_delay [expr {$axi_stages + $delta}] [expr {$axi_x / double($::trunk_dbu)}] \
+      [expr {$axi_y / double($::trunk_dbu) - 8.0}] $net $loads]
+    set ::axi_chain [list $names $loads $net]
     trunk_timing
   }
+  set axi_out [list -from [all_registers -clock_pins -clock axi_clk] -to [all_registers -data_pins -clock clk]]
+  set axi_in [list -from [all_registers -clock_pins -clock clk] -to [all_registers -data_pins -clock axi_clk]]
+  set delta [best_hold_delta set_axi_delta [expr {-$axi_stages}] 40 $axi_out $axi_in axi_clk]
+  set_axi_delta $delta
   puts [format "clock: medians clk %.1f ps, axi_clk %.1f ps (%.1f before the delay)" [trunk_median clk] [trunk_median axi_clk] $axi_median]
 }
 
@@ -297,6 +398,69 @@ foreach {mux name} {u_clk_mux.u_mux clk_root u_axi_clk_mux.u_mux axi_clk_root} {
   lassign [[$::trunk_block findInst $mux] getLocation] x y
   delay_root $name $mux 1 [expr {$x / double($::trunk_dbu)}] [expr {$y / double($::trunk_dbu) - 2.0}]
 }
+
+# Registers on a root net behind local buffers
+# The tree builder gives the registers on a net that also feeds clock gates a tree of their own
+# and balances it against the gates' subtrees with delay buffers at its root. The top's 363 such
+# registers lie all over the outline, so that tree took long leaf wires and the flow's wire buffers:
+# they were clocked from 437 to 1,133 ps at SS (p95 1,118 ps) where the gated registers came within
+# 892 to 1,004 ps, and the late ones (reset synchronizers, write_seen) failed hold by up to 207 ps
+# at FF. Each group of nearby root registers (at most 16, within 40 um) gets a local buffer at its
+# middle, so the builder treats it as it treats a clock gate: a subtree balanced with the others.
+proc split_near {sinks max_sinks span} {
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set spread_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set spread_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $sinks] <= $max_sinks && $spread_x <= $span && $spread_y <= $span} {
+    return [list $sinks]
+  }
+  set sorted [lsort -integer -index [expr {$spread_x >= $spread_y ? 1 : 2}] $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_near [lrange $sorted 0 [expr {$half - 1}]] $max_sinks $span] \
+    [split_near [lrange $sorted $half end] $max_sinks $span]]
+}
+
+proc group_root_registers {driver name max_sinks span} {
+  set net [[[$::trunk_block findInst $driver] findITerm Y] getNet]
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT" || ![[[$iterm getInst] getMaster] isSequential]} {
+      continue
+    }
+    if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      continue
+    }
+    lassign [[$iterm getInst] getLocation] x y
+    lappend sinks [list $iterm $x $y]
+  }
+  if {![llength $sinks]} {
+    return
+  }
+  set master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+  set index 0
+  foreach group [split_near $sinks $max_sinks [trunk_um $span]] {
+    set xs [lmap sink $group {lindex $sink 1}]
+    set ys [lmap sink $group {lindex $sink 2}]
+    set inst [odb::dbInst_create $::trunk_block $master ${name}_$index]
+    [$inst findITerm A] connect $net
+    set output [odb::dbNet_create $::trunk_block ${name}_${index}_net]
+    $output setSigType CLOCK
+    [$inst findITerm Y] connect $output
+    foreach sink $group {
+      [lindex $sink 0] disconnect
+      [lindex $sink 0] connect $output
+    }
+    $inst setLocation [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
+      [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+    $inst setPlacementStatus PLACED
+    incr index
+  }
+  puts "clock: [llength $sinks] registers on [$net getName] behind $index local buffers"
+}
+group_root_registers clk_root_0 clk_group 16 40.0
+group_root_registers axi_clk_root_0 axi_clk_group 16 40.0
+detailed_placement
 
 # The flow calls clock_tree_synthesis once; the trunk follows the tree.
 rename clock_tree_synthesis dcoh_clock_tree_synthesis
