@@ -515,3 +515,39 @@ the runs were made over, with the RTL and flow files of the working tree.
      - not measured
      - 7d662d8's global route, a7a11dd
      - :doc:`seventh_pass`
+   * - ``dcoh`` (slice's final views, unit's views from its global route; roots grouped, taps by hold)
+     - clock tree and its repair
+     - -23.3 (SS, own read); -8.4 (flow's report)
+     - -86.3
+     - -70.5 at FF (617 endpoints), 11,739 hold buffers
+     - not run
+     - not run
+     - not measured
+     - 67,659 instances
+     - 137 endpoints
+     - eee7f48
+     - :doc:`eighth_pass`
+   * - ``dcoh`` (as above, scan chains reordered by the tree)
+     - clock tree and its repair (separate work area)
+     - -8.4 (flow's report)
+     - -14.1
+     - -49.7 at FF (a chain's start flop from its port), 7,304 hold buffers
+     - not run
+     - not run
+     - not measured
+     - 63,127 instances
+     - 141 endpoints
+     - a4c6453
+     - :doc:`eighth_pass`
+   * - ``host_channel``
+     - ECO stage (two rounds, 44 and 37 min in the router, 31.5 GB), GDS by make
+     - -30.9 extracted after the first round; -3.8 on estimates after the second
+     - -348.9 after the first round
+     - +0.7 at FF after the first round
+     - 0 (global route)
+     - 0 after each reroute
+     - 54.2% (cells and macros over the core)
+     - 77,062
+     - 689 endpoints, 2,509 cells (18 failing at A0)
+     - 7d662d8's global route, 8856414
+     - :doc:`eighth_pass`

@@ -1,6 +1,10 @@
 include = "signoff/host_channel.limits.toml"
 design = "designs/host_channel.json"
 
+# The unit's timing audit (sdc, exceptions, clocks, constrained) had not ended after the stock 60
+# minutes on its final database (77,062 cells, 29,632 endpoints).
+patience = 3
+
 [files]
 synth = "build/host_channel/results/asap7/host_channel/base/1_2_yosys.v"
 odb = "build/host_channel/results/asap7/host_channel/base/6_final.odb"
@@ -67,3 +71,38 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the chains are stitched by place after global placement; the RTL ties scan outputs low"
+
+# Link flits (Interface, link flits): bits [15:14] are 0, and [543:528] carry the CRC, which the
+# link layer fills and checks; the agent sends 0 there and ignores both fields on receive.
+[[allow]]
+what = "constant_output"
+names = ["lnk_tx_flit[14]", "lnk_tx_flit[15]", "lnk_tx_flit[528]", "lnk_tx_flit[529]",
+  "lnk_tx_flit[530]", "lnk_tx_flit[531]", "lnk_tx_flit[532]", "lnk_tx_flit[533]",
+  "lnk_tx_flit[534]", "lnk_tx_flit[535]", "lnk_tx_flit[536]", "lnk_tx_flit[537]",
+  "lnk_tx_flit[538]", "lnk_tx_flit[539]", "lnk_tx_flit[540]", "lnk_tx_flit[541]",
+  "lnk_tx_flit[542]", "lnk_tx_flit[543]"]
+reason = "flit bits [15:14] are 0 and [543:528] are the link layer's CRC field, which the agent sends as 0"
+
+[[allow]]
+what = "unread_input"
+names = ["lnk_rx_flit[14]", "lnk_rx_flit[15]", "lnk_rx_flit[528]", "lnk_rx_flit[529]",
+  "lnk_rx_flit[530]", "lnk_rx_flit[531]", "lnk_rx_flit[532]", "lnk_rx_flit[533]",
+  "lnk_rx_flit[534]", "lnk_rx_flit[535]", "lnk_rx_flit[536]", "lnk_rx_flit[537]",
+  "lnk_rx_flit[538]", "lnk_rx_flit[539]", "lnk_rx_flit[540]", "lnk_rx_flit[541]",
+  "lnk_rx_flit[542]", "lnk_rx_flit[543]"]
+reason = "flit bits [15:14] are 0 and [543:528] are the link layer's CRC field, which the agent ignores on receive"
+
+# scan_mode is a scan port of every level (Architecture, clocks, resets and scan); the unit has no
+# clock mux, since the muxes sit at the top's roots, so it reads none.
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "scan port of every level; the scan clock muxes sit at the top's roots, not in the unit"
+
+# The outbound groups carry a *_slice bit on every channel (Partitions, the south pair's group).
+# A device response goes to the host under the host's own snoop tag, against one credit for the
+# group, so the unit has no use for the slice it came from.
+[[allow]]
+what = "unread_input"
+names = ["sp_drsp_slice"]
+reason = "device responses leave under the host's snoop tag with one credit for the group; the slice bit is not needed"

@@ -10,21 +10,20 @@ channel unit `host_channel`, and the hardened `coherence_slice`, placed four tim
 ![dcoh, placement density](runs/dcoh.png)
 
 
-**Status: not signed off.** Every level is placed, both partitions are routed in detail, and the slice has a GDS made
-by `make` (3529aa3 on 0ff23ec's route). The slice's full sign-off run (`runs/sixth_pass.rst`) passes lock, placement,
-size, grid, design, crossings, equiv, parasitics, corners, bench, macros, LVS, routing, power, DRC (sampled windows),
-exceptions, constrained, sdc, rtl and structure (two listed exceptions), and fails slack (setup -196.3 ps, hold -61.1
-ps), electrical (the scan enable tree), clocks, IR drop (1.02% against 0.5%, at six spots of clock buffers), gatesim (an
-assertion of the host channel unit fires before reset has acted) and record. Coverage and mutants of both partitions
-are now judged by all ten of the top's bench runs: the slice passes (99.3% of lines, 98.1% of branches, 26 of 30
-mutants), and so does the unit with three new cases in the bench (100%, 30 of 30). The ECO stage runs two rounds, each after an extraction in a
-session of its own, and repairs hold by default, since one round judged by placement estimates read +0.5 ps where its
-reroute read -240.8 ps (`runs/seventh_pass.rst`); the two-round stage has not yet run on the committed slice.
-The host channel unit's first full detailed route (7d662d8's global route, 8 threads, 29.95 GB) came down from 42,258
-violations to none in 43 passes (4 h 34 min), the last ones all in one corner where 387 south-pair data inputs enter
-beside 1,272 hold buffers; extracted, it reads setup -55.0 ps at SS and hold -13.5 ps at FF before its ECO stage. On the top, the tree step hangs the partitions' clock pins on a trunk of its own, balanced against
-their views to within 30 ps of the top's median register, but the top's own tree is slow (median 957 ps at SS, hold
--229 ps before repair), so the top stops at the tree step. Each figure below names the run and commit that gave it.
+**Status: not signed off.** Every level is placed, both partitions are routed in detail and have a GDS made by `make`,
+and the host channel unit has had its first full sign-off run. The unit's two-round ECO stage (8856414 on 7d662d8's
+route) took its extracted setup from -55.0 to -30.9 ps and hold from -13.5 to +0.7 ps in the first round, and its
+sign-off run (`runs/eighth_pass.rst`) passes 19 checks, hold among them, and fails slack (setup -29.4 ps on 10
+endpoints, outputs -8.6 ps), electrical (the scan enable's reach to clock gates' SE pins), IR drop (3.07% at the
+request queue's register files, against 0.5%) and record; its structure check passes once the flit's fixed and CRC
+bits are listed, and its timing audit needed more time than the stock hour. The slice's GDS (3529aa3 on 0ff23ec's
+route) passes 19 checks and fails slack, electrical, clocks, IR drop, gatesim and record (`runs/sixth_pass.rst`); its
+two-round ECO stage was run again on the committed flow in this pass. On the top, the tree step now groups the root's
+registers behind local buffers, moves the partitions' taps to the best crossing hold over both corners and orders
+the scan chains by the built tree: after its repair, setup reads -8.4 ps (the flow's report) and hold -49.7 ps at FF
+with 7,304 hold buffers, where the previous tree was stopped at -152 ps after 14,686. Placed again with the unit's
+final views, the top routes globally with no overflow after 22 extra passes (a4c6453). Each figure below names the
+run and commit that gave it.
 
 ## Targets
 
@@ -41,10 +40,12 @@ their views to within 30 ps of the top's median register, but the top's own tree
 | clock tree, host channel unit | setup and hold met | WNS +0.1 ps, hold met; 76,405 cells, 11,621 hold buffers | `runs/fifth_pass.rst`, 7d662d8 |
 | global route, host channel unit | no overflow | none after 3 extra passes, 10% held back; raw route setup -112.8 ps, +0.1 ps after repair (setup only; hold is left to the ECO stage) | `runs/fifth_pass.rst`, 7d662d8 |
 | detailed route, host channel unit | no violations | none after 43 passes (42,258 after the first), 4 h 34 min on 8 threads, 29.95 GB; antennas clean; extracted setup WNS -55.0 ps (SS), hold WNS -13.5 ps (FF) before the ECO stage | `runs/seventh_pass.rst`, 7d662d8's global route |
+| ECO stage, host channel unit | setup and hold met, routed clean | two rounds: 622 cells (551 hold buffers) then 31, each rerouted clean (44 and 37 min, 31.5 GB); extracted after the first round setup -30.9 ps, hold +0.7 ps | `runs/eighth_pass.rst`, 8856414 |
+| sign-off, host channel unit (GDS by make) | SIGNOFF PASS | FAIL: 19 checks pass (hold among them); fail slack (setup -29.4 ps, 10 endpoints; outputs -8.6 ps), electrical, ir (3.07%), structure (passes since, with the flit's fixed bits listed), record; sdc, exceptions, clocks and constrained ran out of time (run again with more patience) | `runs/eighth_pass.rst`, 8856414 |
 | placed timing, top | as above | WNS +73.7 ps, TNS 0 after repair, with the slice's final views and the unit's views from its global route (estimate) | `runs/seventh_pass.rst`, b0c53d5 |
 | global route, top | no overflow | 2,411 after ten passes with interim views, nets across the slice column split by row (13,686 without); the clock and six repeater nets still cross the slices | `runs/fourth_pass.rst`, 2437dba |
-| clock tree, top | setup and hold met; partitions balanced against their views | partitions' registers -29.6 to +13.2 ps from the top's median register; top's median 957.1 ps at SS; setup -485.3 ps and hold -229 ps (7,680 endpoints) before repair, which was stopped | `runs/seventh_pass.rst`, b0c53d5 |
-| main clock, B0 | 1.0204 ns by ECO, at most 4% of cells disturbed | not run; B0 gap after the tree: slice 219 endpoints, 808 cells (0ff23ec), unit 221, 712 (7d662d8) | `runs/fifth_pass.rst` |
+| clock tree, top | setup and hold met; partitions balanced against their views | roots grouped, taps moved to the best crossing hold at both corners, chains ordered by the tree: setup -8.4 ps (flow's report), hold -49.7 ps at FF (a chain start beside its port) with 7,304 hold buffers, no crossing with a partition failing hold (the unit's views from its global route) | `runs/eighth_pass.rst`, a4c6453 |
+| main clock, B0 | 1.0204 ns by ECO, at most 4% of cells disturbed | not run; B0 gap of the unit's final database: 689 endpoints, 2,509 cells against 3,082 (8856414); slice 219 endpoints, 808 cells after the tree (0ff23ec) | `runs/eighth_pass.rst`, `runs/fifth_pass.rst` |
 | device requests accepted | 1,000 per 1,000 cycles | 1,000 | bench `+test=workload`, e1a516b |
 | host snoops accepted | 1,000 per 1,000 cycles | 1,000 (800 with every snoop hitting) | bench `+test=workload`, `+test=all_hit` |
 | snoop-miss response | at most 14 cycles | 12 | bench `+test=snoop_miss` |
@@ -53,11 +54,11 @@ their views to within 30 ps of the top's median register, but the top's own tree
 | cells, slice | estimate 23,000 (limit 46,000) | 35,787 synthesized at `TABLE_ENTRIES` = 24; 46,189 after the tree | `runs/cell_counts.rst`, `runs/third_pass.rst` |
 | cells, host channel unit | estimate 20,000 (limit 40,000) | 44,783 synthesized; 77,822 after the tree | `runs/floorplan_outline.rst`, `runs/third_pass.rst` |
 | cells, top's own | estimate 11,000 (limit 22,000) | 29,717 synthesized; 36,715 placed | `runs/cell_counts.rst`, `runs/second_outline.rst` |
-| utilization | slice 52%, host channel unit 54% (routed) | slice 51.7% (0ff23ec), unit 54.0% (7d662d8) after the tree | `runs/fifth_pass.rst` |
+| utilization | slice 52%, host channel unit 54% (routed) | unit 54.2% routed (8856414); slice 51.9% routed (3529aa3) | `runs/eighth_pass.rst`, `runs/sixth_pass.rst` |
 | outline | rectangle, about 1.4 to 1 | 411.3 x 555.6 um, 1.35 to 1 | `runs/third_pass.rst`, 5217b89 |
-| SLVT share | at most 24% at A0 | slice 6.9% (0ff23ec), unit 7.0% (7d662d8) after the tree; top 9.7% placed (interim views, f53272a) | `runs/fifth_pass.rst`, `runs/second_outline.rst` |
+| SLVT share | at most 24% at A0 | unit 7.0% routed (8856414); slice 6.9% (0ff23ec) after the tree; top 9.7% placed (interim views, f53272a) | `runs/eighth_pass.rst`, `runs/fifth_pass.rst`, `runs/second_outline.rst` |
 | scan | 32 chains of at most 1,500 flops | 32 chains, but 1,680 flops in a slice chain, 2,376 in the unit's and about 2,100 in the top's | `signoff/pending` |
-| static IR drop | 2.5% top, 0.5% per partition | slice 1.02% VDD, 0.98% VSS (GDS by make, 3529aa3), at six spots of BUFx24 clock buffers (93 of 121,746 VDD nodes beyond 0.5%); others not run; the top's sources are 88 VDD and 70 VSS bumps on a 50 um pitch (`signoff/dcoh_power.toml`) | `runs/seventh_pass.rst` |
+| static IR drop | 2.5% top, 0.5% per partition | unit 3.07% VDD, 1.88% VSS at the request queue's register files (8856414); slice 1.02% VDD, 0.98% VSS (3529aa3), at six spots of BUFx24 clock buffers (93 of 121,746 VDD nodes beyond 0.5%); top not run; its sources are 88 VDD and 70 VSS bumps on a 50 um pitch (`signoff/dcoh_power.toml`) | `runs/eighth_pass.rst`, `runs/seventh_pass.rst` |
 
 ## Closed and open
 
@@ -68,17 +69,19 @@ within the goal (the top's with interim partition views). The reset check runs I
 RTL, because Icarus rejects a variable index into the outer dimension of some packed arrays followed by a further
 select; `READER=icarus` makes it read the RTL itself and fail.
 
-Open: everything in `signoff/pending`; the unit's ECO stage, GDS and full sign-off, and its crowded corner of south-pair
-data inputs (387 pins over 30 um of its bottom edge, 1,272 hold buffers beside them), which held its detailed route
-for the last 38 passes; GDS and full sign-off at the top; the two-round ECO
-stage on both partitions' routed databases (each reroute needs the machine's memory beside no other detailed route);
-the gate-level runs, in which an assertion fires before reset has acted
-(the fix changes the unit's netlist, so it waits for the RTL freeze); the slice's supply straps at its clock buffers
-(IR drop); the scan enable tree (electrical); the slice's clock gate clones; the top's own clock tree, which is slow and
-uneven (hold -229 ps before repair) and has to reach the partitions' latency with less delay, and its route with
-final views; flat timing and the B0 gap, which need every level's final database; the partitions' hold buffers (2,788
-in the slice, 11,621 in the unit after the tree), most of the unit's on input ports (`runs/sixth_pass.rst`); cell
-counts above the estimates; flop counts above the scan plan.
+Open: everything in `signoff/pending`; the unit's setup misses (-29.4 ps, 10 endpoints), the scan enable's reach to
+its clock gates (electrical), its supply drop at the request queue's register files (a denser grid there, which means
+a new floorplan) and its crowded corner of south-pair data inputs (387 pins over 30 um of its bottom edge, 1,272 hold
+buffers beside them), which held its first detailed route for 38 passes; the unit's timing audit with more patience;
+the slice's sign-off after its two-round ECO stage; the top's detailed route, GDS and sign-off with every partition's
+final views, its port registers' clock arrival (a chain's start flop clocks 69 ps after the mean at FF, against 30 ps
+at sign-off) and its hold buffers (7,304 after the tree, 4,503 of the first tree's on input ports); the gate-level
+runs, in which an assertion fires before reset has acted (the fix changes the unit's netlist, so it waits for the RTL
+freeze); the slice's supply straps at its clock buffers (IR drop); the scan enable tree (electrical, both partitions);
+the slice's clock gate clones; the partitions' scan chains, which are not yet ordered by their trees (the top's
+ordering took its scan-input hold buffers from 4,773 to 588); flat timing, which needs the top's final database; the
+partitions' hold buffers (2,788 in the slice, 11,621 in the unit after the tree), most of the unit's on input ports
+(`runs/sixth_pass.rst`); cell counts above the estimates; flop counts above the scan plan.
 
 RTL freeze is not declared yet; it waits for the first routed pass of every level. The last RTL changes were the
 reset registers (two stages in the top, one more at each slice's pin, commits 5c2b5ee and b3c74eb), made because
@@ -104,8 +107,8 @@ Other targets, for LEVEL `coherence_slice`, `host_channel` or `dcoh`: `make plac
 Liberty, one corner a session), `make timing-LEVEL`, `make check-floorplan-LEVEL`, `make picture-LEVEL`,
 `make scan-shift-LEVEL`, `make reset-xcheck`, `make check-own-cases`, `make power-sources` (writes
 `signoff/dcoh_power.toml`, the top's bump feed points, from its floorplan), and `make model` (the two Murphi models,
-outside CI). `scripts/flat_timing.tcl` and `scripts/b0_gap.tcl` read the final databases, which exist only for the slice so far, so
-they have not run.
+outside CI). `scripts/flat_timing.tcl` and `scripts/b0_gap.tcl` read the final databases; the B0 gap has run on the unit's, and
+flat timing waits for the top's.
 
 Until both partitions have final databases, the top runs on other views, named on make's command line. The runs of
 `runs/seventh_pass.rst` used the slice's final views and the unit's views from its global route:
