@@ -292,5 +292,36 @@ The routes that removed the overflow are long: timing on the global route read s
 SS on 791 endpoints (TNS -63.1 ns), where the tree step had read -8.4 ps. The worst is the end of a
 slice chain, ``u_slice3/scan_out[3]`` into ``u_registers.g_counter[0].u_counter.count[42]/SI`` beside
 its port in the north strip, which met with +261.8 ps on placement parasitics: its 370 um across
-the slice column were routed round. The step's setup repair was still at -693.2 ps after 1,440
-passes when this record was written.
+the slice column were routed round. The step's setup repair made no progress on the worst path (-693.2 ps
+after its first 47 passes and still after 2,290, TNS -62.4 ns), and the run was stopped there.
+
+The slice's ECO stage, two rounds
+---------------------------------
+
+``make eco-coherence_slice`` on the slice's route of :doc:`fifth_pass` (0ff23ec), with the stage
+as committed (two rounds, hold repair on; 6 threads), run while no other detailed route ran. The
+first round repeated the separate work area's run of :doc:`seventh_pass` to the cell:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - figure
+   * - before the first round (route, extracted)
+     - setup WNS -108.8 ps, TNS -6,433.4 ps; hold WNS -61.0 ps, TNS -4,081.9 ps
+   * - first round, placement estimates on changed nets
+     - setup +0.5 ps, hold +5.0 ps: 1,202 hold buffers (707 endpoints), buffers after ``scan_en``
+       and ``scan_in[2]``; 1,345 cells new or moved, 1,372 wires removed
+   * - first round's reroute
+     - 10,326 violations after the first pass, 939, 601, 45, 3, 3, none after the seventh;
+       1 h 12 min, 22.7 GB peak
+   * - first round's reroute, extracted (second round's start)
+     - setup WNS -240.8 ps, TNS -32,535.6 ps; hold WNS -0.7 ps
+   * - second round, placement estimates on changed nets
+     - setup +0.4 ps, hold +5.0 ps; 114 cells new or moved, 279 wires removed
+   * - second round's reroute
+     - 3,090 violations after the first pass, 235, 162, 3, 1, 1, none after the seventh; 41 min,
+       22.7 GB peak
+
+``make final-coherence_slice`` wrote its GDS, and ``make views-coherence_slice`` its views, one
+corner a session.
