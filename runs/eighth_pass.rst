@@ -325,3 +325,50 @@ first round repeated the separate work area's run of :doc:`seventh_pass` to the 
 
 ``make final-coherence_slice`` wrote its GDS, and ``make views-coherence_slice`` its views, one
 corner a session.
+
+The slice's sign-off after the two-round stage
+----------------------------------------------
+
+``signoff run signoff/coherence_slice.toml -j 6`` on the new GDS (44 minutes): 22 checks pass
+(structure, design, crossings, LVS, parasitics, corners, equiv, bench, coverage, power, routing,
+macros, exceptions, constrained, sdc, drc, mutants, rtl among them); open, each on its row of
+``signoff/pending``: slack, clocks, electrical, ir, gatesim and record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - first GDS (3529aa3, one round, no hold repair)
+     - after the two-round stage (8856414's flow)
+   * - setup, SS
+     - -196.3 ps, 320 endpoints, -16.86 ns
+     - -152.7 ps, 353 endpoints, -13.07 ns (``u_channels.drsp_used[2]`` to ``s1_line[32]``)
+   * - outputs, SS
+     - -37.3 ps, 3 endpoints
+     - -100.6 ps, 2 endpoints (``arsp_data[339]``)
+   * - hold, FF
+     - -61.1 ps, 434 endpoints
+     - met in ``func``; -21.3 ps on 28 scan enable pins in ``shift``
+   * - slew, SS
+     - 273 pins, worst 570 ps
+     - 403 pins, worst 830.3 ps at ``scan_enable_4_34/A``
+   * - port registers' arrival, SS
+     - 68.8 ps from the mean (79 of 2,396)
+     - 69.4 ps (75 of 2,396)
+   * - IR drop
+     - 1.02% VDD, 0.98% VSS
+     - 1.03% VDD, 0.98% VSS
+
+Hold repair on the routed database works; setup does not close by ECO: each round's repairs are
+judged by placement estimates on the nets that they change, and the slice's misses are on paths
+whose routed wires read far slower than those estimates. The scan enable's slew grew because the
+ECO's buffer after the ``scan_en`` port, a BUFx4f, now drives the chains' enable buffers across the
+slice. The slice's views from this database: max_clock_tree_path 435.0 ps at SS, min_clock_tree_path
+185.6 ps at FF.
+
+The unit's four timing-audit checks (sdc, exceptions, clocks, constrained), run again with
+``patience = 3`` from 03:56, had not ended when this record was written; they stay unjudged.
+
+The top is being run again from its floorplan with both partitions' final views; its tree step
+moved the slice taps by four stages (worst crossing hold -30.5 ps), the unit's by four (0.0 ps) and
+axi_clk's root by two (-77.1 ps). Its later steps are not part of this record.

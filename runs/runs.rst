@@ -551,3 +551,15 @@ the runs were made over, with the RTL and flow files of the working tree.
      - 689 endpoints, 2,509 cells (18 failing at A0)
      - 7d662d8's global route, 8856414
      - :doc:`eighth_pass`
+   * - ``coherence_slice``
+     - ECO stage (two rounds, 1 h 12 min and 41 min in the router, 22.7 GB), GDS by make; full sign-off run
+     - -152.7 (sign-off, SS)
+     - -13,070 (sign-off, SS)
+     - met in func; -21.3 at FF in shift (sign-off)
+     - not read
+     - 0 after each reroute; sign-off drc passes on its windows
+     - not measured
+     - not counted
+     - not measured
+     - 0ff23ec's route, 8856414
+     - :doc:`eighth_pass`

@@ -16,9 +16,9 @@ route) took its extracted setup from -55.0 to -30.9 ps and hold from -13.5 to +0
 sign-off run (`runs/eighth_pass.rst`) passes 19 checks, hold among them, and fails slack (setup -29.4 ps on 10
 endpoints, outputs -8.6 ps), electrical (the scan enable's reach to clock gates' SE pins), IR drop (3.07% at the
 request queue's register files, against 0.5%) and record; its structure check passes once the flit's fixed and CRC
-bits are listed, and its timing audit needed more time than the stock hour. The slice's GDS (3529aa3 on 0ff23ec's
-route) passes 19 checks and fails slack, electrical, clocks, IR drop, gatesim and record (`runs/sixth_pass.rst`); its
-two-round ECO stage was run again on the committed flow in this pass. On the top, the tree step now groups the root's
+bits are listed, and its timing audit needed more time than the stock hour. The slice's two-round ECO stage on the committed
+flow rerouted clean twice, and its new GDS passes 22 checks and stays open on slack (setup -152.7 ps, from -196.3),
+clocks, electrical (830 ps of slew on the scan enable tree), IR drop (1.03%), gatesim and record. On the top, the tree step now groups the root's
 registers behind local buffers, moves the partitions' taps to the best crossing hold over both corners and orders
 the scan chains by the built tree: after its repair, setup reads -8.4 ps (the flow's report) and hold -49.7 ps at FF
 with 7,304 hold buffers, where the previous tree was stopped at -152 ps after 14,686. Placed again with the unit's
@@ -32,8 +32,8 @@ run and commit that gave it.
 | placed timing, slice | WNS no worse than -53 ps at SS, 1.0638 ns, 5% OCV, 30 ps uncertainty | WNS +29.9 ps, TNS 0 after repair; 38,682 cells, 47.2% | `runs/fifth_pass.rst`, 0ff23ec |
 | clock tree, slice | setup and hold met | WNS -0.0 ps, hold met; 45,800 cells, 2,788 hold buffers | `runs/fifth_pass.rst`, 0ff23ec |
 | global route, slice | no overflow | none after 12 extra passes, 10% of each layer held back; flow's last estimate -0.6 ps | `runs/fifth_pass.rst`, 0ff23ec |
-| sign-off, slice (GDS by make) | SIGNOFF PASS | FAIL: 19 checks pass; fail slack (setup -196.3 ps, hold -61.1 ps), electrical, clocks, ir (1.02%), gatesim, record; coverage and mutants failed with the workload run alone and pass with the bench's ten runs (b0c53d5); structure passes with two listed exceptions | `runs/sixth_pass.rst`, 3529aa3; `runs/seventh_pass.rst` |
-| ECO stage, slice | setup and hold met, routed clean | one round: 143 cells rerouted clean in 7 passes, setup +0.5 ps on estimates and -196.3 ps at sign-off; with hold repair (1,345 cells) routed clean, then -240.8 ps extracted; a second round on that extraction changes 114 cells (not yet rerouted) | `runs/sixth_pass.rst`, 3529aa3; `runs/seventh_pass.rst`, 49f9c8f |
+| sign-off, slice (GDS by make) | SIGNOFF PASS | after the two-round ECO stage: slack (setup -152.7 ps, 353 endpoints; shift hold -21.3 ps on scan enable pins), electrical (830 ps at the scan enable tree), ir (1.03%) and gatesim fail, as before; the first GDS passed 19 checks (3529aa3) | `runs/eighth_pass.rst`, 8856414; `runs/sixth_pass.rst` |
+| ECO stage, slice | setup and hold met, routed clean | two rounds on the committed flow: 1,345 cells (1,202 hold buffers) then 114, each rerouted clean (1 h 12 min and 41 min, 22.7 GB); extracted after the first round setup -240.8 ps, hold -0.7 ps; at sign-off after both, setup -152.7 ps, functional hold met | `runs/eighth_pass.rst`, 8856414 |
 | routed slice | die, core, utilization | die 224.64 x 116.928 um, core 25,895.0 um2, macros 6,112.7 um2, 46,054 cells (7,325.7 um2 with taps), 51.9% | `runs/sixth_pass.rst`, 3529aa3 |
 | detailed route, slice | no violations | none after 28 passes (28,718 after the first), 4 h 26 min; antennas clean; extracted setup WNS -108.8 ps, hold WNS -61.0 ps before ECO | `runs/fifth_pass.rst`, 0ff23ec |
 | placed timing, host channel unit | as above | WNS +8.6 ps, TNS 0 after repair; 61,070 cells, 46.1% | `runs/fifth_pass.rst`, 7d662d8 |
@@ -72,8 +72,8 @@ select; `READER=icarus` makes it read the RTL itself and fail.
 Open: everything in `signoff/pending`; the unit's setup misses (-29.4 ps, 10 endpoints), the scan enable's reach to
 its clock gates (electrical), its supply drop at the request queue's register files (a denser grid there, which means
 a new floorplan) and its crowded corner of south-pair data inputs (387 pins over 30 um of its bottom edge, 1,272 hold
-buffers beside them), which held its first detailed route for 38 passes; the unit's timing audit with more patience;
-the slice's sign-off after its two-round ECO stage; the top's detailed route, GDS and sign-off with every partition's
+buffers beside them), which held its first detailed route for 38 passes; the unit's timing audit (sdc, exceptions, clocks, constrained), which had not ended in an hour and is run again with `patience = 3`;
+the slice's setup misses (-152.7 ps on 353 endpoints), which ECO rounds judged by placement estimates do not close; the top's detailed route, GDS and sign-off with every partition's
 final views, its port registers' clock arrival (a chain's start flop clocks 69 ps after the mean at FF, against 30 ps
 at sign-off) and its hold buffers (7,304 after the tree, 4,503 of the first tree's on input ports); the gate-level
 runs, in which an assertion fires before reset has acted (the fix changes the unit's netlist, so it waits for the RTL
@@ -110,10 +110,9 @@ Liberty, one corner a session), `make timing-LEVEL`, `make check-floorplan-LEVEL
 outside CI). `scripts/flat_timing.tcl` and `scripts/b0_gap.tcl` read the final databases; the B0 gap has run on the unit's, and
 flat timing waits for the top's.
 
-Until both partitions have final databases, the top runs on other views, named on make's command line. The runs of
-`runs/seventh_pass.rst` used the slice's final views and the unit's views from its global route:
+Both partitions now have final databases and views made by `make` under the current flow, so `make global-route-dcoh`
+needs no other views. Views from a partition's global route, for a top that starts before the partition is routed:
 
-    make views-coherence_slice
     for corner in slow fast; do STAGE=5_1_grt LEVEL=host_channel CORNER=$corner OUT=build/host_channel/views_grt \
       openroad -exit -no_splash scripts/block_views.tcl; done
     make cts-dcoh VIEWS_host_channel="build/host_channel/views_grt/host_channel.lef \
