@@ -22,7 +22,7 @@ clocks, electrical (830 ps of slew on the scan enable tree), IR drop (1.03%), ga
 registers behind local buffers, moves the partitions' taps to the best crossing hold over both corners and orders
 the scan chains by the built tree: after its repair, setup reads -8.4 ps (the flow's report) and hold -49.7 ps at FF
 with 7,304 hold buffers, where the previous tree was stopped at -152 ps after 14,686. Placed again with the unit's
-final views, the top routes globally with no overflow after 22 extra passes (a4c6453). Each figure below names the
+final views, the top routes globally with no overflow after 22 extra passes (a4c6453), but the detours that take the overflow away read setup -905 ps on 791 endpoints (a slice chain's end crossing the column), which the step's repair did not reduce below -693 ps. Each figure below names the
 run and commit that gave it.
 
 ## Targets
