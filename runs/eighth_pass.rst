@@ -366,8 +366,11 @@ ECO's buffer after the ``scan_en`` port, a BUFx4f, now drives the chains' enable
 slice. The slice's views from this database: max_clock_tree_path 435.0 ps at SS, min_clock_tree_path
 185.6 ps at FF.
 
-The unit's four timing-audit checks (sdc, exceptions, clocks, constrained), run again with
-``patience = 3`` from 03:56, had not ended when this record was written; they stay unjudged.
+The unit's four timing-audit checks, run again on their own with ``patience = 3`` (``--only
+sdc,exceptions,clocks,constrained``, 94 minutes): sdc (20 of 20), exceptions and constrained pass;
+clocks fails one item of ten, the port registers' clock arrival, up to 66.6 ps from the mean at SS
+(33 of 4,339 over 53.2 ps; worst ``u_s0_ddata.port_data_q[238]``, early), a row of
+``signoff/pending``.
 
 The top is being run again from its floorplan with both partitions' final views; its tree step
 moved the slice taps by four stages (worst crossing hold -30.5 ps), the unit's by four (0.0 ps) and

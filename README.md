@@ -16,7 +16,7 @@ route) took its extracted setup from -55.0 to -30.9 ps and hold from -13.5 to +0
 sign-off run (`runs/eighth_pass.rst`) passes 19 checks, hold among them, and fails slack (setup -29.4 ps on 10
 endpoints, outputs -8.6 ps), electrical (the scan enable's reach to clock gates' SE pins), IR drop (3.07% at the
 request queue's register files, against 0.5%) and record; its structure check passes once the flit's fixed and CRC
-bits are listed, and its timing audit needed more time than the stock hour. The slice's two-round ECO stage on the committed
+bits are listed, and its timing audit needed more than the stock hour (with more patience, sdc, exceptions and constrained pass and clocks fails on its port registers' arrival). The slice's two-round ECO stage on the committed
 flow rerouted clean twice, and its new GDS passes 22 checks and stays open on slack (setup -152.7 ps, from -196.3),
 clocks, electrical (830 ps of slew on the scan enable tree), IR drop (1.03%), gatesim and record. On the top, the tree step now groups the root's
 registers behind local buffers, moves the partitions' taps to the best crossing hold over both corners and orders
@@ -41,7 +41,7 @@ run and commit that gave it.
 | global route, host channel unit | no overflow | none after 3 extra passes, 10% held back; raw route setup -112.8 ps, +0.1 ps after repair (setup only; hold is left to the ECO stage) | `runs/fifth_pass.rst`, 7d662d8 |
 | detailed route, host channel unit | no violations | none after 43 passes (42,258 after the first), 4 h 34 min on 8 threads, 29.95 GB; antennas clean; extracted setup WNS -55.0 ps (SS), hold WNS -13.5 ps (FF) before the ECO stage | `runs/seventh_pass.rst`, 7d662d8's global route |
 | ECO stage, host channel unit | setup and hold met, routed clean | two rounds: 622 cells (551 hold buffers) then 31, each rerouted clean (44 and 37 min, 31.5 GB); extracted after the first round setup -30.9 ps, hold +0.7 ps | `runs/eighth_pass.rst`, 8856414 |
-| sign-off, host channel unit (GDS by make) | SIGNOFF PASS | FAIL: 19 checks pass (hold among them); fail slack (setup -29.4 ps, 10 endpoints; outputs -8.6 ps), electrical, ir (3.07%), structure (passes since, with the flit's fixed bits listed), record; sdc, exceptions, clocks and constrained ran out of time (run again with more patience) | `runs/eighth_pass.rst`, 8856414 |
+| sign-off, host channel unit (GDS by make) | SIGNOFF PASS | FAIL: 19 checks pass (hold among them); fail slack (setup -29.4 ps, 10 endpoints; outputs -8.6 ps), electrical, ir (3.07%), structure (passes since, with the flit's fixed bits listed), record; sdc, exceptions, clocks and constrained ran out of the stock hour; run again with patience = 3, three pass and clocks fails (port registers up to 66.6 ps from the mean) | `runs/eighth_pass.rst`, 8856414 |
 | placed timing, top | as above | WNS +73.7 ps, TNS 0 after repair, with the slice's final views and the unit's views from its global route (estimate) | `runs/seventh_pass.rst`, b0c53d5 |
 | global route, top | no overflow | 2,411 after ten passes with interim views, nets across the slice column split by row (13,686 without); the clock and six repeater nets still cross the slices | `runs/fourth_pass.rst`, 2437dba |
 | clock tree, top | setup and hold met; partitions balanced against their views | roots grouped, taps moved to the best crossing hold at both corners, chains ordered by the tree: setup -8.4 ps (flow's report), hold -49.7 ps at FF (a chain start beside its port) with 7,304 hold buffers, no crossing with a partition failing hold (the unit's views from its global route) | `runs/eighth_pass.rst`, a4c6453 |
@@ -72,7 +72,7 @@ select; `READER=icarus` makes it read the RTL itself and fail.
 Open: everything in `signoff/pending`; the unit's setup misses (-29.4 ps, 10 endpoints), the scan enable's reach to
 its clock gates (electrical), its supply drop at the request queue's register files (a denser grid there, which means
 a new floorplan) and its crowded corner of south-pair data inputs (387 pins over 30 um of its bottom edge, 1,272 hold
-buffers beside them), which held its first detailed route for 38 passes; the unit's timing audit (sdc, exceptions, clocks, constrained), which had not ended in an hour and is run again with `patience = 3`;
+buffers beside them), which held its first detailed route for 38 passes; the unit's port registers' clock arrival (up to 66.6 ps from the mean against 53.2);
 the slice's setup misses (-152.7 ps on 353 endpoints), which ECO rounds judged by placement estimates do not close; the top's detailed route, GDS and sign-off with every partition's
 final views, its port registers' clock arrival (a chain's start flop clocks 69 ps after the mean at FF, against 30 ps
 at sign-off) and its hold buffers (7,304 after the tree, 4,503 of the first tree's on input ports); the gate-level
