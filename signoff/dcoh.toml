@@ -1,5 +1,8 @@
 include = ["signoff/dcoh.limits.toml", "signoff/dcoh_power.toml"]
 design = "designs/dcoh.json"
+# The timing audit of the unit took over an hour at 77,000 cells; the top reads both partitions' views
+# beside its own 50,000 cells.
+patience = 3
 
 # The partitions' views, one corner each, written from their final databases
 [vars]
@@ -52,3 +55,22 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the chains are stitched by place after global placement; the RTL ties scan outputs low"
+
+# The top's link ports connect straight to the host channel unit's, with the same unused bits.
+[[allow]]
+what = "constant_output"
+names = ["lnk_tx_flit[14]", "lnk_tx_flit[15]", "lnk_tx_flit[528]", "lnk_tx_flit[529]",
+  "lnk_tx_flit[530]", "lnk_tx_flit[531]", "lnk_tx_flit[532]", "lnk_tx_flit[533]",
+  "lnk_tx_flit[534]", "lnk_tx_flit[535]", "lnk_tx_flit[536]", "lnk_tx_flit[537]",
+  "lnk_tx_flit[538]", "lnk_tx_flit[539]", "lnk_tx_flit[540]", "lnk_tx_flit[541]",
+  "lnk_tx_flit[542]", "lnk_tx_flit[543]"]
+reason = "flit bits [15:14] are 0 and [543:528] are the link layer's CRC field, which the agent sends as 0"
+
+[[allow]]
+what = "unread_input"
+names = ["lnk_rx_flit[14]", "lnk_rx_flit[15]", "lnk_rx_flit[528]", "lnk_rx_flit[529]",
+  "lnk_rx_flit[530]", "lnk_rx_flit[531]", "lnk_rx_flit[532]", "lnk_rx_flit[533]",
+  "lnk_rx_flit[534]", "lnk_rx_flit[535]", "lnk_rx_flit[536]", "lnk_rx_flit[537]",
+  "lnk_rx_flit[538]", "lnk_rx_flit[539]", "lnk_rx_flit[540]", "lnk_rx_flit[541]",
+  "lnk_rx_flit[542]", "lnk_rx_flit[543]"]
+reason = "flit bits [15:14] are 0 and [543:528] are the link layer's CRC field, which the agent ignores on receive"
