@@ -74,9 +74,15 @@ build/$(1)/synth.done: build/$(1)/synth.key
 	$$(call orfs,$(1)) clean_synth
 	$$(call orfs,$(1)) do-yosys-canonicalize do-yosys
 	$(if $(filter dcoh,$(1)),scripts/drop_block_parameters.py $(call results,$(1))/1_2_yosys.v $(PARTITIONS))
+	scripts/stamp build/$(1)/netlist.key $(call results,$(1))/1_2_yosys.v
 	cp $$< $$@
 
-build/$(1)/floorplan.key: build/$(1)/synth.done $(if $(filter dcoh,$(1)),$(foreach block,$(PARTITIONS),$(call views_made,$(block)))) FORCE
+# The layout is keyed by the netlist that synthesis wrote, so an RTL edit that leaves the netlist as
+# it was (a simulation check, a comment) redoes synthesis and nothing after it.
+build/$(1)/netlist.key: build/$(1)/synth.done
+	@test -f $$@
+
+build/$(1)/floorplan.key: build/$(1)/netlist.key $(if $(filter dcoh,$(1)),$(foreach block,$(PARTITIONS),$(call views_made,$(block)))) FORCE
 	@scripts/stamp $$@ $$(filter-out FORCE,$$^) constraints/$(1).func.sdc $(FLOW_LIB) flow/$(1)/outline.mk $(filter-out flow/$(1)/clock.tcl flow/$(1)/route.tcl flow/$(1)/eco.tcl,$(wildcard flow/$(1)/*.tcl))
 
 build/$(1)/floorplan.done: build/$(1)/floorplan.key

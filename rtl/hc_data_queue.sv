@@ -126,11 +126,22 @@ module hc_data_queue
     end
   end
 
+`ifndef SYNTHESIS
+  // Registers start random in simulation, the unit's reset synchronizer among them, so the
+  // checks wait until reset has been seen low once. Synthesis reads none of this.
+  bit reset_seen = 1'b0;
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert (!(header_pop && !header_valid) && !(line_pop && !line_valid))
         else $error("hc_data_queue: pop of an empty place");
     end
   end
+`endif
 
 endmodule

@@ -119,11 +119,22 @@ module hc_group_queue #(
   end
 
   // A beat must not arrive while the port register holds one that cannot move on.
+`ifndef SYNTHESIS
+  // Registers start random in simulation, the unit's reset synchronizer among them, so the
+  // checks wait until reset has been seen low once. Synthesis reads none of this.
+  bit reset_seen = 1'b0;
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert (!(in_valid && port_full && !move && !pop_port))
         else $error("hc_group_queue: beat without a credit");
     end
   end
+`endif
 
 endmodule

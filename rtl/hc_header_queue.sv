@@ -136,13 +136,24 @@ module hc_header_queue #(
   end
 
   // The packer pops only what it was offered, and the merge writes only while there is room.
+`ifndef SYNTHESIS
+  // Registers start random in simulation, the unit's reset synchronizer among them, so the
+  // checks wait until reset has been seen low once. Synthesis reads none of this.
+  bit reset_seen = 1'b0;
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert (pop_count <= 2'(head_valid[0]) + 2'(head_valid[1]))
         else $error("hc_header_queue: pop of an empty place");
       assert (!in_valid || in_ready)
         else $error("hc_header_queue: write while full");
     end
   end
+`endif
 
 endmodule

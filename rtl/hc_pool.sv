@@ -422,11 +422,22 @@ module hc_pool
   assign out_sequence = out_sequence_q;
 
   // The host sends only against returned credits, so a reserved place waits for every insert.
+`ifndef SYNTHESIS
+  // Registers start random in simulation, the unit's reset synchronizer among them, so the
+  // checks wait until reset has been seen low once. Synthesis reads none of this.
+  bit reset_seen = 1'b0;
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert (insert_count <= reserved_count_q)
         else $error("hc_pool: insert without a reserved place");
     end
   end
+`endif
 
 endmodule

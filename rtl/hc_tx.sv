@@ -137,11 +137,22 @@ module hc_tx
     sp_dsent_slice <= out_slice[0];
   end
 
+`ifndef SYNTHESIS
+  // Registers start random in simulation, the unit's reset synchronizer among them, so the
+  // checks wait until reset has been seen low once. Synthesis reads none of this.
+  bit reset_seen = 1'b0;
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert (!(push && skid_valid_q))
         else $error("hc_tx: push with the skid register full");
     end
   end
+`endif
 
 endmodule
