@@ -14,6 +14,14 @@ NUM_CORES_host_channel ?= 8
 NUM_CORES_dcoh ?= 6
 cores = $(or $(NUM_CORES),$(NUM_CORES_$(1)))
 
+# Rounds of the timing ECO stage on the detailed route, two or none. The top has none for now: the
+# stage's incremental global routes are FastRoute's, which take a changed net over the slice column
+# round it (runs/ninth_pass.rst).
+ECO_ROUNDS_coherence_slice ?= 2
+ECO_ROUNDS_host_channel ?= 2
+ECO_ROUNDS_dcoh ?= 0
+eco_rounds = $(ECO_ROUNDS_$(1))
+
 # The platform's list plus DFFHQx4, which has no scan twin. It must go on make's command line,
 # since the platform's config.mk overwrites the variable.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
@@ -126,15 +134,16 @@ build/$(1)/route.done: build/$(1)/global_route.done
 # repairs judge the nets that they change by placement estimates, and the second round repairs on
 # the first round's extracted result what those estimates missed.
 build/$(1)/eco.key: build/$(1)/route.done FORCE
-	@scripts/stamp $$@ $$(filter-out FORCE,$$^) scripts/route_eco.tcl scripts/route_eco_extract.tcl
+	@scripts/stamp $$@ $$(filter-out FORCE,$$^) scripts/route_eco.tcl scripts/route_eco_extract.tcl $(if $(filter-out 2,$(call eco_rounds,$(1))),-- "rounds $(call eco_rounds,$(1))")
 
-# Each round is a stage of its own, since a reroute of the unit takes hours.
+# Each round is a stage of its own, since a reroute of the unit takes hours. With no rounds the
+# detailed route stands as it is.
 build/$(1)/eco_1.done: build/$(1)/eco.key
-	$(call eco_round,$(1),5_3_fillcell,5_4_eco,5_4_eco_1.odb)
+	$(if $(filter 2,$(call eco_rounds,$(1))),$(call eco_round,$(1),5_3_fillcell,5_4_eco,5_4_eco_1.odb))
 	cp $$< $$@
 
 build/$(1)/eco.done: build/$(1)/eco_1.done
-	$(call eco_round,$(1),5_4_eco_1,5_4_eco_2,5_route.odb)
+	$(if $(filter 2,$(call eco_rounds,$(1))),$(call eco_round,$(1),5_4_eco_1,5_4_eco_2,5_route.odb))
 	cp $$< $$@
 
 build/$(1)/final.done: build/$(1)/eco.done
