@@ -128,7 +128,9 @@ The top's global and detailed route in the flow
 ------------------------------------------------
 
 ``make route-dcoh`` on 32368f7 (6 threads) repeated the 0.10 probe's global route to the figure
-(6,237 overflow left, same EST-0026 warnings). The detailed route's figures follow below.
+(6,237 overflow left, same EST-0026 warnings). Its detailed route reached half of the first pass
+after 25 minutes with 8,723 violations at 19.4 GB, and then stopped with the machine, so the top
+has no detailed route yet.
 
 The unit's checks and the reset
 -------------------------------

@@ -563,3 +563,51 @@ the runs were made over, with the RTL and flow files of the working tree.
      - not measured
      - 0ff23ec's route, 8856414
      - :doc:`eighth_pass`
+   * - ``dcoh`` (tree-step database of a4c6453; FastRoute, capacity 0.10, separate work area)
+     - global route probe
+     - -1,819.2 (global routes)
+     - -101,962
+     - -435.6
+     - 0 after 18 extra passes (13 min)
+     - not run
+     - not measured
+     - not counted
+     - not measured
+     - a4c6453
+     - :doc:`ninth_pass`
+   * - ``dcoh`` (as above, CUGR, capacity 0.10)
+     - global route probe
+     - -765.8 (global routes)
+     - -12,491
+     - -33.6
+     - 6,237 (M4 and M6 in the east strip), 1 min 21 s
+     - not run
+     - not measured
+     - not counted
+     - not measured
+     - a4c6453
+     - :doc:`ninth_pass`
+   * - ``dcoh`` (as above, CUGR, capacity 0.25)
+     - global route probe
+     - -5,504.8 (global routes)
+     - -849,145
+     - -32.9
+     - 24,367
+     - not run
+     - not measured
+     - not counted
+     - not measured
+     - a4c6453
+     - :doc:`ninth_pass`
+   * - ``dcoh``
+     - global route by CUGR in the flow; detailed route stopped at half of its first pass (8,723 violations)
+     - not read
+     - not read
+     - not read
+     - 6,237
+     - not finished
+     - not measured
+     - not counted
+     - not measured
+     - 32368f7
+     - :doc:`ninth_pass`

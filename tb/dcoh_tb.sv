@@ -871,6 +871,9 @@ module dcoh_tb;
     read_counter(5, before_count);
     before_cycle = tb_cycle;
     random_knobs(1);
+    // An XlateDrop may hold acc_req_ready low until XlateDone, which can outlast the reset window,
+    // so this test sends none and then asks that requests keep being accepted.
+    u_acc.xlate_percent = 0;
     make_pool(12, 10, 32'h300);
     u_acc.random_percent = 60;
     u_acc.random_mode = 1;
