@@ -43,7 +43,9 @@ period = $(shell sed -n 's/.*-period \([0-9.]*\).*/\1/p' constraints/$(1).func.s
 views = $(abspath $(or $(VIEWS_$(1)),build/$(1)/views/$(1).lef build/$(1)/views/$(1)_slow.lib build/$(1)/views/$(1)_fast.lib))
 views_made = $(or $(VIEWS_$(1)),build/$(1)/abstract.done)
 BLOCK_VIEWS = $(foreach block,$(PARTITIONS),$(call views,$(block)))
-level_args = $(if $(filter dcoh,$(1)),SYNTH_BLACKBOXES="$(PARTITIONS)" $(if $(2),BLOCK_VIEWS="$(BLOCK_VIEWS)"))
+# The top's GDS takes in the partitions' own GDS.
+BLOCK_GDS = $(foreach block,$(PARTITIONS),$(abspath $(call results,$(block))/6_final.gds))
+level_args = $(if $(filter dcoh,$(1)),SYNTH_BLACKBOXES="$(PARTITIONS)" $(if $(2),BLOCK_VIEWS="$(BLOCK_VIEWS)" ADDITIONAL_GDS="$(BLOCK_GDS)"))
 
 # The flow's stages of one call run in order, even under make -j.
 orfs = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -258,6 +260,35 @@ $(foreach level,$(LEVELS),scan-shift-$(level)): scan-shift-%:
 
 reset-xcheck:
 	scripts/reset_xcheck.sh
+
+# Flat timing across the hierarchy: both partitions' final netlists under the top's, each copy with
+# its own parasitics, at SS and FF in both modes, one corner a session. Each line of
+# build/flat/summary.txt comes from one run; the target fails when any run misses or stops. flat-timing-case leaves slice 0's parasitics out and
+# passes only when the check then fails on its unannotated drivers.
+FLAT_RUNS := slow.func slow.shift fast.func fast.shift
+.PHONY: flat-timing flat-timing-case $(foreach run,$(FLAT_RUNS),flat-timing-$(run)) $(foreach level,$(LEVELS),b0-gap-$(level))
+flat-timing: $(foreach run,$(FLAT_RUNS),flat-timing-$(run))
+	@cat $(foreach run,$(FLAT_RUNS),build/flat/$(run).summary) | tee build/flat/summary.txt
+	@! grep -qE '^FAIL|^exit [1-9]' build/flat/summary.txt
+
+$(foreach run,$(FLAT_RUNS),flat-timing-$(run)): flat-timing-%:
+	@mkdir -p build/flat
+	CORNER=$(basename $*) MODE=$(subst .,,$(suffix $*)) sta -no_splash -exit scripts/flat_timing.tcl \
+	  > build/flat/$*.log 2>&1; status=$$?; \
+	grep -m1 '^flat timing' build/flat/$*.log > build/flat/$*.summary || echo "FAIL flat timing $*: no summary line" > build/flat/$*.summary; \
+	grep '^FAIL' build/flat/$*.log >> build/flat/$*.summary; echo "exit $$status" >> build/flat/$*.summary; true
+
+flat-timing-case:
+	@mkdir -p build/flat
+	@if CORNER=slow MODE=func SKIP_SPEF=u_slice0 sta -no_splash -exit scripts/flat_timing.tcl > build/flat/case.log 2>&1; then \
+	  echo "FAIL flat timing case: passed without slice 0's parasitics"; exit 1; \
+	elif ! grep -q "FAIL flat timing: .* drivers have no parasitics" build/flat/case.log; then \
+	  echo "FAIL flat timing case: failed for another reason"; tail -5 build/flat/case.log; exit 1; \
+	else echo "caught: $$(grep -m1 'drivers have no parasitics' build/flat/case.log)"; fi
+
+# The B0 gap of a level's final database (scripts/b0_gap.tcl).
+$(foreach level,$(LEVELS),b0-gap-$(level)): b0-gap-%:
+	set -o pipefail; LEVEL=$* openroad -exit -no_splash scripts/b0_gap.tcl 2>&1 | tee build/$*/b0_gap.log
 
 check-own-cases:
 	@mkdir -p build/sim

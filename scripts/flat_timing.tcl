@@ -1,5 +1,5 @@
 # Flat timing of the top, with each partition copy's own netlist and parasitics, at one corner and in one mode.
-# openroad -exit scripts/flat_timing.tcl, with CORNER (slow or fast) and MODE (func or shift). SKIP_SPEF names
+# sta -exit scripts/flat_timing.tcl (OpenSTA), with CORNER (slow or fast) and MODE (func or shift). SKIP_SPEF names
 # instances whose parasitics are left out, for the check's own case. Exits 1 on a setup or hold miss, an
 # unannotated net or a missing file.
 
@@ -53,13 +53,68 @@ set_propagated_clock [all_clocks]
 
 # every driver annotated
 with_output_to_variable annotation {
-  report_parasitic_annotation
+  report_parasitic_annotation -report_unannotated
 }
-puts $annotation
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> listed]
+    || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+  puts $annotation
   puts "FAIL flat timing: no annotation count in the report"
   exit 1
 }
+# The report lists the unannotated drivers, then the partly annotated ones with their loads.
+set lines [split [string trim $annotation] "\n"]
+set first [lsearch -regexp $lines {Found \d+ unannotated drivers}]
+set last [lsearch -regexp $lines {Found \d+ partially unannotated drivers}]
+puts [join [lrange $lines $last [expr {$last + 20}]] "\n"]
+# A driver that drives nothing (a dummy clock load, a macro's unused output bit, an input that the
+# logic leaves unread) has no wire to annotate and no delay to time; every other one counts.
+set unannotated 0
+set unloaded 0
+set named 0
+foreach line [lrange $lines [expr {$first + 1}] [expr {$last - 1}]] {
+  set name [string trim $line]
+  if {$name eq ""} {
+    continue
+  }
+  incr named
+  set net ""
+  set pin [get_pins -quiet $name]
+  if {$pin ne ""} {
+    set net [get_nets -quiet -of_objects $pin]
+  } else {
+    # a top-level input: its net is the port's terminal's
+    set port [get_ports -quiet $name]
+    if {$port eq ""} {
+      puts "FAIL flat timing: unannotated driver $name is neither a pin nor a port"
+      exit 1
+    }
+    set term [[sta::get_port_pin $port] term]
+    if {$term ne "NULL" && [$term net] ne "NULL"} {
+      set net [$term net]
+    }
+  }
+  set loads {}
+  if {$net ne ""} {
+    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+    if {[get_ports -quiet -of_objects $net -filter "direction == output"] ne ""} {
+      lappend loads port
+    }
+  }
+  if {[llength $loads] == 0} {
+    incr unloaded
+  } else {
+    incr unannotated
+    if {$unannotated <= 20} {
+      puts "unannotated driver with loads: $name"
+    }
+  }
+}
+if {$named != $listed} {
+  puts "FAIL flat timing: $listed unannotated drivers counted but $named named"
+  exit 1
+}
+puts "$listed unannotated drivers, $unloaded of them driving nothing; $partial partly annotated"
+set unannotated [expr {$unannotated + $partial}]
 
 # slack
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]

@@ -51,26 +51,26 @@ name = "fakeregfile_64x64"
 model = ["tb/macros/fakeregfile_64x64.sv"]
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_slice*/scan_in*" = 0, "u_host_channel/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the chains are stitched by place after global placement; the RTL ties scan outputs low"
+reason = "the chains are stitched by place after global placement; the RTL ties scan outputs low and takes each partition's scan inputs straight from the ports, where the layout puts the top's own chain segments in front of them. With scan_en at 0 a partition's scan inputs reach only the deselected scan inputs of its chains' first flops, so they are held at 0 in the comparison"
 
-# The top's link ports connect straight to the host channel unit's, with the same unused bits.
-[[allow]]
-what = "constant_output"
-names = ["lnk_tx_flit[14]", "lnk_tx_flit[15]", "lnk_tx_flit[528]", "lnk_tx_flit[529]",
-  "lnk_tx_flit[530]", "lnk_tx_flit[531]", "lnk_tx_flit[532]", "lnk_tx_flit[533]",
-  "lnk_tx_flit[534]", "lnk_tx_flit[535]", "lnk_tx_flit[536]", "lnk_tx_flit[537]",
-  "lnk_tx_flit[538]", "lnk_tx_flit[539]", "lnk_tx_flit[540]", "lnk_tx_flit[541]",
-  "lnk_tx_flit[542]", "lnk_tx_flit[543]"]
-reason = "flit bits [15:14] are 0 and [543:528] are the link layer's CRC field, which the agent sends as 0"
-
+# The registers keep bits [4:0] of a write, and write strobes other than 4'hF are taken as 4'hF
+# (interface document, Registers).
 [[allow]]
 what = "unread_input"
-names = ["lnk_rx_flit[14]", "lnk_rx_flit[15]", "lnk_rx_flit[528]", "lnk_rx_flit[529]",
-  "lnk_rx_flit[530]", "lnk_rx_flit[531]", "lnk_rx_flit[532]", "lnk_rx_flit[533]",
-  "lnk_rx_flit[534]", "lnk_rx_flit[535]", "lnk_rx_flit[536]", "lnk_rx_flit[537]",
-  "lnk_rx_flit[538]", "lnk_rx_flit[539]", "lnk_rx_flit[540]", "lnk_rx_flit[541]",
-  "lnk_rx_flit[542]", "lnk_rx_flit[543]"]
-reason = "flit bits [15:14] are 0 and [543:528] are the link layer's CRC field, which the agent ignores on receive"
+names = ["axi_wdata[5]", "axi_wdata[6]", "axi_wdata[7]", "axi_wdata[8]", "axi_wdata[9]", "axi_wdata[10]",
+  "axi_wdata[11]", "axi_wdata[12]", "axi_wdata[13]", "axi_wdata[14]", "axi_wdata[15]", "axi_wdata[16]",
+  "axi_wdata[17]", "axi_wdata[18]", "axi_wdata[19]", "axi_wdata[20]", "axi_wdata[21]", "axi_wdata[22]",
+  "axi_wdata[23]", "axi_wdata[24]", "axi_wdata[25]", "axi_wdata[26]", "axi_wdata[27]", "axi_wdata[28]",
+  "axi_wdata[29]", "axi_wdata[30]", "axi_wdata[31]",
+  "axi_wstrb[0]", "axi_wstrb[1]", "axi_wstrb[2]", "axi_wstrb[3]"]
+reason = "no register holds more than bits [4:0] of a write, and write strobes other than 4'hF are taken as 4'hF (interface document, Registers)"
+
+# Partition outputs that the partition ties to 0. Their views give the pins a constant function, which
+# the crossing search reads as a source with no clock.
+[[crossing]]
+scheme = "static"
+from = ["u_slice*.dreq_entry", "u_host_channel.lnk_tx_flit"]
+reason = "tied to 0 inside the partition: dreq_entry[5] is 0 since the largest entry index is 27 at 24 table entries, and lnk_tx_flit[15:14] and [543:528] are the flit's fixed zero bits and the link layer's CRC field"
