@@ -93,36 +93,43 @@ the reason for none, and the test or run that covers it. Bench runs are named by
        ``runs/top_third_placement.rst``, ``runs/second_outline.rst``: the strip's overflow fell from 147,418 to
        49,828 with the wider strip; ``runs/third_pass.rst``: at 63.36 um the strip is clear but for a few hundred
        overflow at mid-height; ``runs/eleventh_pass.rst``: CUGR's horizontal overflow in the strip fell from 8,392
-       to 1,759 track-gcells); the floorplan check of channel widths and pin sides
+       to 1,759 track-gcells; ``runs/twelfth_pass.rst``: the top's detailed route ends with 12 violations, all at
+       the slices' edges); the floorplan check of channel widths and pin sides
    * - 11
      - Beside the host channel unit only the 10 um west channel was left for about 1,200 wires of slices 0 and 3.
      - serious
      - The host channel unit sits beside slices 0 and 1; the top merges slices 2 and 3 onto a south-pair group.
      - the top's congestion map (``runs/dcoh_congestion.png``); ``FIGURE snoop_miss_cycles`` from
-       ``+test=snoop_miss``
+       ``+test=snoop_miss``; the top's detailed route (``runs/twelfth_pass.rst``: 12 violations, all at the slices'
+       edges, none in the west channel)
    * - 12
      - One feed point per bump gave 2.7% drop, and the host channel unit's macros alone break a 2.0% share.
      - serious
      - Feed points spread across each bump pad on M9; the drop is split 2.5% for the top and 0.5% per partition.
-     - ``signoff`` ir at every level
+     - ``signoff`` ir at every level: the top 3.71%, all of it in the 5 um strip beside the host channel unit,
+       which one M5 strap per supply feeds (``runs/twelfth_pass.rst``); the unit 3.07%, the slice 1.03%
+       (``runs/eighth_pass.rst``); open
    * - 13
      - The top's flops exceed four chains of 1,200, and its cells exceed the estimate.
      - minor
      - 32 chains of at most 1,500 flops, split by flop count at the first synthesis.
      - the scan-shift simulation (``make scan-shift-LEVEL``; the slice's five chains and the host channel unit's six pass
-       on their placed databases); the cell counts in ``runs/``; chains are still longer than 1,500 flops (``signoff/pending``)
+       on their placed databases, and all 32 pass flat through the top's final database, ``runs/twelfth_pass.rst``);
+       the cell counts in ``runs/``; chains are still longer than 1,500 flops (``signoff/pending``)
    * - 14
      - The first core sizes left no room for growth from scan netlist to routing.
      - minor
      - The estimates include 15% growth; the outline is fixed at RTL freeze from routed areas.
      - the utilization check of each routed partition; after the clock tree the hold buffers took both partitions
        past their targets, and the unit's core was made 76.8 um taller (``runs/partition_trees.rst``); the slice
-       and the unit were made larger again, to 51.4% and 53.9% after the tree (``runs/second_outline.rst``)
+       and the unit were made larger again, to 51.4% and 53.9% after the tree (``runs/second_outline.rst``); routed,
+       52.3% and 54.2%, and the top 62.1% (``runs/twelfth_pass.rst``)
    * - 15
      - No room for the link ports' buffers with the host channel unit on the west edge.
      - minor
      - A 5 um strip of the top along the west edge.
-     - ``signoff`` electrical at the top; the floorplan check
+     - ``signoff`` electrical at the top (``runs/twelfth_pass.rst``: no link port among its misses, which are on
+       ``scan_mode``'s net and 12 register outputs); the floorplan check
    * - 16
      - A host snoop leaves its pool one cycle after arriving, while the GO-E received before it for the same slice
        waits behind three GOs for the other slice of the south pair. The snoop misses the filter and is answered

@@ -671,3 +671,27 @@ the runs were made over, with the RTL and flow files of the working tree.
      - 0 at placement
      - 65be21e
      - :doc:`eleventh_pass`
+   * - ``dcoh`` (both partitions' final views, ``make route-dcoh``, ``make final-dcoh``)
+     - GDS, sign-off (SS setup, hold at SS and FF)
+     - -191.7
+     - -17,652
+     - -124.7 (SS), -54.9 (FF)
+     - (CUGR 4,861)
+     - 12 after detailed route
+     - 62.1%
+     - 53,104
+     - 900, 6,853
+     - f90d55c
+     - :doc:`twelfth_pass`
+   * - ``dcoh`` flat (``make flat-timing``, all five partition copies with their own parasitics)
+     - GDS, flat timing (func SS setup, hold at SS and FF)
+     - -216.0
+     - -86,055
+     - -124.7 (SS), -66.2 (FF)
+     - as above
+     - as above
+     - as above
+     - as above
+     - not counted
+     - f90d55c
+     - :doc:`twelfth_pass`

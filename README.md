@@ -7,22 +7,20 @@ snoop responses and writeback data into outgoing flits. It is built in three lev
 channel unit `host_channel`, and the hardened `coherence_slice`, placed four times. A0 is to be signed off at 0.94 GHz
 (SS, 0.63 V, 100 C); B0 is the same database closed at 0.98 GHz by timing ECO.
 
-![dcoh, placement density](runs/dcoh.png)
+![dcoh, routed: placement density of its final database](runs/dcoh.png)
 
 
-**Status: not signed off.** Both partitions are routed in detail, through their two-round ECO stage, to a GDS and
-views made by `make`; on a new machine with an empty build folder `make` gave the earlier figures to the digit again
-(`runs/tenth_pass.rst`, `runs/eleventh_pass.rst`). The slice's sign-off run on that GDS passes 22 checks and stays
-open on slack (setup -152.7 ps on 353 endpoints), clocks, electrical (830 ps of slew on the scan enable tree), IR drop
-(1.03%) and record; its gate-level runs now pass on both netlists. The unit's last full run (8856414, the same
-database) is open on slack (-29.4 ps on 10 endpoints), electrical, IR drop (3.07% at the request queue's register
-files), clocks and record. The top routes globally by CUGR. Its east strip overflowed horizontally at mid-height,
-where the merge's cells packed beside the accelerator pins; with the pins along the whole slice column and a placement
-density of 0.40 the strip's overflow fell from 8,392 to 1,759 track-gcells, and a detailed-route probe on the
-partitions' tree-step views went from 15,379 violations after its first pass to 64 in its eighth before it ran out of
-memory. The top's SDC now limits slew at partition pins, and its placement repairs `scan_en`'s net. On both final views
-`make global-route-dcoh` leaves 4,861 overflow and setup -151.9 ps on the global routes (65be21e). The top still
-has no routed database, GDS or sign-off run of its own. Each figure below names the run and commit that gave it.
+**Status: not signed off.** Every level is routed in detail to a GDS made by `make` (`runs/twelfth_pass.rst`, the
+top over 5c8ff10's flow with the partitions' GDS merged in; the partitions as in `runs/tenth_pass.rst`), and the
+sign-off command has run on each. The slice is open on slack (setup -152.7 ps on 353 endpoints), clocks, electrical
+(830 ps of slew on the scan enable tree), IR drop (1.03%) and record; the unit on slack (-29.4 ps on 10 endpoints),
+electrical, IR drop (3.07% at the request queue's register files), clocks and record. The top's detailed route ends
+with 12 violations at the slices' edges, and its run is open on slack (setup -191.7 ps at SS on 364 endpoints; hold
+-124.7 ps at SS, -54.9 ps at FF, -203.7 ps in shift), electrical (1.97 ns of slew on `scan_mode`'s net), clocks
+(port registers up to 120.7 ps from the mean), IR drop (3.71% in the strip west of the host channel unit) and record;
+its DRC and routing checks are in `runs/twelfth_pass.rst`. Flat timing across the hierarchy reads setup -216.0 ps
+at SS and hold -124.7 ps (func, SS), -203.7 ps (shift, SS). RTL freeze is declared below. Each figure names the
+run and commit that gave it.
 
 ## Targets
 
@@ -43,9 +41,11 @@ has no routed database, GDS or sign-off run of its own. Each figure below names 
 | sign-off, host channel unit (GDS by make) | SIGNOFF PASS | FAIL: 19 checks pass (hold among them); fail slack (setup -29.4 ps, 10 endpoints; outputs -8.6 ps), electrical, ir (3.07%), structure (passes since, with the flit's fixed bits listed), record; sdc, exceptions, clocks and constrained ran out of the stock hour; run again with patience = 3, three pass and clocks fails (port registers up to 66.6 ps from the mean) | `runs/eighth_pass.rst`, 8856414 |
 | placed timing, top | as above | WNS +98.4 ps, TNS 0 after repair, no endpoint short of B0, with both final views; 672 buffers from the slew limit | `runs/eleventh_pass.rst`, 65be21e |
 | global route, top | no overflow | by CUGR at the partitions' capacity of 0.10 on both final views, after the pins were spread and the density lowered: 4,861 overflow, setup -151.9 ps (TNS -8.4 ns; the write data broadcast to slice 0 and its port clock gate's enables), hold -33.3 ps; on d593606's floorplan 6,237 and -765.8 ps | `runs/eleventh_pass.rst`, 65be21e |
-| detailed route, top | no violations | probe on the tree-step views: 15,379 after the first pass, 1,584 after the second, 64 in the eighth; stopped by the kernel (31.1 GB) | `runs/eleventh_pass.rst`, 56c66ca |
+| detailed route, top | no violations | 12 left after 64 passes (16,371 after the first), M5 spacing to the ends of the top's VSS straps at slices 0 and 1 and one M6 short at slice 1; antennas clean; 1 h 40 min, 31.2 GB | `runs/twelfth_pass.rst`, f90d55c |
+| sign-off, top (GDS by make) | SIGNOFF PASS | FAIL: slack (setup -191.7 ps at SS on 364 endpoints, -7.7 ps at TT; hold -124.7 ps SS, -77.9 ps TT, -54.9 ps FF in func, -203.7 ps SS in shift; output hold about -30 ps at `scan_out`), electrical (1,902 slew pins, 1.97 ns on `scan_mode`'s net; 12 capacitance pins), clocks (port registers up to 120.7 ps from the mean), ir (3.71%), record; drc and routing in the record; lvs, gatesim and 14 other checks pass; structure, crossings, equiv and rtl pass with the settings of f90d55c | `runs/twelfth_pass.rst`, f90d55c |
+| flat timing | met at SS and FF in both modes | FAIL: func SS setup -216.0 ps (TNS -86.06 ns, the partitions' misses included), hold -124.7 ps; func FF setup +38.2 ps, hold -66.2 ps; shift SS hold -203.7 ps, FF -93.9 ps; every loaded driver annotated | `make flat-timing`, `runs/twelfth_pass.rst`, f90d55c |
 | clock tree, top | setup and hold met; partitions balanced against their views | roots grouped, taps moved to the best crossing hold at both corners, chains ordered by the tree; on both final views 9,124 hold buffers (2,946 endpoints), crossing hold before them -48.3 ps (slices), -1.9 ps (unit), -101.9 ps (`axi_clk`); after global route hold -33.3 ps | `runs/eleventh_pass.rst`, 65be21e |
-| main clock, B0 | 1.0204 ns by ECO, at most 4% of cells disturbed | not run; B0 gap of the unit's final database: 689 endpoints, 2,509 cells against 3,082 (8856414); of the slice's: 901 endpoints (355 failing at A0), 2,747 cells against 1,892 (983eac1) | `runs/eighth_pass.rst`, `runs/tenth_pass.rst` |
+| main clock, B0 | 1.0204 ns by ECO, at most 4% of cells disturbed | not run; B0 gap of the top's final database: 900 endpoints (364 failing at A0), 6,853 cells against 2,124 (f90d55c); of the unit's: 689 endpoints, 2,509 cells against 3,082 (8856414); of the slice's: 901 endpoints (355 failing at A0), 2,747 cells against 1,892 (983eac1) | `runs/twelfth_pass.rst`, `runs/eighth_pass.rst`, `runs/tenth_pass.rst` |
 | device requests accepted | 1,000 per 1,000 cycles | 1,000 | bench `+test=workload`, e1a516b |
 | host snoops accepted | 1,000 per 1,000 cycles | 1,000 (800 with every snoop hitting) | bench `+test=workload`, `+test=all_hit` |
 | snoop-miss response | at most 14 cycles | 12 | bench `+test=snoop_miss` |
@@ -54,39 +54,49 @@ has no routed database, GDS or sign-off run of its own. Each figure below names 
 | cells, slice | estimate 23,000 (limit 46,000) | 35,787 synthesized at `TABLE_ENTRIES` = 24; 46,189 after the tree | `runs/cell_counts.rst`, `runs/third_pass.rst` |
 | cells, host channel unit | estimate 20,000 (limit 40,000) | 44,783 synthesized; 77,822 after the tree | `runs/floorplan_outline.rst`, `runs/third_pass.rst` |
 | cells, top's own | estimate 11,000 (limit 22,000) | 29,717 synthesized; 36,715 placed | `runs/cell_counts.rst`, `runs/second_outline.rst` |
-| utilization | slice 52%, host channel unit 54% (routed) | unit 54.2% routed (8856414); slice 52.3% routed after the two-round ECO stage (8856414, again at 983eac1) | `runs/eighth_pass.rst`, `runs/ninth_pass.rst`, `runs/tenth_pass.rst` |
-| outline | rectangle, about 1.4 to 1 | 411.3 x 555.6 um, 1.35 to 1 | `runs/third_pass.rst`, 5217b89 |
-| SLVT share | at most 24% at A0 | unit 7.0% routed (8856414); slice 7.1% routed (3,354 of 47,305 cells, 983eac1); top 9.7% placed (interim views, f53272a) | `runs/eighth_pass.rst`, `runs/fifth_pass.rst`, `runs/second_outline.rst` |
+| utilization | slice 52%, host channel unit 54% (routed) | unit 54.2% routed (8856414); slice 52.3% routed after the two-round ECO stage (8856414, again at 983eac1); top 62.1% with the partitions as macros (f90d55c) | `runs/eighth_pass.rst`, `runs/ninth_pass.rst`, `runs/twelfth_pass.rst` |
+| outline | rectangle, about 1.4 to 1 | 411.264 x 555.648 um, 1.351 to 1, routed | `runs/twelfth_pass.rst`, f90d55c |
+| SLVT share | at most 24% at A0 | unit 7.0% routed (8856414); slice 7.1% routed (3,354 of 47,305 cells, 983eac1); top 7.3% routed (3,887 of 53,104, f90d55c) | `runs/eighth_pass.rst`, `runs/fifth_pass.rst`, `runs/twelfth_pass.rst` |
 | scan | 32 chains of at most 1,500 flops | 32 chains, but 1,680 flops in a slice chain, 2,376 in the unit's and about 2,100 in the top's | `signoff/pending` |
-| static IR drop | 2.5% top, 0.5% per partition | unit 3.07% VDD, 1.88% VSS at the request queue's register files (8856414); slice 1.02% VDD, 0.98% VSS (3529aa3), at six spots of BUFx24 clock buffers (93 of 121,746 VDD nodes beyond 0.5%); top not run; its sources are 88 VDD and 70 VSS bumps on a 50 um pitch (`signoff/dcoh_power.toml`) | `runs/eighth_pass.rst`, `runs/seventh_pass.rst` |
+| static IR drop | 2.5% top, 0.5% per partition | top 3.71% on VDD and VSS, all in the strip west of the host channel unit, fed by one M5 strap per supply (f90d55c); unit 3.07% VDD, 1.88% VSS at the request queue's register files (8856414); slice 1.02% VDD, 0.98% VSS (3529aa3), at six spots of BUFx24 clock buffers (93 of 121,746 VDD nodes beyond 0.5%); the top's sources are 88 VDD and 70 VSS bumps on a 50 um pitch (`signoff/dcoh_power.toml`) | `runs/twelfth_pass.rst`, `runs/eighth_pass.rst`, `runs/seventh_pass.rst` |
 
 ## Closed and open
 
 Closed: the function group (`signoff run --only lock,design,bench,coverage,mutants` passes on the top, 4e9cf8c), the two
-Murphi models, the own scan shift simulation (`make scan-shift-LEVEL`: the host channel unit's six chains and the slice's five pass on
-their placed databases of 513918a) and the four-state reset check, and placement of every level
-within the goal (the top's with interim partition views). The reset check runs Icarus on a Yosys translation of the
-RTL, because Icarus rejects a variable index into the outer dimension of some packed arrays followed by a further
-select; `READER=icarus` makes it read the RTL itself and fail.
+Murphi models, the own scan shift simulation (`make scan-shift-LEVEL`: the host channel unit's six chains and the slice's
+five pass on their placed databases of 513918a, and all 32 chains pass flat through the top's final database and the
+partitions' own netlists, f90d55c) and the four-state reset check; a routed database and GDS of every level by `make`;
+a sign-off run on every level; flat timing (`make flat-timing`, run, failing on the slack below). The reset check runs
+Icarus on a Yosys translation of the RTL, because Icarus rejects a variable index into the outer dimension of some
+packed arrays followed by a further select; `READER=icarus` makes it read the RTL itself and fail.
 
-Open: everything in `signoff/pending`; the unit's setup misses (-29.4 ps, 10 endpoints), the scan enable's reach to
-its clock gates (electrical), its supply drop at the request queue's register files (a denser grid there, which means
-a new floorplan) and its crowded corner of south-pair data inputs (387 pins over 30 um of its bottom edge, 1,272 hold
-buffers beside them), which held its first detailed route for 38 passes; the unit's port registers' clock arrival (up to 66.6 ps from the mean against 53.2);
-the slice's setup misses (-152.7 ps on 353 endpoints), which ECO rounds judged by placement estimates do not close; the top's detailed route, GDS and sign-off with every partition's
-final views, its port registers' clock arrival (a chain's start flop clocks 69 ps after the mean at FF, against 30 ps
-at sign-off) and its hold buffers (7,304 after the tree, 4,503 of the first tree's on input ports); the top's M5 strap
-pairs, whose via stacks take a fifth of M4 in their column and bound the east strip's horizontal routes; a repair of the
-top's global routes that keeps CUGR's routes (the flow's incremental routes are FastRoute's); `scan_mode`'s net at the top
-(2.1 ns of slew, unrepaired since it ends on the dont_touch clock muxes); the slice's supply straps at its clock buffers (IR drop); the scan enable tree (electrical, both partitions);
-the slice's clock gate clones; the partitions' scan chains, which are not yet ordered by their trees (the top's
-ordering took its scan-input hold buffers from 4,773 to 588); flat timing, which needs the top's final database; the
-partitions' hold buffers (2,788 in the slice, 11,621 in the unit after the tree), most of the unit's on input ports
-(`runs/sixth_pass.rst`); cell counts above the estimates; flop counts above the scan plan.
+Open: everything in `signoff/pending`. At the top (`runs/twelfth_pass.rst`): its setup misses, from drivers sized on
+placement estimates on the east strip's long nets, since the top repairs nothing after global route and has no ECO
+rounds (the flow's incremental routes are FastRoute's; a repair that keeps CUGR's routes, or ECO rounds on the routed
+database, is next); the write data port's clock gate, whose enable comes from `acc_wdata_valid` and which is clocked
+316 ps before the port registers (more or deeper clones of the gate); its hold misses on scan hops from `clk` to
+`axi_clk` registers and at `scan_out` ports; `scan_mode`'s net (1.97 ns of slew, unrepaired since it ends on the
+dont_touch clock muxes); its port registers' clock arrival (up to 120.7 ps from the mean); the strip west of the host
+channel unit, fed by a single M5 strap per supply beside the unit (3.71% drop); the 12 detailed-route violations at the
+ends of the top's M5 VSS straps at slices 0 and 1; the M5 strap pairs, whose via stacks take a fifth of M4 in their
+column and bound the east strip's horizontal routes; the flat and view timing of the write data port's enable, 67 ps
+apart, not yet traced. In the unit: its setup misses (-29.4 ps, 10 endpoints), the scan enable's reach to its clock
+gates (electrical), its supply drop at the request queue's register files (a denser grid there, which means a new
+floorplan), its crowded corner of south-pair data inputs (387 pins over 30 um of its bottom edge, 1,272 hold buffers
+beside them) and its port registers' clock arrival (up to 66.6 ps from the mean against 53.2). In the slice: its setup
+misses (-152.7 ps on 353 endpoints), which ECO rounds judged by placement estimates do not close, and whose worst path
+has its launch clock 88.8 ps after its capture clock and 195.5 ps of wire delay on one net; its supply straps at its
+clock buffers (IR drop) and its clock gate clones. In both partitions: the scan enable tree (electrical); scan chains
+not yet ordered by their trees (the top's ordering took its scan-input hold buffers from 4,773 to 588); hold buffers
+(2,788 in the slice, 11,621 in the unit after the tree), most of the unit's on input ports (`runs/sixth_pass.rst`).
+Cell counts above the estimates; flop counts above the scan plan (chains of up to 2,378 flops against 1,500).
 
-RTL freeze is not declared yet; it waits for the top's detailed route, the last level without one. No run since has
-called for an RTL change, and the slice's gate-level miss proved a fault of the test, not of the design. The RTL's
-last edit (822b040) put the unit's checks after reset, for simulation only, and left its netlist as it was. The last RTL changes were the
+RTL freeze is declared at f90d55c: the RTL is as at 822b040, and the outline for the freeze is taken from the routed
+areas of `runs/twelfth_pass.rst`. No run of the first full pass has called for an RTL change: each miss above has a
+cause in the floorplan, the grid, the trees or the repair steps, and the slice's gate-level miss proved a fault of the
+test. The one miss that an RTL change could also remove is the write data port's clock gate enable, which takes
+`acc_wdata_valid` straight from its port; the physical remedy comes first. The RTL's last edit (822b040) put the unit's
+checks after reset, for simulation only, and left its netlist as it was. The last RTL changes to the netlist were the
 reset registers (two stages in the top, one more at each slice's pin, commits 5c2b5ee and b3c74eb), made because
 placement showed the B0 gap made of reset paths.
 
@@ -110,8 +120,9 @@ Other targets, for LEVEL `coherence_slice`, `host_channel` or `dcoh`: `make plac
 Liberty, one corner a session), `make timing-LEVEL`, `make check-floorplan-LEVEL`, `make picture-LEVEL`,
 `make scan-shift-LEVEL`, `make reset-xcheck`, `make check-own-cases`, `make power-sources` (writes
 `signoff/dcoh_power.toml`, the top's bump feed points, from its floorplan), and `make model` (the two Murphi models,
-outside CI). `scripts/flat_timing.tcl` and `scripts/b0_gap.tcl` read the final databases; the B0 gap has run on the unit's, and
-flat timing waits for the top's.
+outside CI). `make flat-timing` runs `scripts/flat_timing.tcl` on every level's final database at SS and FF in both modes
+(`build/flat/summary.txt`), and `make flat-timing-case` shows it failing when slice 0's parasitics are left out;
+`make b0-gap-LEVEL` runs `scripts/b0_gap.tcl` on a level's final database.
 
 Each stage is redone when the content of its inputs changes, and the layout stages follow the synthesized netlist
 rather than the RTL, so an edit that leaves the netlist as it was (a simulation check, a comment) redoes synthesis
