@@ -128,8 +128,8 @@ the reason for none, and the test or run that covers it. Bench runs are named by
      - No room for the link ports' buffers with the host channel unit on the west edge.
      - minor
      - A 5 um strip of the top along the west edge.
-     - ``signoff`` electrical at the top (``runs/twelfth_pass.rst``: no link port among its misses, which are on
-       ``scan_mode``'s net and 12 register outputs); the floorplan check
+     - ``signoff`` electrical at the top (``runs/twelfth_pass.rst``: its port buffer item names 26 ``scan_out``
+       ports and no link port); the floorplan check
    * - 16
      - A host snoop leaves its pool one cycle after arriving, while the GO-E received before it for the same slice
        waits behind three GOs for the other slice of the south pair. The snoop misses the filter and is answered

@@ -104,8 +104,10 @@ for the other checks:
        where the RTL takes them from the ports; pass with the configuration below
    * - electrical
      - 0 of 13: slew 1,902 pins over at SS, worst 1.965 ns at the response merge's clock gates'
-       SE pins on ``scan_mode``'s net; capacitance 12 pins, worst 69.0 fF against 46.08 fF at
-       ``u_registers.g_counter[0].u_counter.count_high[10]``
+       SE pins; capacitance 12 pins, worst 69.0 fF against 46.08 fF at
+       ``u_registers.g_counter[0].u_counter.count_high[10]``; 26 ``scan_out`` ports meet logic with
+       no buffer (the thirteenth item, from ``--only electrical`` again, since the stopped run wrote
+       no report)
    * - slack
      - 16 of 30, figures below
    * - clocks
@@ -168,6 +170,15 @@ strip, each driven by a small buffer (``place16761``, BUFx5, 212.6 ps; ``place16
 rounds, so its drivers are sized on placement estimates. The worst hold paths cross from ``clk`` to
 ``axi_clk`` along the scan chain (``u_registers.g_counter[12].u_counter.count[16]`` to
 ``u_axi_slave.awaddr_held[2]/SI``), and the output hold misses are at ``scan_out`` ports.
+
+Of the 1,902 slew misses at SS, 488 are the response merge's place registers' D pins, 341 the
+input pins of placement's buffers, 267 the slices' ``awdata_data`` pins and 260 clock gate SE pins:
+long routed nets that the top repairs nowhere after global route. The worst are on ``scan_en``'s
+net. Placement repaired it into a buffer chain, but its last buffer (``load_slew23943``, BUFx16f)
+now drives 117 SE pins over 244 um of the east strip (y 151 to 395 um), 97 of them the tree step's
+clock gate clones (``flow/lib/gate_clones.tcl``), which join their originals' SE and ENA nets after
+that repair. ``scan_mode``'s net reaches 1.445 ns at ``column_feed_16_3/A``, unrepaired since it
+ends on the dont_touch clock muxes.
 
 Flat timing
 -----------
