@@ -65,5 +65,6 @@ M8 and M9 mesh, fed from bumps on a 50 um pitch per rail. The static drop budget
 and 0.5% for each partition.
 
 ``make`` rebuilds every level from the repository with the installed tools, each partition to its GDS and timing views
-and the top on those views. The top has not been taken past global routing by ``make`` yet, and the hand-off views of
-the whole block (LEF, Liberty, netlist, SPEF and SDC) are not written by it; the README says what is done so far.
+and the top on those views to its own GDS, which takes in both partitions' GDS. The hand-off views of the whole block
+(LEF, Liberty, netlist, SPEF and SDC) are not written by it yet, and no level is signed off; the README says what is
+done so far and what is open.
