@@ -80,8 +80,9 @@ The top's sign-off run
 ``signoff run signoff/dcoh.toml -j 4`` ran on the GDS. Its DRC, at four windows at a time, had done
 70 of 471 windows after 38 min, which would have taken it past the working day, so the run was
 stopped there and its remaining checks were run with ``--only`` in runs of their own: ``drc`` at
-11 windows at a time, and ``routing,mutants,levels,goals,faults,record``. The stopped run's results
-for the other checks:
+11 windows at a time, ``routing,mutants,levels,goals,faults,record``, and ``bench,goals``. So every
+check has run on this GDS, but in parts, and no one run has judged them all. The stopped run's
+results for the checks it finished:
 
 .. list-table::
    :header-rows: 1
@@ -129,6 +130,33 @@ only the deselected scan inputs of its chains' first flops. ``--only structure,c
 passed 7 of 7 and 5 of 5, and ``--only equiv,rtl`` 6 of 6 each (``ports`` of ``[[inserted]]``
 takes only the top's ports: ``u_slice*/scan_in*`` there was refused).
 
+The checks run apart, on the same GDS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - drc (``--only drc -j 11``, 55 min)
+     - 3 of 4: M5.S.2 (vertical M5 spacing, 40 nm) at 4 places at (238.43, 371.47) and
+       (243.89, 371.47) um, the router's violations at slice 1's edge; the deck ran on 471 of the
+       die's 2,352 windows, and 184,053 markers of 16 rules that stock blocks break too are not judged
+   * - routing
+     - 5 of 9: the router's 12 violations, by rule (EolKeepOut 2, SpacingEndOfLine 3, spacing 6 on
+       M5; one M6 short at slice 1)
+   * - mutants
+     - pass; survivors at ``hc_snoop_pool.sv`` line 55, ``top_counter.sv`` line 41,
+       ``hc_packer.sv`` line 111, and, in control logic, ``dreq_send`` stuck at 1 in slice 3's
+       channels and slice 3's ``reset_n`` stuck at 1 at ``snoop_ahead``
+   * - bench, goals
+     - pass (goals need the bench's figures, so they ran with it)
+   * - levels
+     - fails: neither partition has a passing run of its own on its GDS
+   * - record
+     - fails: ``runs/signoff.csv`` has no row for the top
+   * - faults
+     - N/A, none listed
+
 Slack by mode and corner, from the run's timing tables (worst, total negative, failing endpoints):
 
 .. list-table::
@@ -169,7 +197,13 @@ strip, each driven by a small buffer (``place16761``, BUFx5, 212.6 ps; ``place16
 42.3 fF, 264.0 ps into the next gate). The top repairs nothing after global routing and has no ECO
 rounds, so its drivers are sized on placement estimates. The worst hold paths cross from ``clk`` to
 ``axi_clk`` along the scan chain (``u_registers.g_counter[12].u_counter.count[16]`` to
-``u_axi_slave.awaddr_held[2]/SI``), and the output hold misses are at ``scan_out`` ports.
+``u_axi_slave.awaddr_held[2]/SI``), and the output hold misses are at ``scan_out`` ports. By
+endpoint, the functional hold misses at SS are the read data crossing from the registers (``clk``)
+to the AXI slave (``axi_clk``; 32 D pins and 7 SI pins), the response merge's own registers (23 D,
+10 SI) and scan hops in the south data queue and the write data steer; at FF the response merge's
+registers lead (79 D, 26 SI), then the same crossing (32 D). The tree step left the ``axi_clk``
+crossing at -101.9 ps before its hold buffers (:doc:`eleventh_pass`); why the routed crossing
+misses again has not been traced.
 
 Of the 1,902 slew misses at SS, 488 are the response merge's place registers' D pins, 341 the
 input pins of placement's buffers, 267 the slices' ``awdata_data`` pins and 260 clock gate SE pins:
