@@ -42,7 +42,7 @@ run and commit that gave it.
 | placed timing, top | as above | WNS +98.4 ps, TNS 0 after repair, no endpoint short of B0, with both final views; 672 buffers from the slew limit | `runs/eleventh_pass.rst`, 65be21e |
 | global route, top | no overflow | by CUGR at the partitions' capacity of 0.10 on both final views, after the pins were spread and the density lowered: 4,861 overflow, setup -151.9 ps (TNS -8.4 ns; the write data broadcast to slice 0 and its port clock gate's enables), hold -33.3 ps; on d593606's floorplan 6,237 and -765.8 ps | `runs/eleventh_pass.rst`, 65be21e |
 | detailed route, top | no violations | 12 left after 64 passes (16,371 after the first), M5 spacing to the ends of the top's VSS straps at slices 0 and 1 and one M6 short at slice 1; antennas clean; 1 h 40 min, 31.2 GB | `runs/twelfth_pass.rst`, f90d55c |
-| sign-off, top (GDS by make) | SIGNOFF PASS | FAIL: slack (setup -191.7 ps at SS on 364 endpoints, -7.7 ps at TT; hold -124.7 ps SS, -77.9 ps TT, -54.9 ps FF in func, -203.7 ps SS in shift; output hold about -30 ps at `scan_out`), electrical (1,902 slew pins, 1.97 ns on `scan_en`'s net; 12 capacitance pins; 26 `scan_out` ports with no buffer), clocks (port registers up to 120.7 ps from the mean), ir (3.71%), drc (M5.S.2 at 4 places at slice 1's edge, on 471 of 2,352 windows), routing (the router's 12), levels (no partition passes), record; lvs, gatesim, mutants, goals and 15 other checks pass; structure, crossings, equiv and rtl pass with the settings of f90d55c; run in parts with `--only`, since the DRC at 4 windows at a time would have outrun the day | `runs/twelfth_pass.rst`, f90d55c |
+| sign-off, top (GDS by make) | SIGNOFF PASS | FAIL: slack (setup -191.7 ps at SS on 364 endpoints, -7.7 ps at TT; hold -124.7 ps SS, -77.9 ps TT, -54.9 ps FF in func, -203.7 ps SS in shift; output hold about -30 ps at `scan_out`), electrical (1,902 slew pins, 1.97 ns on `scan_en`'s net; 12 capacitance pins; 26 `scan_out` ports with no buffer), clocks (port registers up to 120.7 ps from the mean), ir (3.71%), drc (M5.S.2 at 4 places at slice 1's edge, on 471 of 2,352 windows), routing (the router's 12), levels (no partition passes), record; lvs, gatesim, mutants, goals and 14 other checks pass; structure, crossings, equiv and rtl pass with the settings of f90d55c; run in parts with `--only`, since the DRC at 4 windows at a time would have outrun the day | `runs/twelfth_pass.rst`, f90d55c |
 | flat timing | met at SS and FF in both modes | FAIL: func SS setup -216.0 ps (TNS -86.06 ns, the partitions' misses included), hold -124.7 ps; func FF setup +38.2 ps, hold -66.2 ps; shift SS hold -203.7 ps, FF -93.9 ps; every loaded driver annotated | `make flat-timing`, `runs/twelfth_pass.rst`, f90d55c |
 | clock tree, top | setup and hold met; partitions balanced against their views | roots grouped, taps moved to the best crossing hold at both corners, chains ordered by the tree; on both final views 9,124 hold buffers (2,946 endpoints), crossing hold before them -48.3 ps (slices), -1.9 ps (unit), -101.9 ps (`axi_clk`); after global route hold -33.3 ps | `runs/eleventh_pass.rst`, 65be21e |
 | main clock, B0 | 1.0204 ns by ECO, at most 4% of cells disturbed | not run; B0 gap of the top's final database: 900 endpoints (364 failing at A0), 6,853 cells against 2,124 (f90d55c); of the unit's: 689 endpoints, 2,509 cells against 3,082 (8856414); of the slice's: 901 endpoints (355 failing at A0), 2,747 cells against 1,892 (983eac1) | `runs/twelfth_pass.rst`, `runs/eighth_pass.rst`, `runs/tenth_pass.rst` |
