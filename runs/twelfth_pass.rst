@@ -191,7 +191,50 @@ Slack by mode and corner, from the run's timing tables (worst, total negative, f
      - -93.9 ps, -10.23 ns, 840
      - -29.0 ps, 57
 
-Output setup is met in every mode and corner. The worst setup path runs from the response merge's
+The partitions' own slack on their final databases, from ``--only slack`` runs of this pass
+(``signoff/coherence_slice.toml`` and ``signoff/host_channel.toml``; setup WNS and TNS, hold WNS;
+shift setup has over 4.7 ns everywhere):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - slice setup
+     - slice hold
+     - unit setup
+     - unit hold
+   * - func, SS
+     - -152.7 ps, -13.07 ns (353 of 17,995); outputs -100.6 ps (2)
+     - +7.0 ps
+     - -29.4 ps, -0.18 ns (10 of 29,632); outputs -8.6 ps (8)
+     - +4.3 ps
+   * - func, TT
+     - +43.0 ps; outputs -17.6 ps (1)
+     - +8.3 ps
+     - +107.2 ps
+     - +7.2 ps
+   * - func, FF
+     - +153.5 ps
+     - +0.9 ps
+     - +153.7 ps
+     - +1.1 ps
+   * - shift, SS
+     - met
+     - +7.0 ps
+     - met
+     - +4.3 ps
+   * - shift, TT
+     - met
+     - -5.3 ps, -18.2 ps in all (9 of 26,713)
+     - met
+     - +7.2 ps
+   * - shift, FF
+     - met
+     - -21.3 ps, -305.9 ps in all (28)
+     - met
+     - +1.1 ps
+
+Output setup is met at the top in every mode and corner. The worst setup path runs from the response merge's
 place flag of slice 2 to an accelerator response data register, through two long nets in the east
 strip, each driven by a small buffer (``place16761``, BUFx5, 212.6 ps; ``place16430``, BUFx2 on
 42.3 fF, 264.0 ps into the next gate). The top repairs nothing after global routing and has no ECO
