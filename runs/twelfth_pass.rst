@@ -293,8 +293,11 @@ the views reads -148.6 ps for the same path at SS) and the response merge (-191.
 views); the flat TNS adds the partitions' own misses (the slice's -13.17 ns four times). On the
 flat path the input arrives 500 ps after a clock latency of 988.8 ps, while the clock gate, which
 feeds a subtree of the port's 512 data registers, is clocked at 672.1 ps and asks 61.2 ps of setup:
-the enable has 140 ps for its logic. Why the views give this path 67 ps more than the flat netlist
-has not been traced.
+the enable has 140 ps for its logic. The views give the path 67 ps more than the flat netlist
+since the SDC's input budget is counted from the register whose clock arrives nearest the mean of
+the linked design's registers (``at_mean_arrival`` of the sign-off command's SDC helpers): through
+the views those are the top's own registers, and the reference pin's clock arrives at 923.0 ps;
+flat, the partitions' registers are among them, and it arrives at 988.8 ps.
 
 .. code-block:: text
 

@@ -80,8 +80,9 @@ buffer drives 117 clock gate SE pins since the tree step's gate clones joined it
 `scan_mode`'s net (1.445 ns, unrepaired since it ends on the dont_touch clock muxes); `scan_out` ports with no buffer; its port registers' clock arrival (up to 120.7 ps from the mean); the strip west of the host
 channel unit, fed by a single M5 strap per supply beside the unit (3.71% drop); the 12 detailed-route violations at the
 ends of the top's M5 VSS straps at slices 0 and 1; the M5 strap pairs, whose via stacks take a fifth of M4 in their
-column and bound the east strip's horizontal routes; the flat and view timing of the write data port's enable, 67 ps
-apart, not yet traced. In the unit: its setup misses (-29.4 ps, 10 endpoints), the scan enable's reach to its clock
+column and bound the east strip's horizontal routes; input budgets, which the SDC counts from the register nearest the
+mean clock arrival: the top's own registers through the views (923.0 ps at SS), every register flat (988.8 ps), so
+the write data port's enable reads 67 ps worse flat. In the unit: its setup misses (-29.4 ps, 10 endpoints), the scan enable's reach to its clock
 gates (electrical), its supply drop at the request queue's register files (a denser grid there, which means a new
 floorplan), its crowded corner of south-pair data inputs (387 pins over 30 um of its bottom edge, 1,272 hold buffers
 beside them) and its port registers' clock arrival (up to 66.6 ps from the mean against 53.2). In the slice: its setup
