@@ -74,7 +74,10 @@ the reason for none, and the test or run that covers it. Bench runs are named by
      - Bit-repeated paths close at A0 with 45 ps of slack by structure; SLVT at or below 24% at A0; every A0 run
        reports the endpoints and cells that would fail at 1.0204 ns.
      - the B0 gap report of each placed run (``runs/runs.rst``); the slices' reset paths, most of their gap, closed
-       with a reset register at the slice's pin (``runs/partition_trees.rst`` gives the gap after the tree)
+       with a reset register at the slice's pin (``runs/partition_trees.rst`` gives the gap after the tree); on
+       the final databases, ``make b0-gap-LEVEL``: the top 900 endpoints and 6,853 cells against 2,124
+       (``runs/twelfth_pass.rst``), the unit 689 and 2,509 against 3,082 (``runs/eighth_pass.rst``), the slice 901
+       and 2,747 against 1,892 (``runs/tenth_pass.rst``); open
    * - 9
      - A gated register group gets no edge during the synchronous reset unless its enable is high, so table valid
        bits keep their power-up values.
