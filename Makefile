@@ -238,6 +238,7 @@ check-cases-dcoh: build/dcoh/global_place.done
 .PHONY: ci ci-bench ci-coherence_slice ci-host_channel ci-dcoh
 ci:
 	$(MAKE) -j 4 ci-bench ci-coherence_slice ci-host_channel ci-dcoh
+	$(MAKE) check-signoff-case
 
 ci-bench:
 	signoff run signoff/dcoh.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/ci.dcoh
@@ -334,3 +335,45 @@ check-power-sources-case: build/coherence_slice/floorplan.done
 	elif ! grep -q 'FAIL bump sources: VDD has no M9 strap' build/case_power.log; then echo "FAIL bump_sources on the slice: stopped for another reason"; tail -3 build/case_power.log; exit 1; \
 	else echo "caught bump_sources on the slice: $$(grep -m1 'FAIL bump' build/case_power.log)"; fi
 include eco/b0.mk
+
+# Sign-off of the design: every level built to GDS with its ECO rounds and judged by the sign-off
+# command, the own checks, then the same for B0. Each part runs whatever the others gave, in this
+# order, since the top's levels check reads the partitions' reports. The target fails unless
+# build/signoff/summary.txt holds a pass for every part.
+SIGNOFF_JOBS ?= 8
+SIGNOFF_PARTS := $(foreach level,$(LEVELS),verdict-$(level)) \
+  $(foreach level,$(LEVELS),scan-shift-$(level) check-floorplan-$(level)) reset-xcheck flat-timing \
+  $(foreach level,$(LEVELS),verdict-b0-$(level)) flat-timing-b0
+
+$(foreach level,$(LEVELS),$(eval goals_scan-shift-$(level) := build/$(level)/final.done scan-shift-$(level)))
+$(foreach level,$(LEVELS),$(eval goals_check-floorplan-$(level) := build/$(level)/place.done check-floorplan-$(level)))
+part_goals = $(or $(goals_$(1)),$(1))
+
+.PHONY: signoff check-signoff-case $(foreach level,$(LEVELS),verdict-$(level) verdict-b0-$(level))
+signoff:
+	rm -rf build/signoff/parts
+	$(foreach part,$(SIGNOFF_PARTS),scripts/signoff_part.sh $(part) $(call part_goals,$(part));)
+	scripts/signoff_summary.sh $(SIGNOFF_PARTS)
+
+$(foreach level,$(LEVELS),verdict-$(level)): verdict-%: build/%/final.done
+	@mkdir -p build/signoff
+	set -o pipefail; signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) 2>&1 | tee build/signoff/$*.log
+	tail -1 build/signoff/$*.log | grep -qx 'SIGNOFF PASS'
+
+$(foreach level,$(LEVELS),verdict-b0-$(level)): verdict-b0-%: eco-b0-%
+	@mkdir -p build/signoff
+	set -o pipefail; signoff run signoff/$*_b0.toml -j $(SIGNOFF_JOBS) --out build/signoff/b0-$* 2>&1 | tee build/signoff/b0-$*.log
+	tail -1 build/signoff/b0-$*.log | grep -qx 'SIGNOFF PASS'
+
+# The summary's case: a part whose make fails and one that wrote no line must each fail the run.
+check-signoff-case:
+	@rm -rf build/signoff_case && mkdir -p build/signoff_case
+	@echo "PASS case-pass" > build/signoff_case/case-pass.txt
+	@PARTS=build/signoff_case scripts/signoff_part.sh case-fail no-such-goal
+	@if PARTS=build/signoff_case SUMMARY=build/signoff_case/summary.txt scripts/signoff_summary.sh case-pass case-fail case-missing \
+	    > build/signoff_case/log 2>&1; then echo "FAIL signoff summary case: passed"; exit 1; \
+	elif ! grep -q '^FAIL case-fail: make exit 2' build/signoff_case/summary.txt || ! grep -q '^FAIL case-missing: did not run' build/signoff_case/summary.txt; then \
+	  echo "FAIL signoff summary case: a failed or missing part was not listed"; cat build/signoff_case/log; exit 1; \
+	elif ! PARTS=build/signoff_case SUMMARY=build/signoff_case/summary_pass.txt scripts/signoff_summary.sh case-pass > /dev/null; then \
+	  echo "FAIL signoff summary case: a passing part failed"; exit 1; \
+	else echo "caught: $$(tail -1 build/signoff_case/log)"; fi

@@ -125,7 +125,20 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It runs `signoff run signoff/dcoh.toml --only lock,design,bench,coverage,mutants`, synthesis and global placement of the
-slice with its constraint and floorplan checks, `signoff run --early` on every level, and the own checks' bad cases.
+slice with its constraint and floorplan checks, `signoff run --early` on every level, and the own checks' bad cases,
+`make check-signoff-case` among them.
+
+The sign-off of the design, which takes hours and runs outside CI:
+
+    make signoff
+
+It builds every level to GDS with its ECO rounds, runs `signoff run signoff/LEVEL.toml` on the slice, the unit and then
+the top, the own checks (`scan-shift-LEVEL` on each final database, `check-floorplan-LEVEL`, `reset-xcheck`,
+`flat-timing`), and then the B0 timing ECO of every level with its sign-off (`signoff/LEVEL_b0.toml`) and flat timing.
+Each part runs whatever the others gave, its log and verdict line go to `build/signoff/parts/`, and the target fails
+unless `build/signoff/summary.txt` holds a pass for every part; a level passes only with SIGNOFF PASS, so OPEN fails it
+too. `make check-signoff-case` (in CI) shows the summary failing on a part whose make failed and on one that wrote
+nothing. `SIGNOFF_JOBS` sets the command's `-j` (8).
 
 Other targets, for LEVEL `coherence_slice`, `host_channel` or `dcoh`: `make place-LEVEL`, `make cts-LEVEL`,
 `make global-route-LEVEL`, `make route-LEVEL`, `make eco-LEVEL` (timing ECO on the routed database, two rounds for a partition and none at the top, set by `ECO_ROUNDS_LEVEL`), `make final-LEVEL` (GDS), `make views-LEVEL` (a partition's LEF and
