@@ -72,5 +72,11 @@ reason = "no register holds more than bits [4:0] of a write, and write strobes o
 # the crossing search reads as a source with no clock.
 [[crossing]]
 scheme = "static"
-from = ["u_slice*.dreq_entry", "u_host_channel.lnk_tx_flit"]
+from = ["u_slice*.dreq_entry[5]", "u_host_channel.lnk_tx_flit[14]", "u_host_channel.lnk_tx_flit[15]",
+  "u_host_channel.lnk_tx_flit[528]", "u_host_channel.lnk_tx_flit[529]", "u_host_channel.lnk_tx_flit[530]",
+  "u_host_channel.lnk_tx_flit[531]", "u_host_channel.lnk_tx_flit[532]", "u_host_channel.lnk_tx_flit[533]",
+  "u_host_channel.lnk_tx_flit[534]", "u_host_channel.lnk_tx_flit[535]", "u_host_channel.lnk_tx_flit[536]",
+  "u_host_channel.lnk_tx_flit[537]", "u_host_channel.lnk_tx_flit[538]", "u_host_channel.lnk_tx_flit[539]",
+  "u_host_channel.lnk_tx_flit[540]", "u_host_channel.lnk_tx_flit[541]", "u_host_channel.lnk_tx_flit[542]",
+  "u_host_channel.lnk_tx_flit[543]"]
 reason = "tied to 0 inside the partition: dreq_entry[5] is 0 since the largest entry index is 27 at 24 table entries, and lnk_tx_flit[15:14] and [543:528] are the flit's fixed zero bits and the link layer's CRC field"
