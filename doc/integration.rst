@@ -14,10 +14,10 @@ block's clock trees are balanced to each other at the registers where they meet,
 two with the skew that the block's timing views assume. ``scan_clk`` is a separate 10 ns clock that the block's root
 muxes select when ``scan_mode`` is 1.
 
-``rst_n`` and ``axi_rst_n`` are synchronous to their own clocks and active low. The testbench holds each reset low
-for several cycles, and shorter pulses are not tested. A reset of ``rst_n`` resets the port: the link layer and the host must drop their credits and
+``rst_n`` and ``axi_rst_n`` are synchronous to their own clocks and active low. ``rst_n`` must stay low for at least
+two ``clk`` cycles. A reset of ``rst_n`` resets the port: the link layer and the host must drop their credits and
 in-flight transactions for this agent with it, and the accelerator must invalidate its cache. The agent then clears
-its snoop filter for 257 cycles before it returns credits or accepts a transfer.
+its snoop filter, which takes 265 cycles or fewer, before it returns credits or accepts a transfer.
 
 Port budgets
 ------------

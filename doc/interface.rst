@@ -158,14 +158,16 @@ Clocks, resets and modes
 of the 32 chains. Functional behaviour is only defined with ``scan_mode`` and ``scan_en`` at 0.
 
 A reset of ``rst_n`` is a reset of the port. The link layer, the host and the accelerator reset their state for this
-agent with it.
+agent with it. ``rst_n`` must stay low for at least two ``clk`` cycles.
 
 * The host forgets every credit that it held and every request, tag and data line that it had in flight for this
   agent. It starts again with no credits of the agent.
+* The link layer sends no flit while ``rst_n`` is low or at the first two ``clk`` edges that sample it high. The
+  agent ignores flits received then, credit fields included.
 * The accelerator invalidates its whole cache and drops every outstanding request and snoop.
 * While ``rst_n`` is low no accelerator port accepts a transfer (``acc_req_ready``, ``acc_wdata_ready`` and
-  ``acc_snprsp_ready`` are 0), ``acc_rsp_valid``, ``acc_snp_valid`` and ``lnk_tx_valid`` are 0, and AXI4-Lite
-  accesses to main-domain registers end with SLVERR.
+  ``acc_snprsp_ready`` are 0), and ``acc_rsp_valid``, ``acc_snp_valid`` and ``lnk_tx_valid`` are 0. Accesses to
+  main-domain registers end SLVERR as the Registers section describes.
 * After ``rst_n`` rises the agent clears all 256 sets of every snoop filter, which takes 265 cycles or fewer.
   ``STATUS.INIT_BUSY`` is 1 meanwhile. Until the clear is done no accelerator port accepts a transfer and no credit is
   returned to the host.
@@ -261,7 +263,8 @@ Messages from the host
 The line that belongs to a data header comes in a later data flit. Data flits carry lines in the order of their
 headers and may be interleaved with header flits.
 
-The host answers each device request exactly once.
+The host answers each device request exactly once. It answers a read of a line only after it has received the
+answer (and, for a FwdM answer, the line) of every snoop of that line that it sent before the read arrived.
 
 .. list-table::
    :header-rows: 1
@@ -282,7 +285,8 @@ The host answers each device request exactly once.
 The GO and the line of a read may arrive in either order. The host answers a DirtyEvict with GO-WritePull without
 waiting for a snoop response on that line. The host sends a message only against a credit that the agent has
 returned, and the agent returns credits as the entries leave its pools (16 snoops, 16 responses, 8 data lines). After
-a reset the agent returns all 40 credits in its first flits, once the filter clear is done.
+a reset the agent returns all 40 credits in its first flits, once the filter clear is done. For each device channel,
+the host keeps at most 255 credits outstanding at the agent.
 
 Messages from the agent
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -327,7 +331,8 @@ Accelerator channels
      - meaning
    * - ``acc_req``
      - 0 RdShared, 1 RdOwn, 2 RdOwnNoData, 3 CleanEvict, 4 DirtyEvict, 5 XlateDrop
-     - the accelerator's request; ``acc_req_tag`` is its own tag and comes back on ``acc_rsp``
+     - the accelerator's request; ``acc_req_tag`` is its own tag and comes back on ``acc_rsp``. XlateDrop does not
+       use ``acc_req_addr``.
    * - ``acc_rsp``
      - 0 FillS, 1 FillE, 2 FillM (with data); 3 GrantE, 4 GrantM (no data); 5 EvictDone; 6 XlateDone
      - the answer to a request, with ``acc_rsp_tag`` equal to its ``acc_req_tag``; data is only valid for fills
@@ -349,8 +354,8 @@ What the accelerator must do
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 * It keeps at most one request per line outstanding, from the ``acc_req`` transfer until its ``acc_rsp`` transfer.
-* It sends RdShared and RdOwn only for a line that it holds invalid, and RdOwn or RdOwnNoData also for a line that
-  it holds shared. After RdOwnNoData it holds the line without valid data until it has written the line whole, and
+* It sends a read only for a line that it holds invalid (RdShared, RdOwn or RdOwnNoData) or shared (RdOwn or
+  RdOwnNoData). After RdOwnNoData it holds the line without valid data until it has written the line whole, and
   never reads it before then, since a snoop may take its shared copy before the grant arrives. A line that it has
   written is modified. A line that it never wrote may go out by CleanEvict, as in the sustained workload.
 * It sends CleanEvict for a line that it holds S or E unmodified and DirtyEvict for a line that it holds modified,
@@ -379,10 +384,11 @@ every line that the accelerator may hold, with the state that the host granted.
 
    * - event
      - outcome
-   * - read request, line not in the filter, a way free or invalid in its set
+   * - read request, line not in the filter, a way of its set invalid and not held by a live entry
      - the request goes to the host; the fill or grant goes to the accelerator and the way holds the line in the
        granted state
-   * - read request, all eight ways of its set valid and none held by a live entry
+   * - read request, line not in the filter, every way of its set valid or held by a live entry, and at least one
+       not held
      - a victim way is chosen (the rotating pointer of the slice, skipping held ways). The victim line is
        back-invalidated with SnpInv on ``acc_snp``. A dirty answer (RspIFwdM) is written back to the host as a
        DirtyEvict with its line. The request then proceeds in the freed way.
@@ -428,11 +434,13 @@ Where requests meet
    * - host snoop to a line whose fill is waiting to be accepted on ``acc_rsp``
      - the snoop waits until the accelerator has accepted the fill, and then sees the new state
    * - host snoop to a line with a live writeback (DirtyEvict or victim)
-     - the snoop waits until the line has left in a flit, and is then answered RspIHitI
+     - the snoop waits until the line has left in a flit, and is then answered RspIHitI. A snoop answered before the
+       writeback began may still leave after the DirtyEvict.
    * - host snoop to a line with a live CleanEvict
      - RspIHitI
    * - host snoop to a line with a live snoop or victim snoop at the accelerator
-     - the snoop waits for that one to finish
+     - the snoop waits for that one's answer, but not for the line of a FwdM answer. A dirty answer to a victim
+       snoop starts a writeback, which the snoop then waits for as above.
    * - eviction to a line with a live snoop or victim snoop
      - the eviction waits, then follows the filter
    * - XlateDrop with requests in flight
@@ -458,7 +466,9 @@ Registers
 
 Addresses are byte addresses on ``axi_awaddr`` and ``axi_araddr``, and every register is 32 bits wide. Write strobes
 other than 4'hF are taken as 4'hF. One read and one write are handled at a time. An address that is not in the
-table gives DECERR. Main-domain registers give SLVERR while ``rst_n`` is low.
+table gives DECERR. An access to a main-domain register ends SLVERR when the main domain is in reset at the first
+``axi_clk`` edge after the slave has taken its address (and data). The main domain's reset, which ``STATUS.RESET``
+shows, follows ``rst_n`` two ``clk`` cycles late.
 
 .. list-table::
    :header-rows: 1
@@ -486,7 +496,7 @@ table gives DECERR. Main-domain registers give SLVERR while ``rst_n`` is low.
      - AXI
      - RO
      - see fields
-     - [0] ``RESET``: ``rst_n`` is low; [1] ``INIT_BUSY``: the filter clear is running
+     - [0] ``RESET``: the main domain is in reset; [1] ``INIT_BUSY``: the filter clear is running
    * - 0x010
      - ``COUNT_CTRL``
      - main
@@ -512,9 +522,10 @@ table gives DECERR. Main-domain registers give SLVERR while ``rst_n`` is low.
      - 0
      - [15:0] counter i bits [47:32] as captured by the last read of ``COUNT_LO[i]``
 
-A write to a read-only register is ignored and ends OKAY. Counters are 48 bits and wrap. A counter counts at most
-one per ``clk`` cycle, whatever the number of its events in that cycle. Writing ``CLEAR`` and counting in the same
-cycle leaves the counter at 0.
+A write to a read-only register is ignored and ends OKAY. Bits outside the listed fields, such as
+``COUNT_CTRL[31:2]`` and ``EVENT_SEL[31:5]``, read 0 and ignore writes. Counters are 48 bits and wrap. A counter
+counts at most one per ``clk`` cycle, whatever the number of its events in that cycle. Writing ``CLEAR`` and counting
+in the same cycle leaves the counter at 0. Writing ``EVENT_SEL[i]`` leaves counter i as it is.
 
 .. list-table::
    :header-rows: 1
@@ -528,7 +539,7 @@ cycle leaves the counter at 0.
    * - 2 to 7
      - a RdShared, RdOwn, RdOwnNoData, CleanEvict, DirtyEvict or XlateDrop is accepted
    * - 8
-     - a flit with at least one host snoop is received
+     - a header flit with at least one host snoop is received (a kind 3 flit holds none)
    * - 9
      - a host snoop hits the filter in some slice
    * - 10
@@ -536,13 +547,13 @@ cycle leaves the counter at 0.
    * - 11
      - a victim is back-invalidated in some slice
    * - 12
-     - a flit with at least one GO is received
+     - a flit with at least one GO or GO-WritePull is received
    * - 13
-     - a data flit is received
+     - a data flit is received, including one that is dropped because no header is waiting
    * - 14
      - a data flit is sent
    * - 15
-     - a flit is received
+     - a flit of any kind is received
    * - 16
      - a flit is sent
    * - 17

@@ -476,9 +476,9 @@ to ``acc_rsp`` when its GO has been applied and the response channel has a credi
 
 Device requests leave each slice through an in-order queue of entry numbers, and responses to the accelerator
 likewise, taking turns with fills that go straight through. A read that needs a victim sends its request only after
-the victim's answer, ahead of the victim's DirtyEvict. A snoop entry stays taken until the line of its FwdM answer has
-arrived. After ``rst_n`` the slice writes every set of every way invalid, which takes 257 cycles, with ``init_busy``
-high.
+the victim's answer, ahead of the victim's DirtyEvict. A snoop entry is freed by the accelerator's answer, but its
+number stays taken until the line of a FwdM answer has arrived, because ``acc_wdata`` names the line by it. After
+``rst_n`` the slice writes every set of every way invalid, which takes 257 cycles, with ``init_busy`` high.
 
 Host channel unit
 -----------------
