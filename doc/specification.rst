@@ -8,8 +8,8 @@ accelerator cache, runs the coherence protocol from one transition table, and pa
 responses and writeback data into outgoing flits. The process is ASAP7. A0 is signed off at 0.94 GHz (SS, 0.63 V,
 100 C), and B0 is the same database closed at 0.98 GHz by a timing ECO.
 
-What is seen at the ports and registers is in the interface document (``doc/interface.rst``), and the ports between
-the partitions are in ``doc/partitions.rst``. This page explains how the agent works and why it is sized as it is.
+What is seen at the ports and registers is in the interface document, and the ports between the partitions are in
+the partition interfaces document. This page explains how the agent works and why it is sized as it is.
 
 Derived sizes
 -------------

@@ -1,8 +1,8 @@
 // AXI4-Lite slave in the axi_clk domain, with ID, CONFIG and STATUS
 // One write and one read are handled at a time, each in three steps: the address (and data) are held, the access is
 // issued, and the response is raised. A main-domain access is issued as a request that stays high for the one
-// axi_clk cycle of the issue step, and its read data is ready at the end of that step. While rst_n is low a
-// main-domain access is not issued and ends SLVERR.
+// axi_clk cycle of the issue step, and its read data is ready at the end of that step. A main-domain access that
+// finds the main domain in reset at its issue step is not issued and ends SLVERR.
 module top_axi_slave
   import dcoh_pkg::*;
 (
