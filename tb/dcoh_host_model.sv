@@ -24,6 +24,7 @@ module dcoh_host_model
     logic [2:0] op;
     logic [11:0] tag;
     line_t line;
+    int due;
   } message_t;
 
   typedef struct {
@@ -73,6 +74,7 @@ module dcoh_host_model
   bit write_on_invalidate = 0;
   bit rdshared_gets_e = 1;
   bit snoop_before_line = 0;
+  bit go_past_snoop = 0;
   bit debug = 0;
 
   // state
@@ -137,6 +139,7 @@ module dcoh_host_model
     message.op = {1'b0, op};
     message.tag = next_host_tag;
     message.line = line;
+    message.due = 0;
     snoops[next_host_tag] = '{op: op, line: line, sent_cycle: -1, answered: 0, response: 0, needs_data: 0,
                               has_data: 0};
     last_response.delete(next_host_tag);
@@ -154,7 +157,21 @@ module dcoh_host_model
     message.op = go;
     message.tag = {4'b0, tag};
     message.line = requests[tag].line;
+    message.due = 0;
     out_queue.push_back(message);
+  endfunction
+
+  // A message held until the given host cycle, which is the cycle of its flit when credits allow. Messages of
+  // one line must be queued in the order of their cycles.
+  function automatic logic [11:0] send_snoop_at(logic [1:0] op, line_t line, int due);
+    logic [11:0] tag = send_snoop(op, line);
+    out_queue[$].due = due;
+    return tag;
+  endfunction
+
+  function automatic void send_go_at(logic [7:0] tag, logic [2:0] go, int due);
+    send_go(tag, go);
+    out_queue[$].due = due;
   endfunction
 
   function automatic void send_data(logic [7:0] tag);
@@ -163,6 +180,7 @@ module dcoh_host_model
     message.op = 0;
     message.tag = {4'b0, tag};
     message.line = requests[tag].line;
+    message.due = 0;
     out_queue.push_back(message);
   endfunction
 
@@ -178,6 +196,7 @@ module dcoh_host_model
     message.op = 0;
     message.tag = 0;
     message.line = 0;
+    message.due = 0;
     out_queue.push_back(message);
   endfunction
 
@@ -456,6 +475,8 @@ module dcoh_host_model
   // send side
 
   function automatic bit eligible(message_t message, int credits [3]);
+    if (message.due > cycle)
+      return 0;
     case (message.kind)
       MSG_SNOOP: begin
         if (credits[0] == 0)
@@ -466,6 +487,8 @@ module dcoh_host_model
         if (credits[1] == 0)
           return 0;
         if (message.op == GO_I || message.op == GO_WRITEPULL)
+          return 1;
+        if (go_past_snoop && !get(message.line).writeback_live)
           return 1;
         return host_may_go(message.line);
       end

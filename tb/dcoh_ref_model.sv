@@ -32,6 +32,10 @@ package dcoh_ref_model;
     logic [1:0] snoop_op;
     bit snoop_answered;
     logic [1:0] snoop_answer;
+    bit go_after_snoop;
+    logic [1:0] go_after_state;
+    bit granted_after_snoop;
+    logic [1:0] state_before_grant;
     bit data_read;
     bit host_stale;
     int writebacks_owed;
@@ -54,6 +58,7 @@ package dcoh_ref_model;
   int unsigned cycle;
   int unsigned errors;
   int unsigned show_errors = 20;
+  string scene = "";
   int unsigned victims;
   int unsigned host_snoop_hits;
   int unsigned host_snoop_misses;
@@ -68,7 +73,9 @@ package dcoh_ref_model;
 
   function automatic void fail(string message);
     errors++;
-    if (errors <= show_errors)
+    if (errors <= show_errors && scene != "")
+      $display("BENCH FAIL: %s [%s] (cycle %0d)", message, scene, cycle);
+    else if (errors <= show_errors)
       $display("BENCH FAIL: %s (cycle %0d)", message, cycle);
   endfunction
 
@@ -134,6 +141,8 @@ package dcoh_ref_model;
       state.data_sent = 0;
       state.writeback_live = 0;
       state.snoop_live = 0;
+      state.go_after_snoop = 0;
+      state.granted_after_snoop = 0;
       state.tokens = 0;
       state.writebacks_owed = 0;
       state.host_stale = 0;
@@ -247,6 +256,11 @@ package dcoh_ref_model;
         if (!(op == ARSP_GRANT_E || op == ARSP_GRANT_M))
           fail($sformatf("RdOwnNoData of line %s answered %0d", hex(line), op));
     endcase
+    // a snoop answered from the filter is judged against the state from before this grant
+    if (state.snoop_live && state.go_after_snoop && !state.granted_after_snoop) begin
+      state.granted_after_snoop = 1;
+      state.state_before_grant = state.acc_state;
+    end
     if (!state.go_sent)
       fail($sformatf("line %s filled before the host sent its GO", hex(line)));
     else if (state.go_state != granted)
@@ -453,7 +467,14 @@ package dcoh_ref_model;
         if (!state.read_at_host)
           fail($sformatf("bench: GO for line %s with no read at the host", hex(line)));
         state.go_sent = 1;
-        state.go_state = go == GO_S ? SF_S : go == GO_E ? SF_E : SF_M;
+        if (go == GO_S && state.read_op == REQ_RDOWNNODATA)
+          state.go_state = SF_E;
+        else
+          state.go_state = go == GO_S ? SF_S : go == GO_E ? SF_E : SF_M;
+        if (state.snoop_live) begin
+          state.go_after_snoop = 1;
+          state.go_after_state = state.go_state;
+        end
         if (rank(state.go_state) > rank(state.host_dir))
           state.host_dir = state.go_state;
         // GO-M gives away the host's only copy, once the line of a read has been taken from memory
@@ -491,6 +512,8 @@ package dcoh_ref_model;
     state.snoop_live = 1;
     state.snoop_op = op;
     state.snoop_answered = 0;
+    state.go_after_snoop = 0;
+    state.granted_after_snoop = 0;
     lines[line] = state;
   endfunction
 
@@ -520,6 +543,7 @@ package dcoh_ref_model;
   function automatic bit host_snoop_response(line_t line, logic [2:0] response);
     line_state_t state = get(line);
     logic [2:0] expected;
+    logic [1:0] held;
     bit hit;
     if (!state.snoop_live) begin
       fail($sformatf("snoop response for line %s with no snoop outstanding", hex(line)));
@@ -540,18 +564,19 @@ package dcoh_ref_model;
         fail($sformatf("snoop of line %s answered %0d, the accelerator's answer gives %0d", hex(line), response,
                        expected));
     end else begin
+      held = state.granted_after_snoop ? state.state_before_grant : state.acc_state;
       case (response)
         RSP_IHITI: begin
-          if (state.acc_state != SF_I && !state.evicting)
+          if (held != SF_I && !state.evicting)
             fail($sformatf("snoop %0d of line %s missed, but the accelerator holds it in %0d", state.snoop_op,
-                           hex(line), state.acc_state));
+                           hex(line), held));
         end
         RSP_SHITSE: begin
           if (state.snoop_op == SNP_INV)
             fail($sformatf("SnpInv of line %s answered RspSHitSE", hex(line)));
-          else if (rank(state.acc_state) > 1 && !state.evicting)
+          else if (rank(held) > 1 && !state.evicting)
             fail($sformatf("snoop of line %s answered from the filter as S, but the accelerator holds %0d",
-                           hex(line), state.acc_state));
+                           hex(line), held));
         end
         default:
           fail($sformatf("snoop of line %s answered %0d without snooping the accelerator", hex(line), response));
@@ -565,7 +590,12 @@ package dcoh_ref_model;
       state.host_dir = SF_I;
     else if (rank(state.host_dir) > 1)
       state.host_dir = SF_S;
+    // a GO that left after the snoop grants on top of the snoop's outcome
+    if (state.go_after_snoop && rank(state.go_after_state) > rank(state.host_dir))
+      state.host_dir = state.go_after_state;
     state.snoop_live = 0;
+    state.go_after_snoop = 0;
+    state.granted_after_snoop = 0;
     lines[line] = state;
     check_owner(line, state);
     return response == RSP_IFWDM || response == RSP_SFWDM;

@@ -1972,6 +1972,234 @@ module dcoh_tb;
     case_cancel_and_override(3, 32'h1C00);
   endtask
 
+  // grant races: host snoops near the GO of an upgrade, and GO-S for a RdOwnNoData
+
+  function automatic string go_name(logic [2:0] go);
+    case (go)
+      GO_S: return "GO-S";
+      GO_E: return "GO-E";
+      default: return "GO-M";
+    endcase
+  endfunction
+
+  function automatic string request_name(logic [2:0] op);
+    if (op == REQ_RDOWN)
+      return "RdOwn";
+    return "RdOwnNoData";
+  endfunction
+
+  function automatic string snoop_name(logic [1:0] op);
+    if (op == SNP_INV)
+      return "SnpInv";
+    return "SnpData";
+  endfunction
+
+  // A line that the accelerator still holds must be in the filter: a host snoop reaches acc_snp, and a DirtyEvict
+  // takes the written line to the host.
+  task automatic check_line_kept(line_t line, logic [1:0] snoop_op, bit by_eviction, string what);
+    logic [1:0] state = acc_state_of(line);
+    logic [2:0] response;
+    int sent;
+    int evicts;
+    if (state == SF_I)
+      return;
+    if (by_eviction && state != SF_S) begin
+      evicts = u_host.dirty_evicts_seen.exists(line) ? u_host.dirty_evicts_seen[line] : 0;
+      void'(acc_write(line));
+      u_acc.push_request(REQ_DIRTYEVICT, line);
+      wait_idle(2000, what);
+      if (!u_host.dirty_evicts_seen.exists(line) || u_host.dirty_evicts_seen[line] == evicts)
+        fail($sformatf("%s: DirtyEvict of line %s, held %0d, did not go to the host", what, hex(line), state));
+      else if (get(line).mem !== get(line).golden)
+        fail($sformatf("%s: written line %s did not reach the host with its DirtyEvict", what, hex(line)));
+      return;
+    end
+    sent = u_acc.cycle;
+    if (state != SF_S)
+      void'(acc_write(line));
+    snoop_wait(snoop_op, line, response);
+    if (!u_acc.snoop_cycle_of.exists(line) || u_acc.snoop_cycle_of[line] < sent)
+      fail($sformatf("%s: snoop %0d of line %s, held %0d, answered %0d without reaching acc_snp", what, snoop_op,
+                     hex(line), state, response));
+    else if (state != SF_S && response != RSP_IFWDM && response != RSP_SFWDM)
+      fail($sformatf("%s: snoop %0d of written line %s answered %0d", what, snoop_op, hex(line), response));
+    wait_idle(2000, what);
+  endtask
+
+  // Upgrades of a shared line in two slices, with a host snoop of each line in a header flit `spacing` cycles after
+  // the flit of its GO (negative: before it). At 0 both share one flit, the snoop's slot first when snoop_first is
+  // set. With entries_busy, two slow snoops to other lines of the slice, six cycles apart, hold both snoop entries,
+  // so the snoop waits in the slice and is picked as soon as the first of them is answered. One line is then checked
+  // by a SnpInv and the other by a DirtyEvict.
+  task automatic race_upgrade(logic [2:0] request_op, logic [2:0] go, logic [1:0] snoop_op, int spacing,
+                              bit snoop_first, bit entries_busy, int set, int unsigned base, output string outcome);
+    line_t lines [$];
+    line_t helpers [$];
+    int start;
+    logic [7:0] tags [2];
+    logic [11:0] snoop_tags [2];
+    int go_due;
+    int waited = 0;
+    string what;
+    what = $sformatf("%s %s %s, snoop flit %0d cycles from the GO flit", request_name(request_op), go_name(go),
+                     snoop_name(snoop_op), spacing);
+    if (spacing == 0 && snoop_first)
+      what = {what, ", snoop slot first"};
+    else if (spacing == 0)
+      what = {what, ", GO slot first"};
+    if (entries_busy)
+      what = {what, ", snoop entries busy"};
+    scene = what;
+    for (int k = 0; k < 2; k++) begin
+      lines.push_back(make_line(base + k, {8'(set), 2'((set + 2 * k) % SLICES)}));
+      if (entries_busy)
+        for (int h = 0; h < 2; h++)
+          helpers.push_back(make_line(base + 2 + 2 * k + h, {8'(set + 128), 2'((set + 2 * k) % SLICES)}));
+    end
+    acquire(lines, REQ_RDSHARED, 0);
+    acquire(helpers, REQ_RDSHARED, 0);
+    foreach (lines[k])
+      if (acc_state_of(lines[k]) != SF_S)
+        fail($sformatf("bench: line %s not shared before its upgrade", hex(lines[k])));
+
+    // requests at the host, and for RdOwn the line ahead of the GO
+    u_host.auto_answer = 0;
+    foreach (lines[k])
+      u_acc.push_request(request_op, lines[k]);
+    foreach (lines[k]) begin
+      wait_line_at_host(lines[k]);
+      tags[k] = tag_of(lines[k]);
+    end
+    if (request_op == REQ_RDOWN) begin
+      foreach (tags[k])
+        u_host.send_data(tags[k]);
+      while (!(u_host.requests[tags[0]].data_sent && u_host.requests[tags[1]].data_sent)) begin
+        @(posedge clk);
+        if (++waited > 200) begin
+          fail($sformatf("%s: the host never sent the lines", what));
+          break;
+        end
+      end
+      cycles(10);
+    end
+
+    // snoop and GO at their cycles
+    start = u_acc.cycle;
+    foreach (tags[k])
+      u_host.go_cycle.delete(tags[k]);
+    u_host.go_past_snoop = 1;
+    go_due = u_host.cycle + 12 + (spacing < 0 ? -spacing : 0);
+    if (entries_busy) begin
+      u_acc.snoop_delay_min = 20;
+      u_acc.snoop_delay_max = 20;
+      foreach (helpers[k])
+        void'(u_host.send_snoop_at(SNP_INV, helpers[k], go_due + spacing - 2 - 6 * (k % 2)));
+    end
+    if (spacing < 0 || (spacing == 0 && snoop_first)) begin
+      foreach (lines[k])
+        snoop_tags[k] = u_host.send_snoop_at(snoop_op, lines[k], go_due + spacing);
+      foreach (tags[k])
+        u_host.send_go_at(tags[k], go, go_due);
+    end else begin
+      foreach (tags[k])
+        u_host.send_go_at(tags[k], go, go_due);
+      foreach (lines[k])
+        snoop_tags[k] = u_host.send_snoop_at(snoop_op, lines[k], go_due + spacing);
+    end
+    foreach (snoop_tags[k])
+      u_host.snoop_cycle.delete(snoop_tags[k]);
+    waited = 0;
+    while (!(u_host.go_cycle.exists(tags[0]) && u_host.go_cycle.exists(tags[1]) &&
+             u_host.snoop_cycle.exists(snoop_tags[0]) && u_host.snoop_cycle.exists(snoop_tags[1]))) begin
+      @(posedge clk);
+      if (++waited > 200) begin
+        fail($sformatf("%s: snoops or GOs never left the host", what));
+        break;
+      end
+    end
+    u_host.auto_answer = 1;
+    wait_idle(3000, what);
+    u_host.go_past_snoop = 0;
+    u_acc.snoop_delay_min = 0;
+    u_acc.snoop_delay_max = 0;
+    foreach (lines[k])
+      if (u_host.snoop_cycle[snoop_tags[k]] - u_host.go_cycle[tags[k]] != spacing)
+        fail($sformatf("bench: %s: snoop and GO of line %s left %0d cycles apart", what, hex(lines[k]),
+                       u_host.snoop_cycle[snoop_tags[k]] - u_host.go_cycle[tags[k]]));
+
+    // where the first line's snoop was answered: filter, accelerator before the grant, or after it
+    if (!u_acc.snoop_cycle_of.exists(lines[0]) || u_acc.snoop_cycle_of[lines[0]] < start)
+      outcome = "filter";
+    else if (u_acc.snoop_cycle_of[lines[0]] < u_acc.response_cycle_of[lines[0]])
+      outcome = "before";
+    else
+      outcome = "after";
+
+    foreach (lines[k])
+      check_line_kept(lines[k], SNP_INV, (k + set) % 2, what);
+    scene = "";
+  endtask
+
+  // GO-S for a RdOwnNoData of an invalid or shared line is taken as GrantE, and the filter takes E
+  task automatic case_go_s_no_data(bit from_shared, bit by_eviction, int slice, int unsigned base);
+    line_t line = make_line(base, {8'(250 + slice), 2'(slice)});
+    string what = from_shared ? "GO-S for RdOwnNoData from S" : "GO-S for RdOwnNoData from I";
+    scene = what;
+    if (from_shared) begin
+      acquire_one(line, REQ_RDSHARED, 0);
+      if (acc_state_of(line) != SF_S)
+        fail($sformatf("bench: line %s not shared before its RdOwnNoData", hex(line)));
+    end
+    u_host.auto_answer = 0;
+    u_acc.push_request(REQ_RDOWNNODATA, line);
+    wait_line_at_host(line);
+    u_host.send_go(tag_of(line), GO_S);
+    u_host.auto_answer = 1;
+    wait_line(line, 1000, what);
+    if (acc_state_of(line) != SF_M)
+      fail($sformatf("%s: line %s held %0d after its grant and write", what, hex(line), acc_state_of(line)));
+    check_line_kept(line, SNP_DATA, by_eviction, what);
+    scene = "";
+  endtask
+
+  task automatic test_grant_races();
+    logic [2:0] request_ops [5] = '{REQ_RDOWNNODATA, REQ_RDOWNNODATA, REQ_RDOWN, REQ_RDOWN, REQ_RDOWNNODATA};
+    logic [2:0] gos [5] = '{GO_E, GO_M, GO_E, GO_M, GO_E};
+    logic [1:0] snoop_ops [5] = '{SNP_INV, SNP_INV, SNP_INV, SNP_INV, SNP_DATA};
+    keep_shared_mode = 1;
+
+    // snoop and GO from the host -6 to 10 cycles apart, with spacing 0 taken twice: snoop slot first, then GO slot
+    for (int variant = 0; variant < 5; variant++) begin
+      string outcomes = "";
+      for (int arrangement = 0; arrangement < 18; arrangement++) begin
+        int set = 18 * variant + arrangement;
+        int spacing = arrangement < 7 ? arrangement - 6 : arrangement - 7;
+        string outcome;
+        race_upgrade(request_ops[variant], gos[variant], snoop_ops[variant], spacing, arrangement < 7, 0, set,
+                     32'h6000 + 32'h10 * set, outcome);
+        outcomes = {outcomes, $sformatf(" %0d:%s", spacing, outcome)};
+      end
+      $display("%s %s %s races, snoop answered by spacing:%s", request_name(request_ops[variant]),
+               go_name(gos[variant]), snoop_name(snoop_ops[variant]), outcomes);
+    end
+
+    // snoop waiting in the slice for a snoop entry while its GO arrives
+    begin
+      string outcomes = "";
+      for (int spacing = -32; spacing <= -12; spacing++) begin
+        int set = 132 + spacing;
+        string outcome;
+        race_upgrade(REQ_RDOWNNODATA, GO_E, SNP_INV, spacing, 0, 1, set, 32'h6800 + 32'h10 * set, outcome);
+        outcomes = {outcomes, $sformatf(" %0d:%s", spacing, outcome)};
+      end
+      $display("RdOwnNoData GO-E SnpInv races with the snoop entries busy, snoop answered by spacing:%s", outcomes);
+    end
+
+    // GO-S for RdOwnNoData from I and from S, checked by SnpData and by DirtyEvict
+    for (int k = 0; k < 4; k++)
+      case_go_s_no_data(k / 2, k % 2, k, 32'h7000 + 32'h10 * k);
+  endtask
+
   // limits: credits and pools, full tables, victim writebacks, XlateDrop
 
   task automatic case_fill_burst();
@@ -2603,6 +2831,7 @@ module dcoh_tb;
       "reset_axi": test_reset_axi();
       "registers": test_registers();
       "races": test_races();
+      "grant_races": test_grant_races();
       "limits": test_limits();
       "random": run_random(6000, seed == 3 ? 4 : 16, seed == 3 ? 14 : 10, seed);
       default: fail($sformatf("unknown test %s", test));
