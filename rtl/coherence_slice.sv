@@ -243,6 +243,11 @@ module coherence_slice
   logic [7:0]            go_set_q;
   logic [2:0]            go_way_q;
   logic [SF_TAG_W-1:0]   go_tag_q;
+  logic [1:0]            go_grant_q;
+  logic                  go_wrote_q;
+  logic [7:0]            go_wrote_set_q;
+  logic [2:0]            go_wrote_way_q;
+  logic                  snoop_no_write;
   logic [SADDR_W-1:0]    sr_line;
   logic                  go_write;
   logic [7:0]            go_set;
@@ -643,6 +648,7 @@ module coherence_slice
     go_set_q <= go_line[7:0];
     go_way_q <= way[cmp_entry];
     go_tag_q <= go_line[SADDR_W-1:8];
+    go_grant_q <= ((cmp_opcode == GO_S) && (req_op[cmp_entry] == REQ_RDOWNNODATA)) ? SF_E : cmp_opcode[1:0];
   end
 
   assign go_write = go_write_q;
@@ -816,7 +822,7 @@ module coherence_slice
     end else if (pick_sr) begin
       way_wdata = sr_word;
     end else if (go_valid && go_write) begin
-      way_wdata = {go_tag_q, go_opcode[1:0]};
+      way_wdata = {go_tag_q, go_grant_q};
     end else begin
       way_wdata = '0;
     end
@@ -833,7 +839,24 @@ module coherence_slice
     );
   end
 
-  // a GO that writes a way marks a host snoop that looked it up earlier
+  // A GO that writes a way marks a host snoop that looked it up earlier. A snoop still in S1 or S2 has no
+  // entry to mark yet, so S2 marks it as it writes the fields when a GO wrote its set and way in either cycle.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      go_wrote_q <= 1'b0;
+    end else begin
+      go_wrote_q <= pick_go && go_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    go_wrote_set_q <= go_set;
+    go_wrote_way_q <= go_way;
+  end
+
+  assign snoop_no_write = (pick_go && go_write && (go_set == s2_set) && eff_hit[go_way])
+                       || (go_wrote_q && (go_wrote_set_q == s2_set) && eff_hit[go_wrote_way_q]);
+
   for (genvar k = 0; k < 2; k++) begin : g_snoop_mark
     logic [7:0] snoop_set;
 
@@ -1007,6 +1030,7 @@ module coherence_slice
     .victim_link   (s2_entry),
     .wake          (wake),
     .no_write_set  (no_write_set),
+    .snoop_no_write(snoop_no_write),
     .accept_end    (accept_end),
     .asnp_clear    (asnp_clear),
     .state         (state),

@@ -57,6 +57,7 @@ module slice_table
 
   // S0 marks host snoops whose way a GO has written
   input  logic [1:0]                  no_write_set,
+  input  logic                        snoop_no_write,
 
   // ends and launches
   input  logic [N-1:0]                accept_end,
@@ -287,7 +288,7 @@ module slice_table
         if (!rst_n) begin
           no_write_q <= 1'b0;
         end else if (field_enable) begin
-          no_write_q <= 1'b0;
+          no_write_q <= snoop_no_write;
         end else if (no_write_set[e - REQUESTS]) begin
           no_write_q <= 1'b1;
         end
