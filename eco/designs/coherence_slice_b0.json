@@ -81,6 +81,7 @@
       "+test=reset_axi",
       "+test=registers",
       "+test=races",
+      "+test=grant_races",
       "+test=limits",
       "+test=random +seed=1",
       "+test=random +seed=3"
