@@ -424,7 +424,12 @@ an entry that parks snoops), the room left in the set, and, for a completion, th
      - the entry ends; snoops parked on it replay
 
 A completion that does not match its entry's state changes nothing. GO-S for a RdOwnNoData is taken as GrantE, and
-RspS to a victim's SnpInv is taken as clean.
+the filter way takes E with it. RspS to a victim's SnpInv is taken as clean.
+
+The answer of a host snoop at the accelerator writes I or S only if no GO has written the snoop's set and way since
+the snoop's lookup. The lookup read the filter as it was before such a GO, and the accelerator has been granted the
+line since, so its answer must not overwrite the grant. A GO written while the snoop is in S1 or S2 is caught as S2
+writes the snoop's fields, and a later one marks the snoop's entry directly.
 
 Slice pipeline
 --------------
