@@ -117,7 +117,9 @@ foreach port [all_inputs] {
 }
 
 # Output ports whose net also feeds logic, or that no buffer drives, get a buffer of their own:
-# the unit's scan_out[3] shared its net with a slew repair's buffer after the tree.
+# the unit's scan_out[3] shared its net with a slew repair's buffer after the tree. The buffer goes
+# beside the driver and drives the wire to the pin. Placed at the pin, it left the chain's last flop
+# driving the whole wire: 0.407 ns of slew at the buffer and -54.6 ps at scan_out[1] in the unit.
 set output_buffers 0
 foreach bterm [$block getBTerms] {
   if {[$bterm getIoType] ne "OUTPUT" || [set net [$bterm getNet]] eq "NULL"} continue
@@ -134,10 +136,7 @@ foreach bterm [$block getBTerms] {
   insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R -load_pins $port_pins \
     -buffer_name eco_output_buffer_$output_buffers -net_name eco_output_net_$output_buffers
   set buffer [[[$bterm getNet] getFirstOutput] getInst]
-  set pin_box [[lindex [$bterm getBPins] 0] getBBox]
-  set core [$block getCoreArea]
-  $buffer setLocation [expr {min(max([$pin_box xMin], [$core xMin]), [$core xMax] - 2000)}] \
-    [expr {min(max([$pin_box yMin], [$core yMin]), [$core yMax] - 2000)}]
+  $buffer setLocation {*}[[$driver getInst] getLocation]
   $buffer setPlacementStatus PLACED
   puts "route_eco: buffer before output port [$bterm getName]"
   incr output_buffers
