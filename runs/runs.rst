@@ -731,3 +731,27 @@ the runs were made over, with the RTL and flow files of the working tree.
      - 191, 726 after the tree
      - 581aeba
      - :doc:`thirteenth_pass`
+   * - ``host_channel``
+     - GDS, two ECO rounds, sign-off (OPEN)
+     - +10.0 at sign-off
+     - 0
+     - -7.8 ps at SS on 9 input-port paths (sign-off)
+     - 0
+     - 0 (router), drc passes
+     - 52.5%
+     - 72,506
+     - not run
+     - 143f852
+     - :doc:`fifteenth_pass`
+   * - ``coherence_slice`` (fixed filter RTL)
+     - detailed route, not ended (pass 39)
+     - -0.0 after the tree; +18.6 at global route, fresh session
+     - 0 at global route, fresh session
+     - 3,803 hold buffers after the tree
+     - 39
+     - 5 after pass 30 to 39
+     - not read
+     - not read
+     - 14 placed
+     - f1894eb
+     - :doc:`fifteenth_pass`

@@ -10,24 +10,19 @@ channel unit `host_channel`, and the hardened `coherence_slice`, placed four tim
 ![dcoh, routed: placement density of its final database](runs/dcoh.png)
 
 
-**Status: not signed off.** Fourteenth pass (`runs/fourteenth_pass.rst`, RTL and flow of 8f32c0e to d78cd84): the
-port clock gates of the unit's and the slice's input queues and of the top's write data port now open from the
-queue's own state or ready, not from the port's valid; the unit was rebuilt from synthesis and routed clean, one ECO
-round (extracted setup -40.8 ps, hold +0.1 ps), and its sign-off run, cut short by the session, read slack open
-(output setup -54.6 ps at `scan_out[1]` behind the ECO's port buffer, hold -12.9 ps from `rst_n`), electrical failing
-(11 slew pins at that buffer), and 14 checks passing; the slice reached global route only (117 overflow). The
-paragraph below is the thirteenth pass's. The host channel unit was rebuilt from its floorplan in the thirteenth pass
-(`runs/thirteenth_pass.rst`, the flow of 581aeba with the ECO fixes of later commits) and its sign-off now fails only
-on slack (setup -36.2 ps at SS on 20 enables of one port clock gate's clones; hold met in both modes at every corner),
-IR drop (0.671% VDD, 0.591% VSS against 0.5%), clocks (port registers up to 59.5 ps from the mean against 53.2) and
-record. Routing, DRC, LVS, electrical, equivalence, rtl, structure, crossings, placement, grid, macros, corners,
-parasitics, sdc, constrained, exceptions, size, lock, design and goals pass. The slice was rebuilt with the same flow up to detailed routing in
-this pass; its figures below are still those of the previous flow (`runs/twelfth_pass.rst` and earlier), on slack
-(setup -152.7 ps on 353 endpoints), clocks, electrical, IR drop (1.03%) and record. The top's figures are those of
-`runs/twelfth_pass.rst` (f90d55c): its grid, clock gate clones, scan_mode and port buffers have changed since and were
-taken only to global route on the partitions' previous views. Flat timing was last run there (setup -216.0 ps at SS,
-hold -124.7 ps in func, -203.7 ps in shift). RTL freeze is declared below. Each figure names the run and commit that
-gave it.
+**Status: not signed off.** Fifteenth pass (`runs/fifteenth_pass.rst`, 143f852): two faults of the slice's filter
+are mended (a host snoop racing an upgrade's GO, and GO-S for a RdOwnNoData), each caught by the new bench run
+`+test=grant_races` before the change and passing after it; the top's function group passes on that RTL. `make
+signoff` now exists and has not run end to end. The host channel unit, rebuilt from synthesis, routed clean and
+after two ECO rounds meets setup at sign-off (+10.0 ps at SS); `make verdict-host_channel` gives SIGNOFF OPEN with 24
+checks passing and hold (-7.8 ps at SS on 9 input-port paths), electrical (10 slew pins, 0.373 ns), clocks (port
+registers up to 102.5 ps from the mean), IR drop (0.536% VDD, 0.574% VSS) and record open. The slice was rebuilt on
+the fixed RTL to its detailed route, which had 5 violations left at the high line-buffer half's pin corner and had not
+ended when the pass closed, so its sign-off figures below are still those of `runs/twelfth_pass.rst` and earlier,
+made on the RTL before the fix. The top was not rebuilt in this pass: its figures are those of `runs/twelfth_pass.rst`
+(f90d55c), on older partitions, and its crossings check has not run on the narrowed static waiver. Flat timing was
+last run there (setup -216.0 ps at SS, hold -124.7 ps in func, -203.7 ps in shift). Each figure names the run and
+commit that gave it.
 
 ## Targets
 
@@ -40,12 +35,12 @@ gave it.
 | ECO stage, slice | setup and hold met, routed clean | two rounds on the committed flow: 1,345 cells (1,202 hold buffers) then 114, each rerouted clean (1 h 12 min and 41 min, 22.7 GB); extracted after the first round setup -240.8 ps, hold -0.7 ps; at sign-off after both, setup -152.7 ps, functional hold met | `runs/eighth_pass.rst`, 8856414 |
 | routed slice | die, core, utilization | die 224.64 x 116.928 um, core 25,895.0 um2, macros 6,112.7 um2, 46,054 cells (7,325.7 um2 with taps), 51.9% | `runs/sixth_pass.rst`, 3529aa3 |
 | detailed route, slice | no violations | none after 28 passes (28,718 after the first), 4 h 26 min; antennas clean; extracted setup WNS -108.8 ps, hold WNS -61.0 ps before ECO | `runs/fifth_pass.rst`, 0ff23ec |
-| placed timing, host channel unit | as above | WNS +8.6 ps, TNS 0 after repair; 61,070 cells, 46.1% | `runs/fifth_pass.rst`, 7d662d8 |
-| clock tree, host channel unit | setup and hold met | WNS +1.2 ps at placement parasitics, hold met; 72,276 cells, 6,936 hold buffers (11,621 before); BUFx4 to BUFx12f tree without dummy loads under clones of at most 32 registers within 40 um, chains ordered by the tree | `runs/thirteenth_pass.rst`, 581aeba |
-| global route, host channel unit | no overflow | none; setup +0.1 ps after repair (hold is left to the ECO stage) | `runs/thirteenth_pass.rst`, 581aeba |
-| detailed route, host channel unit | no violations | none after 9 passes (39,490 after the first), 1 h 03 min on 8 threads beside the slice's route, 29.5 GB; extracted setup WNS -57.4 ps, hold WNS -8.8 ps before the ECO stage | `runs/thirteenth_pass.rst`, 581aeba |
-| ECO stage, host channel unit | setup and hold met, routed clean | two rounds, both kept on their extracted timing: 247 cells (144 hold buffers) then 32, each rerouted clean; extracted setup -53.2 then -40.9 ps, hold +1.0 then +5.0 ps | `runs/thirteenth_pass.rst`, 01b162b |
-| sign-off, host channel unit (GDS by make) | SIGNOFF PASS | in two parts with `--only`: slack (setup -36.2 ps at SS, 20 port gate enables; hold met everywhere) and ir (0.671% VDD, 0.591% VSS) open; routing, drc, lvs, electrical (its pending row now to go), placement, grid, macros, equiv, rtl, structure, crossings, corners, parasitics, sdc, constrained, exceptions, size, lock and design pass; clocks open (port registers up to 59.5 ps from the mean, 22 of 4,343); goals pass (die 26,264 um2) | `runs/thirteenth_pass.rst`, 01b162b |
+| placed timing, host channel unit | as above | WNS +12.8 ps, TNS 0 after repair, 1 endpoint short of B0 | `runs/fifteenth_pass.rst`, 143f852 |
+| clock tree, host channel unit | setup and hold met | WNS +1.8 ps at placement parasitics, hold met; 7,704 hold buffers, 712 clones; BUFx4 to BUFx12f tree without dummy loads under clones of at most 32 registers within 40 um, chains ordered by the tree | `runs/fifteenth_pass.rst`, 143f852 |
+| global route, host channel unit | no overflow | none; setup +0.8 ps after repair (hold is left to the ECO stage) | `runs/fifteenth_pass.rst`, 143f852 |
+| detailed route, host channel unit | no violations | none after 8 passes (38,928 after the first), 1 h 08 min on 8 threads beside the slice's global route, 29.9 GB | `runs/fifteenth_pass.rst`, 143f852 |
+| ECO stage, host channel unit | setup and hold met, routed clean | two rounds, both kept on their extracted timing: 435 cells then 49, each rerouted clean; extracted setup -49.5 to -27.6 to +10.2 ps, hold -21.0 to +0.5 to +1.1 ps | `runs/fifteenth_pass.rst`, 143f852 |
+| sign-off, host channel unit (GDS by make) | SIGNOFF PASS | SIGNOFF OPEN, 24 checks passing: setup met (+10.0 ps SS, +101.9 TT, +149.7 FF); hold -7.8 ps SS, -2.2 TT, -2.5 FF, all from input ports; electrical (10 slew pins at SS, worst 0.373 ns); clocks (port registers up to 102.5 ps from the mean, 908 of 4,343); ir (0.536% VDD, 0.574% VSS); record; routing, drc, lvs, equiv, gatesim, bench, coverage, mutants, crossings and the rest pass | `make verdict-host_channel`, `runs/fifteenth_pass.rst`, 143f852 |
 | placed timing, top | as above | WNS +98.4 ps, TNS 0 after repair, no endpoint short of B0, with both final views; 672 buffers from the slew limit | `runs/eleventh_pass.rst`, 65be21e |
 | global route, top | no overflow | by CUGR at the partitions' capacity of 0.10 on both final views, after the pins were spread and the density lowered: 4,861 overflow, setup -151.9 ps (TNS -8.4 ns; the write data broadcast to slice 0 and its port clock gate's enables), hold -33.3 ps; on d593606's floorplan 6,237 and -765.8 ps | `runs/eleventh_pass.rst`, 65be21e |
 | detailed route, top | no violations | 12 left after 64 passes (16,371 after the first), M5 spacing to the ends of the top's VSS straps at slices 0 and 1 and one M6 short at slice 1; antennas clean; 1 h 40 min, 31.2 GB | `runs/twelfth_pass.rst`, f90d55c |
@@ -93,6 +88,10 @@ comparison and fill queue gates' enables read -67.9 ps at global route. In every
 (6,009 of the unit's 7,084), which a hold budget from the sending register's shortest clock-to-output would spare; and
 a routing time for the slice over two hours.
 Cell counts above the estimates.
+
+The fifteenth pass changed the slice's RTL for two faults that left the filter below the accelerator's state (a host
+snoop in S1 or S2 when an upgrade's GO wrote its way, and GO-S for a RdOwnNoData), each found failing by the bench run
+`+test=grant_races` (commit f1894eb, `runs/fifteenth_pass.rst`).
 
 RTL freeze is declared at f90d55c: the RTL is as at 822b040, and the outline for the freeze is taken from the routed
 areas of `runs/twelfth_pass.rst`. No run of the first full pass has called for an RTL change: each miss above has a
