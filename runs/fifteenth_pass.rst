@@ -2,8 +2,8 @@ Fifteenth pass: two filter faults in the slice, make signoff, and the unit's set
 ======================================================================================
 
 The build folder was empty again (a new machine), so both partitions were rebuilt from synthesis on
-the RTL and flow of this pass, each at its pinned thread count (slice 6, unit 8). The top was
-synthesized only. Figures resting on the fakeram and fakeregfile views are estimates, since those
+the RTL and flow of this pass, each at its pinned thread count (slice 6, unit 8, top 6). The top was
+taken to global route on interim views of the slice. Figures resting on the fakeram and fakeregfile views are estimates, since those
 views are typical only.
 
 Two filter faults
@@ -123,7 +123,8 @@ exactly.
 
 Routing, DRC, LVS, equivalence, gatesim, bench, coverage (100% lines and branches through the top's
 bench), mutants, power (97.2 mW at TT, an estimate), crossings, structure, sdc, constrained,
-exceptions and the rest pass. ``make check-floorplan-host_channel`` passes (SLVT 7.9%).
+exceptions and the rest pass. ``make check-floorplan-host_channel`` passes (SLVT 7.9%), and ``make
+scan-shift-host_channel`` passes on this GDS (6 chains).
 
 Every hold miss starts at an input port, and the ECO's session read hold +1.1 ps on its own
 extraction. The SDC times the ports from a register clock pin near the mean clock arrival, which
@@ -181,6 +182,20 @@ reads +18.6 ps and TNS 0. A try to repeat the step's sequence from the first rou
 at once: ``repair_design`` found no complete route tree in read guides (RSZ-0074 on
 ``u_table.victim_line[9]``), so the in-session state could not be rebuilt and the cause is still
 not found.
+
+The top on interim views
+------------------------
+
+With the unit's final views and the slice's views from its global route of this pass (``STAGE=5_1_grt``,
+one corner a session; the Liberty has the global route's parasitics, so the top's figures are
+estimates), the top was taken to global route on its flow of this pass (``make global-route-dcoh
+VIEWS_coherence_slice=...``). Placed: +118.4 ps, no endpoint short of B0, 92 hold buffers. After the
+tree: -68.7 ps and TNS -57.4 ns before its repair ran out (15 endpoints, worst
+``u_host_channel/lnk_tx_ready``), 543 gate clones, 43 output ports buffered, 62 leaf nets delayed,
+6,035 hold buffers with -13.1 ps left at ``u_wdata_steer.held_data``, 255 endpoints short of B0; the
+balance step moved the slices by +3 stages (crossing hold -13.6 ps), the unit by +5 (+31.0 ps) and
+``axi_clk`` by -1 (-78.4 ps). Global route (CUGR): 5,325 overflow, against 4,861 in the eleventh
+pass. Nothing after the global route was run.
 
 What is still open
 ------------------

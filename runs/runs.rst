@@ -755,3 +755,15 @@ the runs were made over, with the RTL and flow files of the working tree.
      - 14 placed
      - f1894eb
      - :doc:`fifteenth_pass`
+   * - ``dcoh`` (unit's final views, slice's global-route views)
+     - global route
+     - -68.7 after the tree
+     - -57,357 after the tree
+     - 6,035 hold buffers after the tree, -13.1 ps left
+     - 5,325 (CUGR)
+     - not run
+     - not read
+     - not read
+     - 255 after the tree
+     - 4e22d4e
+     - :doc:`fifteenth_pass`

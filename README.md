@@ -19,8 +19,10 @@ checks passing and hold (-7.8 ps at SS on 9 input-port paths), electrical (10 sl
 registers up to 102.5 ps from the mean), IR drop (0.536% VDD, 0.574% VSS) and record open. The slice was rebuilt on
 the fixed RTL to its detailed route, which had 5 violations left at the high line-buffer half's pin corner and had not
 ended when the pass closed, so its sign-off figures below are still those of `runs/twelfth_pass.rst` and earlier,
-made on the RTL before the fix. The top was not rebuilt in this pass: its figures are those of `runs/twelfth_pass.rst`
-(f90d55c), on older partitions, and its crossings check has not run on the narrowed static waiver. Flat timing was
+made on the RTL before the fix. The top was taken only to global route in this pass, on the slice's global-route views (after the tree -68.7 ps at
+`u_host_channel/lnk_tx_ready`, 6,035 hold buffers; 5,325 overflow, estimates); its sign-off figures are those of
+`runs/twelfth_pass.rst` (f90d55c), on older partitions, and its crossings check has not run on the narrowed static
+waiver. Flat timing was
 last run there (setup -216.0 ps at SS, hold -124.7 ps in func, -203.7 ps in shift). Each figure names the run and
 commit that gave it.
 
