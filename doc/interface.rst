@@ -366,7 +366,7 @@ What the accelerator must do
   transfer on ``acc_req`` or ``acc_snprsp``. It sends the line of a DirtyEvict even when EvictDone has come first
   (the eviction ended locally), and uses that tag again only after the line has gone. ``acc_wdata_ready`` is 1 whenever ``rst_n`` is high and the filter clear
   is done.
-* It applies an ``acc_rsp`` that it has accepted before any ``acc_snp`` that it accepts later.
+* It applies an ``acc_rsp`` that it has accepted before any ``acc_snp`` that it accepts later or in the same cycle.
 * Until it has accepted the EvictDone for an eviction, it still answers snoops to that line: with RspIFwdM and the
   line for a DirtyEvict, with RspI for a CleanEvict.
 * It answers every snoop, and never waits for ``acc_rsp`` or for ``acc_req_ready`` to do so.

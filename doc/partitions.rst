@@ -137,7 +137,8 @@ Accelerator side, on the east edge.
    * - ``asnp_credit``
      - in
      - 1
-     -
+     - returned exactly when one of this slice's snoops is transferred on ``acc_snp``, in the order the slice sent
+       them, so the slice knows when the accelerator has accepted each one
    * - ``xdrop_done``
      - out
      - 1

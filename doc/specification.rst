@@ -426,10 +426,16 @@ an entry that parks snoops), the room left in the set, and, for a completion, th
 A completion that does not match its entry's state changes nothing. GO-S for a RdOwnNoData is taken as GrantE, and
 the filter way takes E with it. RspS to a victim's SnpInv is taken as clean.
 
-The answer of a host snoop at the accelerator writes I or S only if no GO has written the snoop's set and way since
-the snoop's lookup. The lookup read the filter as it was before such a GO, and the accelerator has been granted the
-line since, so its answer must not overwrite the grant. A GO written while the snoop is in S1 or S2 is caught as S2
-writes the snoop's fields, and a later one marks the snoop's entry directly.
+The answer of a host snoop at the accelerator describes the line as the accelerator held it when it took the snoop.
+So the filter follows the answer (I or S) unless a GO has written the snoop's set and way since the snoop's lookup
+and the accelerator took the snoop on ``acc_snp`` before it took that GO's grant or fill on ``acc_rsp``. The answer
+then describes the copy from before the grant and must not overwrite it. A GO written while the snoop is in S1 or S2
+is caught as S2 writes the snoop's fields, and a later one marks the snoop's entry directly. The mark keeps the GO's
+entry number, and when that entry's response is taken while the snoop still waits for ``acc_snp`` (or in the same
+cycle as the snoop), the mark is dropped and the answer is written after all. For example, a SnpInv to a shared line
+that meets the GO-E of its RdOwnNoData is answered RspI and leaves the line E when the accelerator takes it first,
+but is answered from the granted line (RspIFwdM once the accelerator has written it) and leaves the line I when the
+accelerator takes the GrantE first.
 
 Slice pipeline
 --------------
@@ -527,7 +533,9 @@ been taken.
 
 ``acc_rsp`` and ``acc_snp`` merge the four slices round robin, two places per slice, through an output register. A
 slice gets its response credit back exactly when one of its responses is taken on ``acc_rsp``, which is how it knows
-that a fill has reached the accelerator. XlateDone, which the top makes when all four slices have reported the drop
+that a fill has reached the accelerator, and its snoop credit exactly when one of its snoops is taken on ``acc_snp``.
+Both credits take the same two registers back to the slice, so the slice sees the two acceptances in the order the
+accelerator made them. XlateDone, which the top makes when all four slices have reported the drop
 done, goes ahead of the slices' responses.
 
 The south pair's channels cross one register in the top each way. The top looks like a host channel unit to slices 2

@@ -191,6 +191,9 @@ module coherence_slice
   logic [3:0]                 asnp_pending;
   logic [1:0]                 no_write;
   logic [N-1:0]               accept_end;
+  logic                       accept_valid;
+  logic [ENTRY_W-1:0]         accept_entry;
+  logic [3:0]                 asnp_taken;
   logic [3:0]                 asnp_clear;
   logic [1:0]                 no_write_set;
   logic [3:0][4:0]            special_wb_line;
@@ -247,7 +250,10 @@ module coherence_slice
   logic                  go_wrote_q;
   logic [7:0]            go_wrote_set_q;
   logic [2:0]            go_wrote_way_q;
+  logic [ENTRY_W-1:0]    go_wrote_entry_q;
+  logic                  go_now_marks;
   logic                  snoop_no_write;
+  logic [ENTRY_W-1:0]    snoop_no_write_entry;
   logic [SADDR_W-1:0]    sr_line;
   logic                  go_write;
   logic [7:0]            go_set;
@@ -655,7 +661,7 @@ module coherence_slice
   assign go_set = go_set_q;
   assign go_way = go_way_q;
 
-  // an accelerator snoop response writes I or S, unless a GO wrote the way after the lookup
+  // an accelerator snoop response writes I or S unless its snoop is marked
   // snoop responses, replays and victims only ever name the last four entries
   assign special_state = state[N-1:R];
   assign special_line = line[N-1:R];
@@ -852,10 +858,12 @@ module coherence_slice
   always_ff @(posedge clk) begin
     go_wrote_set_q <= go_set;
     go_wrote_way_q <= go_way;
+    go_wrote_entry_q <= go_entry;
   end
 
-  assign snoop_no_write = (pick_go && go_write && (go_set == s2_set) && eff_hit[go_way])
-                       || (go_wrote_q && (go_wrote_set_q == s2_set) && eff_hit[go_wrote_way_q]);
+  assign go_now_marks = pick_go && go_write && (go_set == s2_set) && eff_hit[go_way];
+  assign snoop_no_write = go_now_marks || (go_wrote_q && (go_wrote_set_q == s2_set) && eff_hit[go_wrote_way_q]);
+  assign snoop_no_write_entry = go_now_marks ? go_entry : go_wrote_entry_q;
 
   for (genvar k = 0; k < 2; k++) begin : g_snoop_mark
     logic [7:0] snoop_set;
@@ -1030,9 +1038,14 @@ module coherence_slice
     .victim_link   (s2_entry),
     .wake          (wake),
     .no_write_set  (no_write_set),
+    .no_write_entry(go_entry),
     .snoop_no_write(snoop_no_write),
+    .snoop_no_write_entry(snoop_no_write_entry),
     .accept_end    (accept_end),
+    .accept_valid  (accept_valid),
+    .accept_entry  (accept_entry),
     .asnp_clear    (asnp_clear),
+    .asnp_taken    (asnp_taken[1:0]),
     .state         (state),
     .live          (live),
     .blocks        (blocks),
@@ -1381,6 +1394,8 @@ module coherence_slice
     .atag            (atag),
     .fill_line       (fill_line),
     .accept_end      (accept_end),
+    .accept_valid    (accept_valid),
+    .accept_entry    (accept_entry),
     .arsp_valid      (arsp_valid),
     .arsp_opcode     (arsp_opcode),
     .arsp_tag        (arsp_tag),
@@ -1433,7 +1448,8 @@ module coherence_slice
     .asnp_opcode   (asnp_opcode),
     .asnp_addr     (asnp_addr),
     .asnp_entry    (asnp_entry),
-    .asnp_credit   (asnp_credit)
+    .asnp_credit   (asnp_credit),
+    .asnp_taken    (asnp_taken)
   );
 
 endmodule

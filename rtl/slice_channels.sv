@@ -57,7 +57,8 @@ module slice_channels
   output logic [1:0]                 asnp_opcode,
   output logic [SADDR_W-1:0]         asnp_addr,
   output logic [ENTRY_W-1:0]         asnp_entry,
-  input  logic                       asnp_credit
+  input  logic                       asnp_credit,
+  output logic [3:0]                 asnp_taken
 );
 
   localparam int UW = $clog2(DRSP_SLOTS + 1);
@@ -84,6 +85,9 @@ module slice_channels
   logic                asnp_credit_in;
   logic                asnp_send;
   logic                asnp_direct;
+  logic [1:0]          asnp_track_count;
+  logic [1:0]          asnp_track [2];
+  logic                asnp_track_pop;
   logic [2:0]          drsp_credits;
   logic                drsp_credit_in;
   logic [UW-1:0]       drsp_count;
@@ -208,6 +212,35 @@ module slice_channels
       asnp_opcode <= asnp_now_opcode;
       asnp_addr <= asnp_now_addr;
       asnp_entry <= asnp_now_entry;
+    end
+  end
+
+  // Snoops reach acc_snp in the order they were sent, and a credit comes back when the accelerator takes one,
+  // so each credit names the entry whose snoop was taken.
+  assign asnp_track_pop = asnp_credit_in && (asnp_track_count != 2'd0);
+
+  always_comb begin
+    asnp_taken = '0;
+    if (asnp_track_pop) begin
+      asnp_taken[asnp_track[0]] = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      asnp_track_count <= '0;
+    end else begin
+      asnp_track_count <= asnp_track_count + 2'(asnp_valid) - 2'(asnp_track_pop);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (asnp_track_pop) begin
+      asnp_track[0] <= asnp_track[1];
+    end
+    if (asnp_valid) begin
+      asnp_track[(asnp_track_count == 2'd2) || ((asnp_track_count == 2'd1) && !asnp_track_pop)]
+        <= 2'(asnp_entry - ENTRY_W'(REQUESTS));
     end
   end
 

@@ -65,6 +65,8 @@ module slice_data
   input  logic [REQUESTS-1:0][ATAG_W-1:0] atag,
   input  logic [REQUESTS-1:0][4:0]        fill_line,
   output logic [N-1:0]               accept_end,
+  output logic                       accept_valid,
+  output logic [ENTRY_W-1:0]         accept_entry,
 
   // response to the accelerator
   output logic                       arsp_valid,
@@ -588,6 +590,8 @@ module slice_data
 
   // Responses are accepted in the order they were sent, so each credit names the entry that ends.
   assign track_pop = arsp_credit_in && (track_count != 2'd0);
+  assign accept_valid = track_pop;
+  assign accept_entry = track_entry[0];
 
   always_comb begin
     accept_end = '0;

@@ -55,13 +55,18 @@ module slice_table
   input  logic [REQUESTS+1:0]         way_late,
   input  logic [2:0]                  late_way,
 
-  // S0 marks host snoops whose way a GO has written
+  // S0 marks host snoops whose way a GO has written, with the GO's entry
   input  logic [1:0]                  no_write_set,
+  input  logic [ENTRY_W-1:0]          no_write_entry,
   input  logic                        snoop_no_write,
+  input  logic [ENTRY_W-1:0]          snoop_no_write_entry,
 
   // ends and launches
   input  logic [N-1:0]                accept_end,
+  input  logic                        accept_valid,
+  input  logic [ENTRY_W-1:0]          accept_entry,
   input  logic [3:0]                  asnp_clear,
+  input  logic [1:0]                  asnp_taken,
 
   // contents
   output logic [N-1:0][3:0]           state,
@@ -264,6 +269,9 @@ module slice_table
       logic [HTAG_W-1:0]  htag_q;
       logic [1:0]         snp_op_q;
       logic               no_write_q;
+      logic               taken_q;
+      logic [ENTRY_W-1:0] grant_entry_q;
+      logic               grant_first;
       logic               field_enable;
 
       assign field_enable = primary[e] && snoop_fields;
@@ -283,21 +291,43 @@ module slice_table
         snp_op_q <= write_snp_op;
       end
 
-      // A GO that writes this way after the snoop's lookup keeps the snoop's answer out of the filter.
+      // A GO that writes this way after the snoop's lookup keeps the snoop's answer out of the filter, but only
+      // while the accelerator may still take the snoop before that GO's grant or fill. Once the response is
+      // accepted with the snoop not yet taken, the answer describes the granted line and is written after all. A
+      // response and a snoop taken in the same cycle count in that order.
+      assign grant_first = no_write_q && !taken_q && accept_valid && (accept_entry == grant_entry_q);
+
       always_ff @(posedge clk) begin
         if (!rst_n) begin
           no_write_q <= 1'b0;
+          taken_q <= 1'b0;
         end else if (field_enable) begin
           no_write_q <= snoop_no_write;
+          taken_q <= 1'b0;
+        end else begin
+          if (no_write_set[e - REQUESTS]) begin
+            no_write_q <= 1'b1;
+          end else if (grant_first) begin
+            no_write_q <= 1'b0;
+          end
+          if (asnp_taken[e - REQUESTS]) begin
+            taken_q <= 1'b1;
+          end
+        end
+      end
+
+      always_ff @(posedge clk) begin
+        if (field_enable) begin
+          grant_entry_q <= snoop_no_write_entry;
         end else if (no_write_set[e - REQUESTS]) begin
-          no_write_q <= 1'b1;
+          grant_entry_q <= no_write_entry;
         end
       end
 
       assign link[e - REQUESTS] = link_q;
       assign htag[e - REQUESTS] = htag_q;
       assign snp_op[e] = snp_op_q;
-      assign no_write[e - REQUESTS] = no_write_q;
+      assign no_write[e - REQUESTS] = no_write_q && !grant_first;
       assign req_op[e] = '0;
       assign wb_line[e] = '0;
     end else begin : g_victim_fields

@@ -111,13 +111,14 @@ module top_snp_merge
   assign acc_snp_addr = {out_addr, out_slice};
   assign acc_snp_tag = {out_slice, out_entry};
 
-  // A place is free again as soon as its snoop moves to the port register.
+  // A slice's credit comes back when the accelerator takes its snoop, not when the snoop leaves its place, so
+  // that the slice knows which of its snoops the accelerator has taken (its snoops reach the port in order).
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       asnp_credit <= '0;
       snoop_sent <= 1'b0;
     end else begin
-      asnp_credit <= pop;
+      asnp_credit <= (acc_snp_valid & acc_snp_ready) ? SLICES'(1) << out_slice : '0;
       snoop_sent <= acc_snp_valid & acc_snp_ready;
     end
   end

@@ -2200,6 +2200,232 @@ module dcoh_tb;
       case_go_s_no_data(k / 2, k % 2, k, 32'h7000 + 32'h10 * k);
   endtask
 
+  // host snoops held on acc_snp across the grant of an upgrade
+
+  function automatic string held_variant_name(int variant);
+    string written = "written";
+    if (variant % 2 != 0)
+      written = "unwritten";
+    return {request_name(variant < 2 ? REQ_RDOWNNODATA : REQ_RDOWN), " ", written};
+  endfunction
+
+  function automatic string held_side_name(bit hold_snoops);
+    if (hold_snoops)
+      return "acc_snp held past the grant";
+    return "acc_rsp held past the SnpInv";
+  endfunction
+
+  // A later snoop of a line that the accelerator gave up with the answer of a SnpInv taken after its grant must
+  // be answered RspIHitI from the filter, within the miss bound and without reaching acc_snp.
+  task automatic check_line_dropped(line_t line, logic [1:0] snoop_op, string what, output bit reached);
+    logic [11:0] tag;
+    int sent;
+    int latency;
+    logic [2:0] response;
+    reached = 0;
+    if (acc_state_of(line) != SF_I)
+      fail($sformatf("bench: %s: line %s held %0d after its SnpInv", what, hex(line), acc_state_of(line)));
+    if (get(line).tokens != 0 || get(line).mem !== get(line).golden)
+      fail($sformatf("%s: written line %s did not reach the host with the SnpInv answer", what, hex(line)));
+    sent = u_acc.cycle;
+    tag = u_host.send_snoop(snoop_op, line);
+    wait_response(tag, what);
+    if (!u_host.last_response.exists(tag))
+      return;
+    response = u_host.last_response[tag];
+    latency = u_host.response_cycle[tag] - u_host.snoop_cycle[tag] - 1;
+    reached = u_acc.snoop_cycle_of.exists(line) && u_acc.snoop_cycle_of[line] >= sent;
+    if (reached || response != RSP_IHITI)
+      fail($sformatf("%s: %s of line %s, dropped by the answer to a SnpInv taken after its grant, answered %0d%s, %s",
+                     what, snoop_name(snoop_op), hex(line), response, reached ? " from acc_snp" : "",
+                     "expected RspIHitI from the filter"));
+    else if (latency > 14)
+      fail($sformatf("%s: %s of line %s answered RspIHitI after %0d cycles, bound 14", what, snoop_name(snoop_op),
+                     hex(line), latency));
+    wait_idle(2000, what);
+  endtask
+
+  function automatic bit held_granted(line_t line, int start);
+    return u_acc.response_cycle_of.exists(line) && u_acc.response_cycle_of[line] >= start;
+  endfunction
+
+  function automatic bit held_taken(line_t line, int start);
+    return u_acc.snoop_cycle_of.exists(line) && u_acc.snoop_cycle_of[line] >= start;
+  endfunction
+
+  // Four upgrades of a shared line, one per slice and one of each variant (RdOwnNoData or RdOwn, written after
+  // the grant or not). Each line has a SnpInv in a host flit of its own and its GO `spacing` cycles later, six
+  // cycles after the line before. With hold_snoops acc_snp_ready stays low until ten cycles after the last grant,
+  // so each SnpInv is taken after its grant and its answer must leave the line invalid in the filter. Otherwise
+  // acc_rsp is held until the SnpInvs are taken, and the filter must keep the grant.
+  task automatic held_snoop_round(bit hold_snoops, logic [2:0] go, int spacing, int round, output string outcomes [4]);
+    line_t lines [4];
+    line_t shared [$];
+    logic [2:0] request_ops [4];
+    logic [7:0] tags [4];
+    logic [11:0] snoop_tags [4];
+    bit granted [4];
+    logic [1:0] later_op = go == GO_E ? SNP_DATA : SNP_INV;
+    int start;
+    int snoop_due;
+    int waited;
+    bit done;
+    string what;
+    what = $sformatf("%s, SnpInv flit %0d cycles ahead of the GO flit, %s", go_name(go), spacing,
+                     held_side_name(hold_snoops));
+    scene = what;
+    for (int k = 0; k < 4; k++) begin
+      lines[k] = make_line(32'h7400 + 4 * round + k, {8'(160 + round), 2'((k + round) % SLICES)});
+      request_ops[k] = k < 2 ? REQ_RDOWNNODATA : REQ_RDOWN;
+      shared.push_back(lines[k]);
+      outcomes[k] = "";
+    end
+    acquire(shared, REQ_RDSHARED, 0);
+    foreach (lines[k])
+      if (acc_state_of(lines[k]) != SF_S)
+        fail($sformatf("bench: line %s not shared before its upgrade", hex(lines[k])));
+
+    // requests at the host, and the lines of both RdOwns ahead of the snoops
+    u_host.auto_answer = 0;
+    foreach (lines[k])
+      u_acc.push_request(request_ops[k], lines[k]);
+    foreach (lines[k]) begin
+      wait_line_at_host(lines[k]);
+      tags[k] = tag_of(lines[k]);
+    end
+    u_host.send_data(tags[2]);
+    u_host.send_data(tags[3]);
+    waited = 0;
+    while (!(u_host.requests[tags[2]].data_sent && u_host.requests[tags[3]].data_sent)) begin
+      @(posedge clk);
+      if (++waited > 200) begin
+        fail($sformatf("%s: the host never sent the lines", what));
+        break;
+      end
+    end
+    cycles(10);
+
+    // one side of the accelerator held, then each SnpInv and its GO at their cycles
+    start = u_acc.cycle;
+    if (hold_snoops)
+      u_acc.snp_ready_percent = 0;
+    else
+      u_acc.rsp_hold = 1;
+    foreach (tags[k])
+      u_host.go_cycle.delete(tags[k]);
+    u_host.go_past_snoop = 1;
+    snoop_due = u_host.cycle + 12;
+    foreach (lines[k]) begin
+      snoop_tags[k] = u_host.send_snoop_at(SNP_INV, lines[k], snoop_due + 6 * k);
+      u_host.snoop_cycle.delete(snoop_tags[k]);
+      u_host.send_go_at(tags[k], go, snoop_due + 6 * k + spacing);
+    end
+
+    // Each written line is written as soon as its grant is taken, well before its SnpInv can be. A SnpInv that
+    // reaches its slice after its GO waits behind the held grant, which the interface allows, so acc_rsp is let go
+    // after 100 cycles without a failure and that line is then judged as taken after its grant.
+    waited = 0;
+    granted = '{default: 0};
+    do begin
+      @(posedge clk);
+      done = 1;
+      foreach (lines[k]) begin
+        if (!granted[k] && held_granted(lines[k], start)) begin
+          granted[k] = 1;
+          if (k % 2 == 0)
+            void'(acc_write(lines[k]));
+        end
+        if (!u_host.go_cycle.exists(tags[k]) || !u_host.snoop_cycle.exists(snoop_tags[k]) ||
+            (hold_snoops ? !granted[k] : !held_taken(lines[k], start)))
+          done = 0;
+      end
+      if (++waited > (hold_snoops ? 300 : 100)) begin
+        if (hold_snoops)
+          fail($sformatf("%s: grants never taken", what));
+        break;
+      end
+    end while (!done);
+    if (hold_snoops) begin
+      cycles(10);
+      u_acc.snp_ready_percent = 100;
+    end else begin
+      u_acc.rsp_hold = 0;
+    end
+    waited = 0;
+    while (!(granted[0] && granted[1] && granted[2] && granted[3])) begin
+      @(posedge clk);
+      foreach (lines[k])
+        if (!granted[k] && held_granted(lines[k], start)) begin
+          granted[k] = 1;
+          if (k % 2 == 0)
+            void'(acc_write(lines[k]));
+        end
+      if (++waited > 300) begin
+        fail($sformatf("%s: grants never taken", what));
+        break;
+      end
+    end
+    u_host.auto_answer = 1;
+    wait_idle(3000, what);
+    u_host.go_past_snoop = 0;
+    foreach (lines[k])
+      if (!u_host.go_cycle.exists(tags[k]) || !u_host.snoop_cycle.exists(snoop_tags[k]) ||
+          u_host.go_cycle[tags[k]] - u_host.snoop_cycle[snoop_tags[k]] != spacing)
+        fail($sformatf("bench: %s: SnpInv and GO of line %s did not leave %0d cycles apart", what, hex(lines[k]),
+                       spacing));
+
+    // where each SnpInv was taken against its grant, then a later snoop of the line at the ports
+    foreach (lines[k]) begin
+      string line_what = {held_variant_name(k), " ", what};
+      string order;
+      bit reached;
+      scene = line_what;
+      if (!held_taken(lines[k], start))
+        order = "filter";
+      else if (u_acc.snoop_cycle_of[lines[k]] < u_acc.response_cycle_of[lines[k]])
+        order = "before";
+      else
+        order = "after";
+      if (hold_snoops && order != "after")
+        fail($sformatf("bench: %s: SnpInv of line %s not taken after its grant (%s)", line_what, hex(lines[k]),
+                       order));
+      if (order == "after") begin
+        check_line_dropped(lines[k], later_op, line_what, reached);
+      end else begin
+        int sent = u_acc.cycle;
+        check_line_kept(lines[k], later_op, 0, line_what);
+        reached = u_acc.snoop_cycle_of.exists(lines[k]) && u_acc.snoop_cycle_of[lines[k]] >= sent;
+      end
+      outcomes[k] = {order, reached ? "/acc" : "/filter"};
+    end
+    scene = "";
+  endtask
+
+  task automatic test_held_snoops();
+    logic [2:0] gos [2] = '{GO_E, GO_M};
+    int round = 0;
+    keep_shared_mode = 1;
+    grant_writes = 0;
+
+    // SnpInv one to four cycles ahead of GO-E and GO-M, taken after the grant and then before it
+    for (int mode = 0; mode < 2; mode++)
+      foreach (gos[g]) begin
+        string outcomes [4] = '{default: ""};
+        for (int spacing = 1; spacing <= 4; spacing++) begin
+          string round_outcomes [4];
+          held_snoop_round(mode == 0, gos[g], spacing, round, round_outcomes);
+          round++;
+          foreach (outcomes[k])
+            outcomes[k] = {outcomes[k], $sformatf(" %0d:%s", spacing, round_outcomes[k])};
+        end
+        foreach (outcomes[k])
+          $display("%s %s, %s, SnpInv taken and later %s answered by spacing:%s", held_variant_name(k),
+                   go_name(gos[g]), held_side_name(mode == 0), snoop_name(gos[g] == GO_E ? SNP_DATA : SNP_INV),
+                   outcomes[k]);
+      end
+    grant_writes = 1;
+  endtask
+
   // limits: credits and pools, full tables, victim writebacks, XlateDrop
 
   task automatic case_fill_burst();
@@ -2832,6 +3058,7 @@ module dcoh_tb;
       "registers": test_registers();
       "races": test_races();
       "grant_races": test_grant_races();
+      "held_snoops": test_held_snoops();
       "limits": test_limits();
       "random": run_random(6000, seed == 3 ? 4 : 16, seed == 3 ? 14 : 10, seed);
       default: fail($sformatf("unknown test %s", test));

@@ -82,6 +82,7 @@
       "+test=registers",
       "+test=races",
       "+test=grant_races",
+      "+test=held_snoops",
       "+test=limits",
       "+test=random +seed=1",
       "+test=random +seed=3"
