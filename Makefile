@@ -111,7 +111,7 @@ build/$(1)/netlist.key: build/$(1)/synth.done
 	@test -f $$@
 
 build/$(1)/floorplan.key: build/$(1)/netlist.key $(if $(filter dcoh,$(1)),$(foreach block,$(PARTITIONS),$(call views_made,$(block)))) FORCE
-	@scripts/stamp $$@ $$(filter-out FORCE,$$^) constraints/$(1).func.sdc $(FLOW_LIB) flow/$(1)/outline.mk $(filter-out flow/$(1)/clock.tcl flow/$(1)/route.tcl flow/$(1)/eco.tcl,$(wildcard flow/$(1)/*.tcl))
+	@scripts/stamp $$@ $$(filter-out FORCE,$$^) constraints/$(1).func.sdc $(FLOW_LIB) flow/$(1)/outline.mk $(filter-out flow/$(1)/clock.tcl flow/$(1)/route.tcl flow/$(1)/post_global_route.tcl flow/$(1)/reroute.tcl flow/$(1)/eco.tcl,$(wildcard flow/$(1)/*.tcl))
 
 build/$(1)/floorplan.done: build/$(1)/floorplan.key
 	$$(call orfs,$(1),views) clean_floorplan
@@ -138,11 +138,14 @@ build/$(1)/cts.done: build/$(1)/cts.key
 	cp $$< $$@
 
 build/$(1)/global_route.key: build/$(1)/cts.done FORCE
-	@scripts/stamp $$@ $$(filter-out FORCE,$$^) $(ROUTE_LIB) $(wildcard flow/$(1)/route.tcl)
+	@scripts/stamp $$@ $$(filter-out FORCE,$$^) $(ROUTE_LIB) $(wildcard flow/$(1)/route.tcl flow/$(1)/post_global_route.tcl flow/$(1)/reroute.tcl)
 
+# The top's step repairs in its hook and is then routed again by CUGR in a session of its own
+# (flow/dcoh/reroute.tcl).
 build/$(1)/global_route.done: build/$(1)/global_route.key
 	$$(call orfs,$(1),views) clean_route
 	$$(call orfs,$(1),views) do-5_1_grt
+	$(if $(filter dcoh,$(1)),$$(call orfs,$(1),views) run RUN_SCRIPT=$(CURDIR)/flow/$(1)/reroute.tcl RUN_LOG_NAME_STEM=5_1_grt_reroute)
 	cp $$< $$@
 
 build/$(1)/route.done: build/$(1)/global_route.done

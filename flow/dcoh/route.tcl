@@ -19,10 +19,11 @@ set_global_routing_layer_adjustment M2-M7 0.10
 
 # The flow's incremental global routes, after its repairs at this step and after antenna repair,
 # are FastRoute's whatever the first route was, and they took a moved repeater's net over the
-# slice column back round it. The step's timing repair and antenna repair are left to the ECO
-# stage and to the detailed router's own antenna repair.
+# slice column back round it. The step's repair is made instead in the top's own hook, after which
+# reroute.tcl routes the whole design again by CUGR. Antenna repair is left to the detailed router.
 set ::env(SKIP_INCREMENTAL_REPAIR) 1
 set ::env(MAX_REPAIR_ANTENNAS_ITER_GRT) ""
+set ::env(POST_GLOBAL_ROUTE_TCL) $::env(LEVEL_DIR)/post_global_route.tcl
 
 set cleared 0
 foreach net [[ord::get_db_block] getNets] {
