@@ -2401,11 +2401,162 @@ module dcoh_tb;
     scene = "";
   endtask
 
+  // Let exactly one transfer through acc_rsp or acc_snp while the other channel stays as it is. The model
+  // registers its ready from the knob at the rising edge, so the knob is changed at the falling edge.
+  task automatic release_one(bit snoop);
+    @(negedge clk);
+    if (snoop)
+      u_acc.snp_ready_percent = 100;
+    else
+      u_acc.rsp_hold = 0;
+    @(negedge clk);
+    if (snoop)
+      u_acc.snp_ready_percent = 0;
+    else
+      u_acc.rsp_hold = 1;
+  endtask
+
+  // The tag is looked up in steps because Verilator may still read the entry behind a false exists(), and that
+  // read adds the key to the model's outstanding requests.
+  function automatic bit response_waiting(line_t line);
+    if (!acc_rsp_valid || !u_acc.outstanding.exists(acc_rsp_tag))
+      return 0;
+    return u_acc.outstanding[acc_rsp_tag].line == line;
+  endfunction
+
+  // An upgrade of a shared line and a read of another line of the same slice. The other line's response waits on
+  // acc_rsp ahead of the upgrade's grant, and the upgrade's SnpInv waits on acc_snp, marked by its GO. The other
+  // response is taken first, then the SnpInv, then the grant. The SnpInv was taken before its own grant, so its
+  // answer must not overwrite the grant, and a later snoop of the written line must reach acc_snp.
+  task automatic case_mark_past_other_response(logic [2:0] request_op, logic [2:0] go, int slice, int unsigned base);
+    line_t target = make_line(base, {8'(176 + slice), 2'(slice)});
+    line_t other = make_line(base + 1, {8'(184 + slice), 2'(slice)});
+    logic [2:0] other_op = request_op == REQ_RDOWN ? REQ_RDSHARED : REQ_RDOWNNODATA;
+    logic [7:0] tag;
+    logic [7:0] other_tag;
+    logic [11:0] snoop_tag;
+    int start;
+    int snoop_due;
+    int count;
+    int waited = 0;
+    string other_response = "grant";
+    string what;
+    if (other_op == REQ_RDSHARED)
+      other_response = "fill";
+    what = $sformatf("%s %s, SnpInv taken after the %s of another line of its slice and before its own grant",
+                     request_name(request_op), go_name(go), other_response);
+    scene = what;
+    acquire_one(target, REQ_RDSHARED, 0);
+    if (acc_state_of(target) != SF_S)
+      fail($sformatf("bench: line %s not shared before its upgrade", hex(target)));
+
+    // both requests at the host, and the line of a RdOwn ahead of its GO
+    u_host.auto_answer = 0;
+    u_acc.push_request(request_op, target);
+    u_acc.push_request(other_op, other);
+    wait_line_at_host(target);
+    wait_line_at_host(other);
+    tag = tag_of(target);
+    other_tag = tag_of(other);
+    if (request_op == REQ_RDOWN) begin
+      u_host.send_data(tag);
+      while (!u_host.requests[tag].data_sent) begin
+        @(posedge clk);
+        if (++waited > 200) begin
+          fail($sformatf("%s: the host never sent line %s", what, hex(target)));
+          break;
+        end
+      end
+      cycles(10);
+    end
+
+    // other response held on acc_rsp
+    start = u_acc.cycle;
+    u_acc.rsp_hold = 1;
+    u_acc.snp_ready_percent = 0;
+    if (other_op == REQ_RDSHARED)
+      u_host.send_data(other_tag);
+    u_host.send_go(other_tag, other_op == REQ_RDSHARED ? GO_S : GO_E);
+    waited = 0;
+    while (!response_waiting(other)) begin
+      @(posedge clk);
+      if (++waited > 200) begin
+        fail($sformatf("bench: %s: response of line %s never reached acc_rsp", what, hex(other)));
+        break;
+      end
+    end
+
+    // SnpInv, then the GO three cycles later, both held at the accelerator
+    u_host.go_past_snoop = 1;
+    u_host.go_cycle.delete(tag);
+    snoop_due = u_host.cycle + 4;
+    snoop_tag = u_host.send_snoop_at(SNP_INV, target, snoop_due);
+    u_host.snoop_cycle.delete(snoop_tag);
+    u_host.send_go_at(tag, go, snoop_due + 3);
+    waited = 0;
+    while (!(u_host.go_cycle.exists(tag) && u_host.snoop_cycle.exists(snoop_tag))) begin
+      @(posedge clk);
+      if (++waited > 200) begin
+        fail($sformatf("%s: SnpInv or GO never left the host", what));
+        break;
+      end
+    end
+    cycles(30);
+    if (!u_host.go_cycle.exists(tag) || !u_host.snoop_cycle.exists(snoop_tag) ||
+        u_host.go_cycle[tag] - u_host.snoop_cycle[snoop_tag] != 3)
+      fail($sformatf("bench: %s: SnpInv and GO of line %s did not leave 3 cycles apart", what, hex(target)));
+    if (!(acc_snp_valid && acc_snp_addr == target))
+      fail($sformatf("bench: %s: SnpInv of line %s not waiting on acc_snp", what, hex(target)));
+    if (!response_waiting(other))
+      fail($sformatf("bench: %s: response of line %s no longer first on acc_rsp", what, hex(other)));
+
+    // other response alone, then the SnpInv alone, then the grant
+    count = u_acc.responses;
+    release_one(0);
+    cycles(8);
+    if (u_acc.responses != count + 1 || !held_granted(other, start) || held_granted(target, start))
+      fail($sformatf("bench: %s: the response of line %s was not taken alone", what, hex(other)));
+    count = u_acc.snoops_accepted;
+    release_one(1);
+    cycles(8);
+    if (u_acc.snoops_accepted != count + 1 || !held_taken(target, start) || held_granted(target, start))
+      fail($sformatf("bench: %s: the SnpInv of line %s was not taken alone", what, hex(target)));
+    u_acc.rsp_hold = 0;
+    u_acc.snp_ready_percent = 100;
+    waited = 0;
+    while (!held_granted(target, start)) begin
+      @(posedge clk);
+      if (++waited > 200) begin
+        fail($sformatf("%s: grant of line %s never taken", what, hex(target)));
+        break;
+      end
+    end
+    u_host.auto_answer = 1;
+    wait_idle(2000, what);
+    u_host.go_past_snoop = 0;
+    if (!(held_granted(other, start) && held_taken(target, start) && held_granted(target, start) &&
+          u_acc.response_cycle_of[other] < u_acc.snoop_cycle_of[target] &&
+          u_acc.snoop_cycle_of[target] < u_acc.response_cycle_of[target]))
+      fail($sformatf("bench: %s: response of line %s, then SnpInv and grant of line %s, not taken in that order",
+                     what, hex(other), hex(target)));
+    else
+      $display("%s: response of line %s taken at cycle %0d, SnpInv at %0d, grant at %0d", what, hex(other),
+               u_acc.response_cycle_of[other] - start, u_acc.snoop_cycle_of[target] - start,
+               u_acc.response_cycle_of[target] - start);
+
+    check_line_kept(target, go == GO_E ? SNP_DATA : SNP_INV, 0, what);
+    scene = "";
+  endtask
+
   task automatic test_held_snoops();
     logic [2:0] gos [2] = '{GO_E, GO_M};
     int round = 0;
     keep_shared_mode = 1;
     grant_writes = 0;
+
+    // SnpInv marked by its GO, taken after another response of its slice
+    case_mark_past_other_response(REQ_RDOWNNODATA, GO_E, 1, 32'h7600);
+    case_mark_past_other_response(REQ_RDOWN, GO_M, 2, 32'h7610);
 
     // SnpInv one to four cycles ahead of GO-E and GO-M, taken after the grant and then before it
     for (int mode = 0; mode < 2; mode++)
