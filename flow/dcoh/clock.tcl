@@ -321,7 +321,11 @@ proc build_partition_trunk {} {
   # over both corners, is best; then the unit's tap alike.
   # Paths from ports are left out: until the SDC is read again after the tree, input delays count
   # from the ideal clock, and the unit's link inputs then read 730 ps of hold to miss.
-  set launchers [concat [all_registers -clock_pins] [get_pins [lmap entry $::partition_pins {string cat [lindex $entry 0] /clk}]]]
+  # Paths from axi_clk's registers are left out too. That tree is delayed to clk's median only
+  # further down, so here it is about 600 ps early. A chain start taken beside a north scan_in pin
+  # can be an axi_clk flop, and two such hops into the unit's scan_in then read -208 ps of hold,
+  # which moved the unit two stages early and failed the crossings out of it.
+  set launchers [concat [all_registers -clock_pins -clock clk] [get_pins [lmap entry $::partition_pins {string cat [lindex $entry 0] /clk}]]]
   set slice_names [lmap tap $taps {lindex $tap 0}]
   set slice_clocks [get_pins [lmap name $slice_names {string cat $name /clk}]]
   set slice_inputs [get_pins -of_objects [get_cells $slice_names] -filter "direction==input && name!=clk"]
