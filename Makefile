@@ -23,7 +23,17 @@ ECO_ROUNDS_host_channel ?= 2
 ECO_ROUNDS_dcoh ?= 1
 eco_rounds = $(ECO_ROUNDS_$(1))
 ECO_SCRIPT_dcoh := scripts/route_swap_eco.tcl scripts/vt_swap.tcl
-eco_script = $(or $(firstword $(ECO_SCRIPT_$(1))),scripts/route_eco.tcl)
+# The slice's first round swaps Vt alone and its second repairs hold, slew and ports without setup
+# repair. Its seventeenth-pass route read -100.9 ps extracted; a round that also buffered for setup
+# (783 cells new or moved) left 4,888 violations after its 16 reroute passes and read -397.7 ps,
+# while Vt swaps alone took the same route to -82.2 ps and TNS -20.35 to -1.59 ns
+# (runs/seventeenth_pass.rst).
+ECO_SCRIPT_coherence_slice_1 := scripts/route_swap_eco.tcl scripts/vt_swap.tcl
+ECO_ARGS_coherence_slice_1 := ECO_SETUP_MARGIN=25
+ECO_ARGS_coherence_slice_2 := ECO_SETUP=0
+eco_script = $(or $(firstword $(ECO_SCRIPT_$(1)_$(2)) $(ECO_SCRIPT_$(1))),scripts/route_eco.tcl)
+eco_inputs = $(ECO_SCRIPT_$(1)) $(ECO_SCRIPT_$(1)_1) $(ECO_SCRIPT_$(1)_2)
+eco_words = $(ECO_ARGS_$(1)_1) $(ECO_ARGS_$(1)_2)
 
 # Passes of the detailed router, from flow/lib/backend.mk unless a level names fewer. The slice's
 # fifteenth-pass route came down to 6 violations by pass 21 (2 h 25 min) and to 5 by pass 32, and
@@ -80,12 +90,13 @@ model:
 
 bench:
 
-# One round of the timing ECO (scripts/route_eco.tcl) of level $(1) on database $(2).odb, with its
-# extraction in a session of its own; $(3) names the logs and $(4) the database written. The round's
-# result is extracted too, and stands only when its timing is better (scripts/eco_keep.sh).
+# Round $(5) of the timing ECO (scripts/route_eco.tcl unless the level names another script for it)
+# of level $(1) on database $(2).odb, with its extraction in a session of its own; $(3) names the
+# logs and $(4) the database written. The round's result is extracted too, and stands only when its
+# timing is better (scripts/eco_keep.sh).
 eco_round = $(call orfs,$(1),views) run RUN_SCRIPT=$(CURDIR)/scripts/route_eco_extract.tcl RUN_LOG_NAME_STEM=$(3)_extract ECO_DB=$(2).odb ECO_SPEF=$(2).spef && \
 	grep -q '^route_eco_extract: written' $(call logs,$(1))/$(3)_extract.log && \
-	$(call orfs,$(1),views) $(call eco_route_passes,$(1)) run RUN_SCRIPT=$(CURDIR)/$(call eco_script,$(1)) RUN_LOG_NAME_STEM=$(3) ECO_DB=$(2).odb ECO_SPEF=$(2).spef ECO_OUT=$(4) && \
+	$(call orfs,$(1),views) $(call eco_route_passes,$(1)) run RUN_SCRIPT=$(CURDIR)/$(call eco_script,$(1),$(5)) RUN_LOG_NAME_STEM=$(3) ECO_DB=$(2).odb ECO_SPEF=$(2).spef ECO_OUT=$(4) $(ECO_ARGS_$(1)_$(5)) && \
 	grep -q '^route_eco: written $(4)' $(call logs,$(1))/$(3).log && \
 	$(call orfs,$(1),views) run RUN_SCRIPT=$(CURDIR)/scripts/route_eco_extract.tcl RUN_LOG_NAME_STEM=$(3)_result ECO_DB=$(4) ECO_SPEF=$(basename $(4))_result.spef && \
 	scripts/eco_keep.sh $(call logs,$(1))/$(3)_extract.log $(call logs,$(1))/$(3)_result.log \
@@ -158,12 +169,12 @@ build/$(1)/route.done: build/$(1)/global_route.done
 # repairs judge the nets that they change by placement estimates, and the second round repairs on
 # the first round's extracted result what those estimates missed.
 build/$(1)/eco.key: build/$(1)/route.done FORCE
-	@scripts/stamp $$@ $$(filter-out FORCE,$$^) scripts/route_eco.tcl scripts/route_eco_extract.tcl scripts/eco_keep.sh $(ECO_SCRIPT_$(1)) $(if $(filter-out 2,$(call eco_rounds,$(1))),-- "rounds $(call eco_rounds,$(1))")
+	@scripts/stamp $$@ $$(filter-out FORCE,$$^) scripts/route_eco.tcl scripts/route_eco_extract.tcl scripts/eco_keep.sh $(call eco_inputs,$(1)) $(if $(filter-out 2,$(call eco_rounds,$(1)))$(call eco_words,$(1)),-- "rounds $(call eco_rounds,$(1))" $(call eco_words,$(1)))
 
 # Each round is a stage of its own, since a reroute of the unit takes hours. With no rounds the
 # detailed route stands as it is.
 build/$(1)/eco_1.done: build/$(1)/eco.key
-	$(if $(filter 1 2,$(call eco_rounds,$(1))),$(call eco_round,$(1),5_3_fillcell,5_4_eco,5_4_eco_1.odb))
+	$(if $(filter 1 2,$(call eco_rounds,$(1))),$(call eco_round,$(1),5_3_fillcell,5_4_eco,5_4_eco_1.odb,1))
 	cp $$< $$@
 
 # A second round on a dropped first round would start from the same database and repeat it.
@@ -171,7 +182,7 @@ build/$(1)/eco.done: build/$(1)/eco_1.done
 	$(if $(filter 2,$(call eco_rounds,$(1))),if cmp -s $(call results,$(1))/5_4_eco_1.odb $(call results,$(1))/5_3_fillcell.odb; then \
 	  echo "first ECO round dropped: no second round"; \
 	  cp $(call results,$(1))/5_4_eco_1.odb $(call results,$(1))/5_route.odb && cp $(call results,$(1))/5_4_eco_1.sdc $(call results,$(1))/5_route.sdc; \
-	else $(call eco_round,$(1),5_4_eco_1,5_4_eco_2,5_route.odb); fi)
+	else $(call eco_round,$(1),5_4_eco_1,5_4_eco_2,5_route.odb,2); fi)
 	$(if $(filter 1,$(call eco_rounds,$(1))),cp $(call results,$(1))/5_4_eco_1.odb $(call results,$(1))/5_route.odb && \
 	  cp $(call results,$(1))/5_4_eco_1.sdc $(call results,$(1))/5_route.sdc)
 	cp $$< $$@

@@ -160,14 +160,18 @@ if {[llength $held]} {
 # on the slice's first routed database a round that read +0.5 ps on estimates read -240.8 ps once
 # its reroute was extracted. Hold buffers keep the same margin on the paths that they lengthen.
 set setup_margin [eco_setting ECO_SETUP_MARGIN 25]
+# ECO_SETUP=0 leaves setup to a round of Vt swaps (scripts/route_swap_eco.tcl): on the slice's
+# seventeenth-pass route the setup repair's buffers made a reroute that did not converge.
 # Rebuffering builds its trees from the global routes, and on the unit's second round it stopped
 # on a net whose incremental route reached one of its three pins (RSZ-0074). Setup repair then
 # goes on by sizing and Vt swaps alone.
-if {[catch {repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning -skip_buffer_removal \
-      -max_passes 100000 -verbose} message]} {
-  puts "route_eco: setup repair stopped ($message), again without rebuffering"
-  repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning -skip_buffer_removal -skip_buffering \
-    -max_passes 100000 -verbose
+if {[eco_setting ECO_SETUP 1]} {
+  if {[catch {repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning -skip_buffer_removal \
+        -max_passes 100000 -verbose} message]} {
+    puts "route_eco: setup repair stopped ($message), again without rebuffering"
+    repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning -skip_buffer_removal -skip_buffering \
+      -max_passes 100000 -verbose
+  }
 }
 if {[eco_setting ECO_HOLD 1]} {
   repair_timing -hold -setup_margin $setup_margin -hold_margin $::env(HOLD_SLACK_MARGIN) -max_passes 100000 \

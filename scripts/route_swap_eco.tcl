@@ -1,5 +1,5 @@
-# The top's timing ECO on its routed database: Vt swaps alone, with no change of place or wire
-# (make eco-dcoh, one round)
+# Timing ECO of Vt swaps alone on a routed database, with no change of place or wire: the top's one
+# round and the slice's first (make eco-LEVEL)
 #
 # The flow's incremental global routes are FastRoute's, which took a changed net of the top over
 # the slice column and round it (runs/ninth_pass.rst), so the top's ECO changes no net: an SLVT twin
