@@ -69,6 +69,7 @@ vt_swap_paths route_eco $margin 1000000 $slvt_limit $tree_cells $::env(HOLD_SLAC
 report_eco_timing "after Vt swaps"
 report_checks -path_delay max -group_path_count 5 -format end
 
+release_clock_tree route_eco $tree_cells
 if {[cell_table] ne $cells_before || [llength [$block getNets]] != $nets_before} {
   error "route_eco: a cell moved, changed width, or a net was added or removed; nothing written"
 }

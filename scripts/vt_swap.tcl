@@ -1,5 +1,5 @@
 # Vt swaps on failing setup paths of a routed, extracted database, with no change of place or wire.
-# Sourced by scripts/eco_b0.tcl (B0's swap step) and scripts/route_swap_eco.tcl (the top's A0 ECO);
+# Sourced by scripts/eco_b0.tcl (B0's swap step) and scripts/route_swap_eco.tcl (the A0 swap rounds);
 # both have loaded the database, its SDC and one extraction for each corner, and set ::block.
 
 # The clock tree is frozen: its nets, its buffers and its clock gates are held with dont_touch.
@@ -27,6 +27,20 @@ proc hold_clock_tree {label} {
   }
   puts "$label: [dict size $tree_cells] clock tree cells held"
   return $tree_cells
+}
+
+# The hold is taken off again before a database is written for later repairs: a clock gate left
+# dont_touch stopped the slice's next ECO round in repair_design (RSZ-3006).
+proc release_clock_tree {label tree_cells} {
+  foreach net [$::block getNets] {
+    if {[$net getSigType] eq "CLOCK"} {
+      unset_dont_touch [get_nets [$net getName]]
+    }
+  }
+  foreach name [dict keys $tree_cells] {
+    unset_dont_touch [get_cells $name]
+  }
+  puts "$label: [dict size $tree_cells] clock tree cells released"
 }
 
 # SLVT cells among the standard cells, counted as in the flow's cell mix (fill, decap, taps and
