@@ -791,3 +791,27 @@ the runs were made over, with the RTL and flow files of the working tree.
      - not read
      - 763591c
      - :doc:`sixteenth_pass`
+   * - ``coherence_slice`` (third filter mend, register tree balanced)
+     - GDS with no ECO (stock round dropped), sign-off (FAIL)
+     - -100.9 at sign-off; -174.1 at global route before repair, -35.9 after
+     - -20,210 at sign-off
+     - -36.1 ps at FF on 121 endpoints (sign-off)
+     - 0
+     - 0 after pass 14
+     - not read
+     - 48,658 after the tree
+     - 642 failing at sign-off
+     - 5f9a6c1
+     - :doc:`seventeenth_pass`
+   * - ``dcoh`` (sixteenth pass's partition views)
+     - global route with its repair and second CUGR route
+     - -108.2 after the tree; -398.5 at global route
+     - -1,111 after the tree; -3,377 at global route
+     - met after the tree (13,976 buffers); -58.8 ps at global route
+     - 6,935 (CUGR)
+     - not run
+     - 62.1% after the tree
+     - 57,784 after the tree
+     - 107 after the tree
+     - 5f9a6c1
+     - :doc:`seventeenth_pass`

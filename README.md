@@ -10,29 +10,38 @@ channel unit `host_channel`, and the hardened `coherence_slice`, placed four tim
 ![dcoh, routed: placement density of its final database](runs/dcoh.png)
 
 
-**Status: not signed off.** Sixteenth pass (`runs/sixteenth_pass.rst`, 763591c): the slice, on the RTL with the two
-filter faults mended (f1894eb), is routed to GDS and signed off with SIGNOFF FAIL (21 checks passing). Its route
-ended after 24 passes with 6 violations at the high line-buffer half's pin corner, and its ECO round read -725.1 ps
-extracted against -402.9 ps before it and was dropped, so the GDS carries no ECO. The routed tree gives the filter
-stages about 190 ps more clock latency than the table entries' gated clones, which placement parasitics hid. The
-top, built on the unit's final views and the slice's global-route views (estimates), is routed (2 violations) and has
-its first ECO round, Vt swaps alone, which moves no wire (setup -631.3 to -573.9 ps); its GDS merges both partitions,
-but its sign-off run was not made, and only its crossings (on the narrowed waiver), structure and placement checks
-ran and pass. Flat timing fails (setup -655.0 ps, hold -155.5 ps at SS). The unit is as in the fifteenth pass
-(SIGNOFF OPEN, 24 passing). `make signoff` has not run end to end, and B0 was not run. Each figure names the run
-and commit that gave it.
+**Status: not signed off.** Seventeenth pass (`runs/seventeenth_pass.rst`): the slice's RTL changed for a third
+fault of the filter's snoop mark (0661b78), so the slice was built again from synthesis, with its plain registers'
+tree brought to its gated branches (0364a5f). Its detailed route is clean, and its GDS with no ECO cells gave
+SIGNOFF FAIL with 21 checks passing: routing, DRC and LVS pass but failed on their stale pending rows (since removed),
+and slack (setup -100.9 ps, hold -36.1 ps at FF), electrical, clocks, ir and record are open. The ECO stage's stock
+round on it did not reroute clean and was dropped; the stage now swaps Vt first (-82.2 ps on the same extraction) and
+repairs hold, slew and ports without setup repair in its second round. The top's RTL changed with the slice's (its snoop merge
+returns a slice's credit at the `acc_snp` transfer), so the top's GDS of the sixteenth pass no longer matches the
+RTL; the top has a new repair after its global route and a corrected tap search in its tree, and waits for the
+slice's final views. The unit is as in the fifteenth pass (SIGNOFF OPEN, 24 passing). `make signoff` has not run
+end to end, and B0 was not run. Each figure names the run and commit that gave it.
+
+| level | RTL of its GDS | GDS made by | state |
+|---|---|---|---|
+| `coherence_slice` | 0661b78 (current) | seventeenth pass, 66ebdf1 | SIGNOFF FAIL (no ECO) |
+| `host_channel` | 8f32c0e (current; the unit's RTL has not changed since) | fifteenth pass, 143f852 | SIGNOFF OPEN |
+| `dcoh` | f1894eb (stale: `top_snp_merge.sv` changed in 0661b78) | sixteenth pass, 763591c | to be built again on the slice's final views |
+
+RTL freeze stands at 0661b78. Every level's RTL is as in that commit, and a later change needs a fault that the
+bench shows. The outline in the limits is taken from the routed areas of `runs/twelfth_pass.rst`.
 
 ## Targets
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | placed timing, slice | WNS no worse than -53 ps at SS, 1.0638 ns, 5% OCV, 30 ps uncertainty | WNS +29.9 ps, TNS 0 after repair; 38,682 cells, 47.2% | `runs/fifth_pass.rst`, 0ff23ec |
-| clock tree, slice | setup and hold met | WNS -0.0 ps, hold met; 45,800 cells, 2,788 hold buffers | `runs/fifth_pass.rst`, 0ff23ec |
-| global route, slice | no overflow | none after 12 extra passes, 10% of each layer held back; flow's last estimate -0.6 ps | `runs/fifth_pass.rst`, 0ff23ec |
-| sign-off, slice (GDS by make) | SIGNOFF PASS | SIGNOFF FAIL on the fixed filter RTL, 21 checks passing: slack (setup -402.9 ps at SS on 1,224 endpoints, `s2_way_valid[1]` to table entry 27; output setup -139.5 ps; hold -155.5 ps SS, -96.9 ps FF on scan hops), electrical (481 slew pins, 0.502 ns; 4 input ports with no buffer), clocks (port registers up to 132.5 ps from the mean), ir (0.542% VDD, 0.524% VSS), routing and lvs (6 route violations, 2 shorts, at the high line-buffer half's pin corner), drc (M4.AUX.3 at the same spot), record; equivalence, gatesim, bench, coverage, mutants, crossings and the rest pass | `make verdict-coherence_slice`, `runs/sixteenth_pass.rst`, 37c4e6e |
-| ECO stage, slice | setup and hold met, routed clean | one round (91 slew, 305 setup and 544 hold buffers, 2,531 cells) read -124.7 ps on estimates and -725.1 ps extracted against -402.9 ps before, and was dropped; the second round is skipped after a dropped first; the GDS is the detailed route with no ECO | `runs/sixteenth_pass.rst`, 37c4e6e |
+| clock tree, slice | setup and hold met | plain registers' root chain one link shorter (354.4 to 337.7 ps against the gated registers' 337.6 ps); -1.8 ps after repair, 48,658 cells, 5,257 hold buffers | `runs/seventeenth_pass.rst`, 0364a5f |
+| global route, slice | no overflow | none; -174.1 ps before repair, -35.9 ps (TNS -207 ps) after | `runs/seventeenth_pass.rst`, 0364a5f |
+| sign-off, slice (GDS by make) | SIGNOFF PASS | SIGNOFF FAIL with no ECO cells, 21 checks passing: routing, drc and lvs pass but failed on stale pending rows (since removed); open: slack (setup -100.9 ps at SS on 642 endpoints, `s2_valid` to a table entry's clock gate enable; output setup -53.3 ps; hold -11.7 ps SS, -36.1 ps FF on 121 endpoints), electrical (232 slew pins at the scan enable tree, 0.453 ns; 4 input ports with no buffer), clocks (port registers up to 106.4 ps from the mean), ir (0.536% VSS; VDD passes), record; equivalence, gatesim, bench, coverage, mutants, crossings and the rest pass | `make verdict-coherence_slice`, `runs/seventeenth_pass.rst`, 5f9a6c1 |
+| ECO stage, slice | setup and hold met, routed clean | the stock round (783 cells new or moved) left 4,888 violations after its 16 reroute passes, read -397.7 ps extracted against -100.9 ps and was dropped; Vt swaps alone read -82.2 ps, TNS -1.59 ns (453 swaps); the stage now swaps first and repairs hold, slew and ports in its second round | `runs/seventeenth_pass.rst`, 66ebdf1 |
 | routed slice | die, core, utilization | die 224.64 x 116.928 um, core 25,895.0 um2, macros 6,112.7 um2, 46,054 cells (7,325.7 um2 with taps), 51.9% | `runs/sixth_pass.rst`, 3529aa3 |
-| detailed route, slice | no violations | 6 left when the route ended after its 24 passes (35,706 after the first), 5 of them against the supply's via stack above the high line-buffer half's pin corner; 2 h 52 min, 23.4 GB, beside the top's route | `runs/sixteenth_pass.rst`, d0f257a |
+| detailed route, slice | no violations | none after 14 passes (31,872 after the first), 1 h 25 min on 6 threads, 22.4 GB | `runs/seventeenth_pass.rst`, 0364a5f |
 | placed timing, host channel unit | as above | WNS +12.8 ps, TNS 0 after repair, 1 endpoint short of B0 | `runs/fifteenth_pass.rst`, 143f852 |
 | clock tree, host channel unit | setup and hold met | WNS +1.8 ps at placement parasitics, hold met; 7,704 hold buffers, 712 clones; BUFx4 to BUFx12f tree without dummy loads under clones of at most 32 registers within 40 um, chains ordered by the tree | `runs/fifteenth_pass.rst`, 143f852 |
 | global route, host channel unit | no overflow | none; setup +0.8 ps after repair (hold is left to the ECO stage) | `runs/fifteenth_pass.rst`, 143f852 |
@@ -40,11 +49,11 @@ and commit that gave it.
 | ECO stage, host channel unit | setup and hold met, routed clean | two rounds, both kept on their extracted timing: 435 cells then 49, each rerouted clean; extracted setup -49.5 to -27.6 to +10.2 ps, hold -21.0 to +0.5 to +1.1 ps | `runs/fifteenth_pass.rst`, 143f852 |
 | sign-off, host channel unit (GDS by make) | SIGNOFF PASS | SIGNOFF OPEN, 24 checks passing: setup met (+10.0 ps SS, +101.9 TT, +149.7 FF); hold -7.8 ps SS, -2.2 TT, -2.5 FF, all from input ports; electrical (10 slew pins at SS, worst 0.373 ns); clocks (port registers up to 102.5 ps from the mean, 908 of 4,343); ir (0.536% VDD, 0.574% VSS); record; routing, drc, lvs, equiv, gatesim, bench, coverage, mutants, crossings and the rest pass | `make verdict-host_channel`, `runs/fifteenth_pass.rst`, 143f852 |
 | placed timing, top | as above | WNS +98.4 ps, TNS 0 after repair, no endpoint short of B0, with both final views; 672 buffers from the slew limit | `runs/eleventh_pass.rst`, 65be21e |
-| global route, top | no overflow | by CUGR at the partitions' capacity of 0.10 on both final views, after the pins were spread and the density lowered: 4,861 overflow, setup -151.9 ps (TNS -8.4 ns; the write data broadcast to slice 0 and its port clock gate's enables), hold -33.3 ps; on d593606's floorplan 6,237 and -765.8 ps | `runs/eleventh_pass.rst`, 65be21e |
+| global route, top | no overflow | by CUGR, repaired on its routes and routed again by CUGR in a session of its own: 6,935 overflow, setup -398.5 ps, TNS -3.38 ns, hold -58.8 ps on global-route parasitics (estimates on the sixteenth pass's partition views); the sixteenth pass's route with no repair read -787.4 ps | `runs/seventeenth_pass.rst`, 5f9a6c1 |
 | detailed route, top | no violations | 2 left after 64 passes (17,534 after the first), M6 shorts at slices 1 and 2's obstructions; 1 h 55 min, 29.4 GB, beside the slice's route, on the slice's global-route views | `runs/sixteenth_pass.rst`, d0f257a |
 | sign-off, top (GDS by make) | SIGNOFF PASS | not run on this pass's GDS; crossings (on the narrowed static waiver), structure and placement pass (`--only`); flow figures, estimates on the slice's global-route views: extracted setup -631.3 ps, -573.9 ps after the Vt-swap round (166 swaps), hold -92.6 ps; the last full run, twelfth pass (f90d55c), failed slack, electrical, clocks, ir, drc, routing, levels and record | `runs/sixteenth_pass.rst`, 763591c; `runs/twelfth_pass.rst` |
 | flat timing | met at SS and FF in both modes | FAIL: func SS setup -655.0 ps (TNS -531.2 ns, the slices' misses included), hold -155.5 ps; func FF setup -278.1 ps, hold -109.0 ps; shift SS hold -155.5 ps, FF -109.0 ps; every loaded driver annotated | `make flat-timing`, `runs/sixteenth_pass.rst`, 763591c |
-| clock tree, top | setup and hold met; partitions balanced against their views | roots grouped, taps moved to the best crossing hold at both corners, chains ordered by the tree; on both final views 9,124 hold buffers (2,946 endpoints), crossing hold before them -48.3 ps (slices), -1.9 ps (unit), -101.9 ps (`axi_clk`); after global route hold -33.3 ps | `runs/eleventh_pass.rst`, 65be21e |
+| clock tree, top | setup and hold met; partitions balanced against their views | taps judged on `clk`'s launchers: unit +7 stages (worst crossing hold 22.7 ps), slices +3 (-24.8 ps), `axi_clk` -93.7 ps before repair; hold met with 13,976 buffers, setup -108.2 ps after the tree, 107 endpoints short of B0 (the sixteenth pass's partition views) | `runs/seventeenth_pass.rst`, 5f9a6c1 |
 | main clock, B0 | 1.0204 ns by ECO, at most 4% of cells disturbed | not run; B0 gap of the top's final database: 900 endpoints (364 failing at A0), 6,853 cells against 2,124 (f90d55c); of the unit's: 202 endpoints (20 failing at A0), 961 cells against 2,899 (01b162b; 689 and 2,509 before); of the slice's: 901 endpoints (355 failing at A0), 2,747 cells against 1,892 (983eac1) | `runs/twelfth_pass.rst`, `runs/eighth_pass.rst`, `runs/tenth_pass.rst` |
 | device requests accepted | 1,000 per 1,000 cycles | 1,000 | bench `+test=workload`, e1a516b |
 | host snoops accepted | 1,000 per 1,000 cycles | 1,000 (800 with every snoop hitting) | bench `+test=workload`, `+test=all_hit` |
@@ -71,30 +80,15 @@ a sign-off run on every level; in the unit, hold at every corner in both modes, 
 Icarus on a Yosys translation of the RTL, because Icarus rejects a variable index into the outer dimension of some
 packed arrays followed by a further select; `READER=icarus` makes it read the RTL itself and fail.
 
-Open: everything in `signoff/pending`. At the top (`runs/sixteenth_pass.rst`): its sign-off run on a build over
-the slice's final views; repair after its global route, since its only ECO round swaps Vt and drivers sized on
-placement estimates stay on long routed nets (969 ps on the BUFx3 net to `u_slice3/areq_xtag[9]`); hold at `axi_clk`
-registers fed from `clk` and at the response merge's places fed from the slices; the M6 shorts at the slices'
-obstructions. In the slice (`runs/sixteenth_pass.rst`): the routed tree's 190 ps between the filter stages and the
-table entries' gated clones, the long routes and 5 route violations at the high line-buffer half's pin corner, and
-so no hold repair, port buffers or slew repair, since the ECO round on this route made setup worse. In the unit
-(`runs/fifteenth_pass.rst`): hold on input ports against sign-off's reference pin, ten slew pins, port skew at the
-snoop pool's late output registers, and IR drop at the tree's delay buffers. B0 and a whole `make signoff` run.
-Cell counts above the estimates.
-
-The fifteenth pass changed the slice's RTL for two faults that left the filter below the accelerator's state (a host
-snoop in S1 or S2 when an upgrade's GO wrote its way, and GO-S for a RdOwnNoData), each found failing by the bench run
-`+test=grant_races` (commit f1894eb, `runs/fifteenth_pass.rst`).
-
-RTL freeze is declared at f90d55c: the RTL is as at 822b040, and the outline for the freeze is taken from the routed
-areas of `runs/twelfth_pass.rst`. No run of the first full pass has called for an RTL change: each miss above has a
-cause in the floorplan, the grid, the trees or the repair steps, and the slice's gate-level miss proved a fault of the
-test. The fourteenth pass changed the RTL for the port clock gates whose enables came from a port's valid
-(`hc_group_queue`, `slice_queue`, `top_wdata_steer`, commit 8f32c0e), after finer clones had not shortened the gates'
-lead (`runs/thirteenth_pass.rst`, `runs/fourteenth_pass.rst`). The RTL's last edit (822b040) put the unit's
-checks after reset, for simulation only, and left its netlist as it was. The last RTL changes to the netlist were the
-reset registers (two stages in the top, one more at each slice's pin, commits 5c2b5ee and b3c74eb), made because
-placement showed the B0 gap made of reset paths.
+Open: everything in `signoff/pending`. In the slice (`runs/seventeenth_pass.rst`): its ECO stage, whose stock
+round did not reroute clean; setup (-100.9 ps with no ECO, -82.2 ps after Vt swaps), hold, the scan enable tree's
+slew, port buffers, port skew at the late request-address registers, and the VSS drop at one tree buffer. At the top
+(`runs/seventeenth_pass.rst`, `runs/sixteenth_pass.rst`): a build on the slice's final views and its sign-off run;
+nets that its second CUGR route takes the long way through the east strip; hold at `axi_clk` registers fed from `clk`
+and at the response merge's places fed from the slices; the M6 shorts of the sixteenth pass's route at the slices'
+obstructions. In the unit (`runs/fifteenth_pass.rst`): hold on input ports against sign-off's reference pin, ten
+slew pins, port skew at the snoop pool's late output registers, and IR drop at the tree's delay buffers. B0 and a
+whole `make signoff` run. Cell counts above the estimates.
 
 The survivors of the mutant draw at ad94e46 (`signoff run signoff/LEVEL.toml --only mutants` on each level) are
 within their bars, each for the reason given.
