@@ -164,3 +164,19 @@ the checks themselves pass, and the rows are gone. Against the sixteenth pass, s
 to -100.9 ps (1,224 to 642 endpoints), hold from -155.5 to -36.1 ps, slew pins from 481 to 232, port
 skew from 132.5 to 106.4 ps. VDD's drop passes now; VSS reads 0.536%. Equivalence, gatesim (24 of
 24), bench, coverage, mutants, crossings, sdc, constrained, exceptions and the rest pass.
+
+The new ECO stage through make
+------------------------------
+
+``make views-coherence_slice`` on the same route (66ebdf1, then 181d715): round 1, Vt swaps alone,
+read -82.2 ps and TNS -1.59 ns extracted, exactly as the trial, and was kept. Round 2 first stopped in
+``repair_design`` with RSZ-3006: the swap round had held the clock tree with ``dont_touch`` and wrote
+its database that way, so a clock gate's enable could not be buffered. The swap round now releases
+the tree before it writes (181d715), and the stage ran again from round 1 with the same result. Round
+2 then added buffers at four input ports, repaired slew and hold (hold +5.0 ps on placement
+estimates; setup untouched at -82.2 ps), and moved or added 487 cells on 953 nets. Its reroute
+stopped on DRT-1231 (a pin with no access point, each time on a net it had not changed) three times,
+after first passes of 5,848 and 1,751 violations, and was still running its last allowed attempt when
+the pass ended; it was not read. The stock round's reroute behaved the same way, so the next thing to
+look at is why pin access fails after these ECO placements, before more passes are given to the
+router.

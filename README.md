@@ -15,8 +15,9 @@ fault of the filter's snoop mark (0661b78), so the slice was built again from sy
 tree brought to its gated branches (0364a5f). Its detailed route is clean, and its GDS with no ECO cells gave
 SIGNOFF FAIL with 21 checks passing: routing, DRC and LVS pass but failed on their stale pending rows (since removed),
 and slack (setup -100.9 ps, hold -36.1 ps at FF), electrical, clocks, ir and record are open. The ECO stage's stock
-round on it did not reroute clean and was dropped; the stage now swaps Vt first (-82.2 ps on the same extraction) and
-repairs hold, slew and ports without setup repair in its second round. The top's RTL changed with the slice's (its snoop merge
+round on it did not reroute clean and was dropped. The stage now swaps Vt in its first round, which make ran and kept
+(-82.2 ps, TNS -1.59 ns, no wire changed), and repairs ports, slew and hold without setup repair in its second, whose
+reroute (487 cells) stopped three times on pins without access points and had not ended when this pass did. The top's RTL changed with the slice's (its snoop merge
 returns a slice's credit at the `acc_snp` transfer), so the top's GDS of the sixteenth pass no longer matches the
 RTL; the top has a new repair after its global route and a corrected tap search in its tree, and waits for the
 slice's final views. The unit is as in the fifteenth pass (SIGNOFF OPEN, 24 passing). `make signoff` has not run
@@ -24,7 +25,7 @@ end to end, and B0 was not run. Each figure names the run and commit that gave i
 
 | level | RTL of its GDS | GDS made by | state |
 |---|---|---|---|
-| `coherence_slice` | 0661b78 (current) | seventeenth pass, 66ebdf1 | SIGNOFF FAIL (no ECO) |
+| `coherence_slice` | 0661b78 (current) | seventeenth pass, 5f9a6c1 (no ECO cells) | SIGNOFF FAIL |
 | `host_channel` | 8f32c0e (current; the unit's RTL has not changed since) | fifteenth pass, 143f852 | SIGNOFF OPEN |
 | `dcoh` | f1894eb (stale: `top_snp_merge.sv` changed in 0661b78) | sixteenth pass, 763591c | to be built again on the slice's final views |
 
