@@ -78,7 +78,7 @@ orfs = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   $(call level_args,$(1),$(2))
 
 # Files of the floorplan and placement steps; those of the tree and routing are keyed from the tree on.
-BACKEND_LIB := flow/lib/post_cts.tcl flow/lib/tree_hook.tcl flow/lib/gate_clones.tcl flow/lib/scan_reorder.tcl flow/lib/incremental_route.tcl flow/lib/tree_balance.tcl
+BACKEND_LIB := flow/lib/post_cts.tcl flow/lib/tree_hook.tcl flow/lib/gate_clones.tcl flow/lib/scan_reorder.tcl flow/lib/incremental_route.tcl flow/lib/tree_balance.tcl flow/lib/delay_links.tcl
 ROUTE_LIB := flow/lib/tree_hook.tcl flow/lib/incremental_route.tcl
 FLOW_LIB := $(filter-out $(BACKEND_LIB),$(wildcard flow/lib/*.tcl)) flow/common.mk
 

@@ -248,12 +248,26 @@ append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
 append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 # A detailed route after an ECO can stop on a pin without an access point (DRT-1231) on a net that
 # was not touched. The nets of the cells that the message names then lose their wires too, and the
-# route runs again, up to three times; a message that names no cell stops the stage.
+# route runs again, up to six times; a message that names no cell stops the stage. The slice's
+# seventeenth-pass repair round (487 cells) stopped so three times, each time on another scan pin,
+# and went on each time. After the sixth stop every signal net loses its wires and is routed again
+# from its guides, once.
 proc eco_detailed_route {args} {
   for {set attempt 1} {[catch {detailed_route {*}$args} message]} {incr attempt} {
     puts "route_eco: detailed route stopped: $message"
-    if {$attempt > 3} {
-      error "route_eco: detailed route stopped $attempt times"
+    if {$attempt == 7} {
+      error "route_eco: detailed route stopped $attempt times, the last after a route of every net"
+    }
+    if {$attempt == 6} {
+      set removed 0
+      foreach net [$::block getNets] {
+        if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+          incr removed
+        }
+      }
+      puts "route_eco: every signal net's wires removed ($removed), routed again from the guides"
+      continue
     }
     # The error carries only its code; the pins that it names are in the session's log.
     set text $message

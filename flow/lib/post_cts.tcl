@@ -43,29 +43,10 @@ foreach bterm [$block getBTerms] {
 }
 puts "post_cts: $port_buffers output ports buffered"
 
-# delay buffers of the tree
-# The tree builder makes its delay chains of the root buffer (BUFx12f), one link beside the next,
-# and the unit's static drop peaked at one of them (delaybuf_148_clk, 0.671% on VDD). A link that
-# drives a single input needs no such drive: it becomes a BUFx4, whose input is a third of the
-# BUFx12f's, so the link before it sees a lighter load as well.
-set downsized 0
-foreach inst [$block getInsts] {
-  if {![string match delaybuf_* [$inst getName]]} continue
-  if {[[$inst getMaster] getName] eq "BUFx4_ASAP7_75t_L"} continue
-  set loads 0
-  set net [[$inst findITerm Y] getNet]
-  foreach iterm [$net getITerms] {
-    if {[$iterm getIoType] eq "INPUT"} {
-      incr loads
-    }
-  }
-  if {$loads != 1 || [llength [$net getBTerms]] > 0} continue
-  replace_cell [get_cells [$inst getName]] BUFx4_ASAP7_75t_L
-  incr downsized
-}
-puts "post_cts: $downsized delay buffers of one load each made BUFx4"
-# The resized links leave the placement parasitics stale (EST-0104 on the unit).
-estimate_parasitics -placement
+# delay links of the tree, each chain of them made of BUFx4 with its delay kept
+# (flow/lib/delay_links.tcl)
+source $::env(FLOW_ROOT)/lib/delay_links.tcl
+downsize_delay_links BUFx4_ASAP7_75t_L
 
 # early port registers
 # Port registers must be clocked within 53.2 ps of the mean arrival (the architecture's port
