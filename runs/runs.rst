@@ -815,3 +815,39 @@ the runs were made over, with the RTL and flow files of the working tree.
      - 107 after the tree
      - 5f9a6c1
      - :doc:`seventeenth_pass`
+   * - ``coherence_slice`` (delay links keep their delay)
+     - GDS by make, first ECO round (Vt swaps) kept, second dropped; sign-off (OPEN)
+     - -45.1 at sign-off; -200.9 at global route before repair, -37.9 after
+     - -480 at sign-off
+     - -41.1 ps at FF on 281 endpoints (sign-off)
+     - 0
+     - 0 after pass 18
+     - not read
+     - 45,536 after the tree
+     - 25 failing at sign-off
+     - 177146c
+     - :doc:`eighteenth_pass`
+   * - ``host_channel`` (register tree balanced, delay links)
+     - tree, global and detailed route; ECO round 1 stopped in its reroute
+     - +1.8 after the tree; +1.5 at global route; -62.5 extracted
+     - -838 extracted
+     - -29.2 ps extracted
+     - 0
+     - 0 after pass 6
+     - not read
+     - 70,490 after the tree
+     - 104 after the tree
+     - 177146c
+     - :doc:`eighteenth_pass`
+   * - ``dcoh`` (slice's seventeenth-pass views, unit's fifteenth-pass views)
+     - global route with its repair and second CUGR route
+     - -14.8 after the tree; -293.8 at global route
+     - -59 after the tree; -952 at global route
+     - met after the tree (6,354 buffers); -73.2 ps at global route
+     - 5,453 (CUGR)
+     - not run
+     - 61.9% after the tree
+     - 53,089 after the tree
+     - 100 after the tree
+     - a41ab69
+     - :doc:`eighteenth_pass`

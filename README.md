@@ -10,24 +10,23 @@ channel unit `host_channel`, and the hardened `coherence_slice`, placed four tim
 ![dcoh, routed: placement density of its final database](runs/dcoh.png)
 
 
-**Status: not signed off.** Seventeenth pass (`runs/seventeenth_pass.rst`): the slice's RTL changed for a third
-fault of the filter's snoop mark (0661b78), so the slice was built again from synthesis, with its plain registers'
-tree brought to its gated branches (0364a5f). Its detailed route is clean, and its GDS with no ECO cells gave
-SIGNOFF FAIL with 21 checks passing: routing, DRC and LVS pass but failed on their stale pending rows (since removed),
-and slack (setup -100.9 ps, hold -36.1 ps at FF), electrical, clocks, ir and record are open. The ECO stage's stock
-round on it did not reroute clean and was dropped. The stage now swaps Vt in its first round, which make ran and kept
-(-82.2 ps, TNS -1.59 ns, no wire changed), and repairs ports, slew and hold without setup repair in its second, whose
-reroute (487 cells) stopped three times on pins without access points and had not ended when this pass did. The top's RTL changed with the slice's (its snoop merge
-returns a slice's credit at the `acc_snp` transfer), so the top's GDS of the sixteenth pass no longer matches the
-RTL; the top has a new repair after its global route and a corrected tap search in its tree, and waits for the
-slice's final views. The unit is as in the fifteenth pass (SIGNOFF OPEN, 24 passing). `make signoff` has not run
+**Status: not signed off.** Eighteenth pass (`runs/eighteenth_pass.rst`): the tree step's resizing of the builder's
+delay links had undone the register trees' balance (plain registers 70 ps after the gated ones); the links now keep
+their chain's delay (a41ab69), and the unit's tree is balanced as the slice's (177146c). The slice was built again from
+its tree by `make`: clean detailed route, -78.5 ps extracted, -45.1 ps after the ECO stage's Vt swaps; the stage's
+second round (ports, slew, hold) left 1,169 route violations after DRT-1231 stops and read -346.1 ps, and was dropped.
+Its GDS gave SIGNOFF OPEN with 23 checks passing: slack (setup -45.1 ps on 25 endpoints, hold -41.1 ps at FF),
+electrical (scan enable slew, port buffers), clocks (port skew 72.2 ps), ir (0.554% VSS, 0.502% VDD) and record are
+open. The unit's rebuild reached a clean detailed route; its ECO rounds did not end in this pass, so its GDS is the
+fifteenth pass's (SIGNOFF OPEN, 24 passing). The top went to global route on the slice's seventeenth-pass views
+(-293.8 ps, 5,453 overflow, estimates); its GDS is still the sixteenth pass's, on stale RTL. `make signoff` has not run
 end to end, and B0 was not run. Each figure names the run and commit that gave it.
 
 | level | RTL of its GDS | GDS made by | state |
 |---|---|---|---|
-| `coherence_slice` | 0661b78 (current) | seventeenth pass, 5f9a6c1 (no ECO cells) | SIGNOFF FAIL |
+| `coherence_slice` | 0661b78 (current) | eighteenth pass, 177146c (first ECO round only; the second dropped) | SIGNOFF OPEN |
 | `host_channel` | 8f32c0e (current; the unit's RTL has not changed since) | fifteenth pass, 143f852 | SIGNOFF OPEN |
-| `dcoh` | f1894eb (stale: `top_snp_merge.sv` changed in 0661b78) | sixteenth pass, 763591c | to be built again on the slice's final views |
+| `dcoh` | f1894eb (stale: `top_snp_merge.sv` changed in 0661b78) | sixteenth pass, 763591c | to be built again on the partitions' final views |
 
 RTL freeze stands at 0661b78. Every level's RTL is as in that commit, and a later change needs a fault that the
 bench shows. The outline in the limits is taken from the routed areas of `runs/twelfth_pass.rst`.
@@ -37,12 +36,12 @@ bench shows. The outline in the limits is taken from the routed areas of `runs/t
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | placed timing, slice | WNS no worse than -53 ps at SS, 1.0638 ns, 5% OCV, 30 ps uncertainty | WNS +29.9 ps, TNS 0 after repair; 38,682 cells, 47.2% | `runs/fifth_pass.rst`, 0ff23ec |
-| clock tree, slice | setup and hold met | plain registers' root chain one link shorter (354.4 to 337.7 ps against the gated registers' 337.6 ps); -1.8 ps after repair, 48,658 cells, 5,257 hold buffers | `runs/seventeenth_pass.rst`, 0364a5f |
-| global route, slice | no overflow | none; -174.1 ps before repair, -35.9 ps (TNS -207 ps) after | `runs/seventeenth_pass.rst`, 0364a5f |
-| sign-off, slice (GDS by make) | SIGNOFF PASS | SIGNOFF FAIL with no ECO cells, 21 checks passing: routing, drc and lvs pass but failed on stale pending rows (since removed); open: slack (setup -100.9 ps at SS on 642 endpoints, `s2_valid` to a table entry's clock gate enable; output setup -53.3 ps; hold -11.7 ps SS, -36.1 ps FF on 121 endpoints), electrical (232 slew pins at the scan enable tree, 0.453 ns; 4 input ports with no buffer), clocks (port registers up to 106.4 ps from the mean), ir (0.536% VSS; VDD passes), record; equivalence, gatesim, bench, coverage, mutants, crossings and the rest pass | `make verdict-coherence_slice`, `runs/seventeenth_pass.rst`, 5f9a6c1 |
-| ECO stage, slice | setup and hold met, routed clean | the stock round (783 cells new or moved) left 4,888 violations after its 16 reroute passes, read -397.7 ps extracted against -100.9 ps and was dropped; Vt swaps alone read -82.2 ps, TNS -1.59 ns (453 swaps); the stage now swaps first and repairs hold, slew and ports in its second round | `runs/seventeenth_pass.rst`, 66ebdf1 |
+| clock tree, slice | setup and hold met | plain registers 357.7 ps against the gated registers' 340.2 ps at placement parasitics (411.0 against 342.6 before the delay links kept their delay); +1.0 ps after repair, 45,536 cells, 2,232 hold buffers | `runs/eighteenth_pass.rst`, a41ab69 |
+| global route, slice | no overflow | none; -200.9 ps before repair, -37.9 ps after (TNS -2.90 ns) | `runs/eighteenth_pass.rst`, a41ab69 |
+| sign-off, slice (GDS by make) | SIGNOFF PASS | SIGNOFF OPEN, 23 checks passing: slack (setup -45.1 ps at SS on 25 endpoints, a fill queue clock gate's enable; output setup -24.7 ps; hold -17.4 ps SS, -41.1 ps FF on 281 endpoints), electrical (364 slew pins at the scan enable tree, 0.502 ns; 4 input ports with no buffer), clocks (port registers up to 72.2 ps from the mean), ir (0.554% VSS, 0.502% VDD at one tree buffer), record; routing, drc, lvs, equivalence, gatesim, bench, coverage, mutants, crossings and the rest pass | `signoff run` on the same database and views as make's, `runs/eighteenth_pass.rst`, 177146c |
+| ECO stage, slice | setup and hold met, routed clean | round 1 (Vt swaps) -78.5 to -45.1 ps, TNS -12.84 to -0.49 ns, kept; round 2 (ports, slew, hold; 741 cells) stopped three times on DRT-1231, left 1,169 route violations and read -346.1 ps, dropped | `runs/eighteenth_pass.rst`, 177146c |
 | routed slice | die, core, utilization | die 224.64 x 116.928 um, core 25,895.0 um2, macros 6,112.7 um2, 46,054 cells (7,325.7 um2 with taps), 51.9% | `runs/sixth_pass.rst`, 3529aa3 |
-| detailed route, slice | no violations | none after 14 passes (31,872 after the first), 1 h 25 min on 6 threads, 22.4 GB | `runs/seventeenth_pass.rst`, 0364a5f |
+| detailed route, slice | no violations | none after 18 passes (31,416 after the first), 2 h 15 min on 6 threads beside the unit's route, 22.1 GB | `runs/eighteenth_pass.rst`, a41ab69 |
 | placed timing, host channel unit | as above | WNS +12.8 ps, TNS 0 after repair, 1 endpoint short of B0 | `runs/fifteenth_pass.rst`, 143f852 |
 | clock tree, host channel unit | setup and hold met | WNS +1.8 ps at placement parasitics, hold met; 7,704 hold buffers, 712 clones; BUFx4 to BUFx12f tree without dummy loads under clones of at most 32 registers within 40 um, chains ordered by the tree | `runs/fifteenth_pass.rst`, 143f852 |
 | global route, host channel unit | no overflow | none; setup +0.8 ps after repair (hold is left to the ECO stage) | `runs/fifteenth_pass.rst`, 143f852 |
@@ -50,11 +49,11 @@ bench shows. The outline in the limits is taken from the routed areas of `runs/t
 | ECO stage, host channel unit | setup and hold met, routed clean | two rounds, both kept on their extracted timing: 435 cells then 49, each rerouted clean; extracted setup -49.5 to -27.6 to +10.2 ps, hold -21.0 to +0.5 to +1.1 ps | `runs/fifteenth_pass.rst`, 143f852 |
 | sign-off, host channel unit (GDS by make) | SIGNOFF PASS | SIGNOFF OPEN, 24 checks passing: setup met (+10.0 ps SS, +101.9 TT, +149.7 FF); hold -7.8 ps SS, -2.2 TT, -2.5 FF, all from input ports; electrical (10 slew pins at SS, worst 0.373 ns); clocks (port registers up to 102.5 ps from the mean, 908 of 4,343); ir (0.536% VDD, 0.574% VSS); record; routing, drc, lvs, equiv, gatesim, bench, coverage, mutants, crossings and the rest pass | `make verdict-host_channel`, `runs/fifteenth_pass.rst`, 143f852 |
 | placed timing, top | as above | WNS +98.4 ps, TNS 0 after repair, no endpoint short of B0, with both final views; 672 buffers from the slew limit | `runs/eleventh_pass.rst`, 65be21e |
-| global route, top | no overflow | by CUGR, repaired on its routes and routed again by CUGR in a session of its own: 6,935 overflow, setup -398.5 ps, TNS -3.38 ns, hold -58.8 ps on global-route parasitics (estimates on the sixteenth pass's partition views); the sixteenth pass's route with no repair read -787.4 ps | `runs/seventeenth_pass.rst`, 5f9a6c1 |
+| global route, top | no overflow | by CUGR, repaired on its routes and routed again by CUGR in a session of its own: 5,453 overflow, setup -293.8 ps (TNS -0.95 ns), hold -73.2 ps on global-route parasitics (estimates on the slice's seventeenth-pass and the unit's fifteenth-pass views) | `runs/eighteenth_pass.rst`, a41ab69 |
 | detailed route, top | no violations | 2 left after 64 passes (17,534 after the first), M6 shorts at slices 1 and 2's obstructions; 1 h 55 min, 29.4 GB, beside the slice's route, on the slice's global-route views | `runs/sixteenth_pass.rst`, d0f257a |
 | sign-off, top (GDS by make) | SIGNOFF PASS | not run on this pass's GDS; crossings (on the narrowed static waiver), structure and placement pass (`--only`); flow figures, estimates on the slice's global-route views: extracted setup -631.3 ps, -573.9 ps after the Vt-swap round (166 swaps), hold -92.6 ps; the last full run, twelfth pass (f90d55c), failed slack, electrical, clocks, ir, drc, routing, levels and record | `runs/sixteenth_pass.rst`, 763591c; `runs/twelfth_pass.rst` |
 | flat timing | met at SS and FF in both modes | FAIL: func SS setup -655.0 ps (TNS -531.2 ns, the slices' misses included), hold -155.5 ps; func FF setup -278.1 ps, hold -109.0 ps; shift SS hold -155.5 ps, FF -109.0 ps; every loaded driver annotated | `make flat-timing`, `runs/sixteenth_pass.rst`, 763591c |
-| clock tree, top | setup and hold met; partitions balanced against their views | taps judged on `clk`'s launchers: unit +7 stages (worst crossing hold 22.7 ps), slices +3 (-24.8 ps), `axi_clk` -93.7 ps before repair; hold met with 13,976 buffers, setup -108.2 ps after the tree, 107 endpoints short of B0 (the sixteenth pass's partition views) | `runs/seventeenth_pass.rst`, 5f9a6c1 |
+| clock tree, top | setup and hold met; partitions balanced against their views | taps judged on `clk`'s launchers: unit +7 stages (worst crossing hold 8.2 ps), slices +4 (-42.5 ps), `axi_clk` -1 stage (-78.6 ps) before repair; hold met with 6,354 buffers, setup -14.8 ps after the tree, 53,089 cells, 100 endpoints short of B0; the delay links' rule moved one chain's end 202.2 ps there | `runs/eighteenth_pass.rst`, a41ab69 |
 | main clock, B0 | 1.0204 ns by ECO, at most 4% of cells disturbed | not run; B0 gap of the top's final database: 900 endpoints (364 failing at A0), 6,853 cells against 2,124 (f90d55c); of the unit's: 202 endpoints (20 failing at A0), 961 cells against 2,899 (01b162b; 689 and 2,509 before); of the slice's: 901 endpoints (355 failing at A0), 2,747 cells against 1,892 (983eac1) | `runs/twelfth_pass.rst`, `runs/eighth_pass.rst`, `runs/tenth_pass.rst` |
 | device requests accepted | 1,000 per 1,000 cycles | 1,000 | bench `+test=workload`, e1a516b |
 | host snoops accepted | 1,000 per 1,000 cycles | 1,000 (800 with every snoop hitting) | bench `+test=workload`, `+test=all_hit` |
@@ -81,15 +80,15 @@ a sign-off run on every level; in the unit, hold at every corner in both modes, 
 Icarus on a Yosys translation of the RTL, because Icarus rejects a variable index into the outer dimension of some
 packed arrays followed by a further select; `READER=icarus` makes it read the RTL itself and fail.
 
-Open: everything in `signoff/pending`. In the slice (`runs/seventeenth_pass.rst`): its ECO stage, whose stock
-round did not reroute clean; setup (-100.9 ps with no ECO, -82.2 ps after Vt swaps), hold, the scan enable tree's
-slew, port buffers, port skew at the late request-address registers, and the VSS drop at one tree buffer. At the top
-(`runs/seventeenth_pass.rst`, `runs/sixteenth_pass.rst`): a build on the slice's final views and its sign-off run;
-nets that its second CUGR route takes the long way through the east strip; hold at `axi_clk` registers fed from `clk`
-and at the response merge's places fed from the slices; the M6 shorts of the sixteenth pass's route at the slices'
-obstructions. In the unit (`runs/fifteenth_pass.rst`): hold on input ports against sign-off's reference pin, ten
-slew pins, port skew at the snoop pool's late output registers, and IR drop at the tree's delay buffers. B0 and a
-whole `make signoff` run. Cell counts above the estimates.
+Open: everything in `signoff/pending`. In the slice (`runs/eighteenth_pass.rst`): the ECO stage's second round,
+whose reroute stops on pins without access points and did not come clean, so hold, the scan enable tree's slew and
+the port buffers stay open; setup (-45.1 ps) at the clock gates' enables; port skew at late channel registers; the
+drop at one tree buffer; `scripts/eco_keep.sh` judges timing only, so a round with route violations could be kept. At
+the top (`runs/eighteenth_pass.rst`, `runs/sixteenth_pass.rst`): the delay links' rule, which moved one chain's end
+202.2 ps; a build on both partitions' final views and its sign-off; the `awdata_data` nets into slice 0 that CUGR routes
+long; hold at the response merge's places fed from the slices. In the unit (`runs/eighteenth_pass.rst`,
+`runs/fifteenth_pass.rst`): its ECO rounds on the new route, hold on input ports against sign-off's reference pin, slew,
+port skew and IR drop. B0 and a whole `make signoff` run. Cell counts above the estimates.
 
 The survivors of the mutant draw at ad94e46 (`signoff run signoff/LEVEL.toml --only mutants` on each level) are
 within their bars, each for the reason given.
