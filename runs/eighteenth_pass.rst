@@ -184,8 +184,9 @@ dropped it and make took the first round's database on to GDS. The stage keeps o
 its extracted timing alone, so a round that leaves route violations but better timing would be kept;
 that is open. Why pins lose their access points after
 these placements was not found: both flop masters' pins have the same shapes in every Vt, the
-pin-access step reports no pin without an access point, and two of the named cells had no new
-neighbour.
+pin-access step reports no pin without an access point, and the first cell named in the
+seventeenth pass's round (``u_table.g_entry[15]``'s ``fill_q[4]``) had no new cell beside it or in
+the rows next to it (``asnp_addr[36]`` had new hold buffers in the rows above and below).
 
 Sign-off of the slice after the swap round
 ------------------------------------------
